@@ -1,0 +1,117 @@
+# ------------------------------------------------------------------------------
+# rri.limits.toml  Turtledove-RRI partition sign-off limits
+# ------------------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+
+# Size-check ceiling. The planned size is about 48,000 cells, set by IQ_DEPTH.
+cells = 96000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw = { fakeregfile_64x64 = 3.0, fakeram_32x46 = 1.0 }
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+[timing]
+max_delay_ns = 1.0
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func"]
+period_ns      = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name           = "reg_clk"
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "dec_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "rob_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "iss*"
+modes     = ["func"]
+output_ns = [0.0, 0.390]
+
+[[timing.port]]
+name      = "res*"
+modes     = ["func"]
+input_ns  = [0.0, 0.555]
+
+[[timing.port]]
+name      = "br_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.610]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Twelve fakeram_32x46 and eight fakeregfile_64x64
+[[goal]]
+figure = "macro_area_um2"
+min    = 2689.7
+max    = 2689.9
+
+# Sustained workload, steady window
+[[goal]]
+figure = "bench_renames_per_cycle"
+min    = 4.0
+
+[[goal]]
+figure = "bench_issues_per_cycle"
+min    = 4.0
