@@ -1,0 +1,175 @@
+..
+   ----------------------------------------------------------------------------
+   design_review.rst  Design review findings and their fixes
+   ----------------------------------------------------------------------------
+
+=============================
+Turtledove-RRI design review
+=============================
+
+1 Plan review
+=============
+
+The plan was reviewed before design work, against the requirements alone, by
+working concrete cases through it. Each finding is listed below with its
+failing case, its severity, the fix or the reason for none, and the test or run
+assigned to it. The results of those tests and runs are recorded in runs/, and
+this table claims none of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 1
+     - Group A picks register 65 for x1 in R1. Group B, one cycle behind,
+       reads x1 while the map was only written at the end of R2, so B gets
+       x1's old tag and can pick register 65 again.
+     - High
+     - The map and the free vector are updated at the end of R1, and R2 and
+       the next R1 work from that registered state.
+     - ``test=workload`` with dependency chains across groups,
+       ``test=random`` with an assertion that no allocated register is
+       picked
+   * - 2
+     - A multiply selected in cycle 0 returns on ``res3_`` in cycle 8. A
+       consumer issued in cycle 8 or 9 was outside a forwarding window counted
+       from issue, and the bypass had not seen the result yet.
+     - High
+     - The window is counted from the producer's result cycle R. The
+       execution cluster forwards to ops issued from R-1 to R+1 and the
+       partition supplies the rest.
+     - ``test=directed`` with a multiply consumer delayed by one and two
+       cycles, ``model/issue.m`` with the multiply latency
+   * - 3
+     - A multiply on port 3 selected in cycle s and an ALU op on port 3
+       selected in s+2 are both due on ``res3_`` in s+8, because only banks
+       were booked.
+     - High
+     - Arbitration books the result port together with the bank, and the
+       later op is replayed.
+     - ``test=directed`` with a multiply and ALU pair on port 3, and the
+       execution-model check of one result a port a cycle in every run
+   * - 4
+     - Producer P in entry 7 is released at the edge where consumer C is
+       written with bit 7 set. N then takes entry 7, and C waits on N while N
+       may wait on C.
+     - High
+     - Dispatch matches only entries that stay valid, and the release clears
+       the column in rows written at the same edge.
+     - ``model/issue.m`` with dispatch and entry reuse, ``test=directed``
+       under the watchdog
+   * - 5
+     - Only a correct resolution marked a slot resolved. After a mispredict
+       the head stopped at that slot, and 31 later branches filled the queue
+       for good.
+     - High
+     - Every resolution marks its slot resolved, and allocation clears the
+       mark.
+     - ``model/ownership.m`` deadlock check with recoveries,
+       ``test=directed`` with one mispredict and then 33 branches
+   * - 6
+     - A free in the restore cycle of a recovery to position 1 took the old
+       tail 3 as its stamp and escaped the clamp. A later recovery to 2 then
+       freed a register that a right-path op held. A free in a row-write cycle
+       could leak in the same way.
+     - High
+     - A free is stamped with the first position whose row will show it free,
+       the tail after that cycle's allocation or recovery. A free in a restore
+       cycle is merged into the restored vector.
+     - ``model/ownership.m`` with events in one step, ``test=random`` with
+       the drain check (224 free, none held twice)
+   * - 7
+     - With 32 live slots the tail equals the head modulo 32, so the queue
+       looks empty and a stamp taken then reads as before every slot.
+     - Medium
+     - Head, tail and stamps are 6-bit positions with a wrap bit.
+     - ``model/ownership.m`` at a full queue, ``test=directed`` with 32
+       branches live
+   * - 8
+     - The port budgets named ``iss_*`` and ``res_*``, but the ports are
+       ``iss0_`` to ``iss3_`` and ``res0_`` to ``res3_``. The 390 ps budget
+       was held nowhere and the unmatched entries fail.
+     - High
+     - The entries are ``iss*`` and ``res*``.
+     - ``signoff run --early`` in CI from the first synthesized netlist
+   * - 9
+     - A goal of 3.95 renames and issues a cycle passes a design that loses a
+       group every 80 cycles, while the requirement is a sustained four.
+     - Medium
+     - Both goals are 4.0 over a steady window of whole cycles.
+     - ``test=workload`` figures held to the goals
+   * - 10
+     - The size check's ceiling of 96,000 cells is twice the planned size and
+       reads as a relaxed target.
+     - Not changed
+     - The ceiling only bounds the size check, and synthesis settings alone
+       move the count by half. The planned size is reached by setting
+       ``IQ_DEPTH`` from the first synthesis count.
+     - runs/ record of the first synthesis and its cell count
+   * - 11
+     - The free stamps (1,792 flops with their compares) need about 10,000
+       cells, not 5,000. About 1,300 macro inputs need hold buffers, and cell
+       area grows 8 to 24% from the scan netlist to routing. In a 155 um
+       outline the routed design would sit at 52 to 62% utilization.
+     - Medium
+     - The free list is estimated at 10,000 cells, the first outline is 165
+       um, and the 4 um pin channels hold cells and count as free area.
+     - runs/ record of the per-unit counts of the first synthesis, and the
+       floorplan check's utilization after placement in CI
+
+2 Recovery review
+=================
+
+The changes to branch recovery were reviewed in the same way, and three cases
+were found. They are listed below with the fix taken in the link rules and the
+rename pipeline. In each case a mispredict is on the branch port in cycle t.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 12
+     - A branch that the recovery flushes is already on ``iss0_`` in cycle
+       t+1 and resolves in t+3. Its mispredict would start a second recovery
+       to a flushed slot. If its slot has been given to a new branch by then,
+       the stale resolution marks that branch resolved before it executes and
+       the head passes it.
+     - High
+     - A resolution for a slot that is not live is ignored. ``dec_ready`` is
+       low for three cycles after every mispredict, so no flushed slot is
+       given out again before cycle t+6, after the last stale resolution has
+       been ignored in t+4.
+     - ``test=directed`` with a stale resolution in each of t+1 to t+3, with
+       and without a mispredict, and ``test=random``
+   * - 13
+     - An op waits in the queue while its youngest older branch, at position
+       9, resolves and the head moves to 10. The op's offset from the head
+       wraps to 63, so a recovery to position 12 flushes the op although it is
+       older than that branch.
+     - High
+     - Every op carries the position of its youngest older branch and a
+       speculative bit, which every stage clears when the head passes that
+       position. Only speculative ops are flushed.
+     - ``test=directed`` with an op held while its branch retires and a
+       younger branch mispredicts, and ``test=random``
+   * - 14
+     - A wrong-path group waits at the decode port in cycle t. The link rule
+       made the front end hold it until taken, so it was accepted after the
+       recovery and renamed as right path. A group taken at edge t also
+       escaped the flush.
+     - High
+     - A group taken at edge t is discarded when the resolution starts a
+       recovery. ``dec_ready`` is low in t+1 to t+3, and the front end may
+       withdraw or replace a waiting group from t+1.
+     - ``test=directed`` with a group waiting across a mispredict in each
+       phase, and ``test=random``
