@@ -197,6 +197,7 @@ module rri
   logic [BANKS-1:0][INDEX_W-1:0]   pick_second;
   logic [BANKS-1:0]                bank_has1;
   logic [BANKS-1:0]                bank_has2;
+  logic [BANKS-1:0][6:0]           bank_count;
   logic [8:0]                      free_count;
   logic [LANES-1:0]                alloc_valid;
   logic [LANES-1:0][TAG_W-1:0]     alloc_tag;
@@ -239,6 +240,7 @@ module rri
     .pick_second      (pick_second),
     .bank_has1        (bank_has1),
     .bank_has2        (bank_has2),
+    .bank_count       (bank_count),
     .free_count       (free_count),
     .alloc_valid      (alloc_valid),
     .alloc_tag        (alloc_tag),
@@ -277,6 +279,7 @@ module rri
     .pick_second    (pick_second),
     .bank_has1      (bank_has1),
     .bank_has2      (bank_has2),
+    .bank_count     (bank_count),
     .free_count     (free_count),
     .row_free       (row_free),
     .head           (ckpt_head),

@@ -1,0 +1,296 @@
+// -----------------------------------------------------------------------------
+// rri_freelist.sv  Free vector, free stamps and register picks
+// -----------------------------------------------------------------------------
+
+module rri_freelist
+  import rri_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          test_en,
+
+  input  logic [LANES-1:0]              rob_free_valid,
+  input  logic [LANES-1:0][TAG_W-1:0]   rob_free_tag,
+
+  input  logic [LANES-1:0]              alloc_valid,
+  // Only the bank bits are read, because a bank's first taker gets its
+  // lowest free register and a second taker the next one
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [LANES-1:0][TAG_W-1:0]   alloc_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [LANES-1:0]              alloc_in_row,
+  output logic [BANKS-1:0][INDEX_W-1:0] pick_first,
+  output logic [BANKS-1:0][INDEX_W-1:0] pick_second,
+  output logic [BANKS-1:0]              bank_has1,
+  output logic [BANKS-1:0]              bank_has2,
+  output logic [BANKS-1:0][6:0]         bank_count,
+  output logic [8:0]                    free_count,
+  output logic [PHYS_REGS-1:0]          row_free,
+
+  input  logic [POS_W-1:0]              head,
+  input  logic                          head_adv,
+  input  logic [POS_W-1:0]              tail_next,
+  input  logic                          recover,
+  // The clamp works from the registered restore position instead
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [POS_W-1:0]              recover_pos,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                          restore,
+  input  logic [POS_W-1:0]              restore_pos,
+  input  logic [PHYS_REGS-1:0]          restore_free
+);
+
+  localparam int STAMP_GROUP = 8;
+
+  // ---------------------------------------------------------------------------
+  // Functions
+  // ---------------------------------------------------------------------------
+
+  // The reset map's registers are allocated, every other one is free
+  function automatic logic [PHYS_REGS-1:0] reset_free();
+    reset_free = '1;
+    for (int arch = 0; arch < ARCH_REGS; arch++) begin
+      reset_free[reset_tag(arch)] = 1'b0;
+    end
+  endfunction
+
+  function automatic logic [BANK_REGS-1:0] decode_index(input logic [INDEX_W-1:0] index);
+    logic [7:0] high;
+    logic [7:0] low;
+    for (int i = 0; i < 8; i++) begin
+      high[i] = index[5:3] == 3'(i);
+      low[i]  = index[2:0] == 3'(i);
+    end
+    for (int bit_index = 0; bit_index < BANK_REGS; bit_index++) begin
+      decode_index[bit_index] = high[bit_index / 8] & low[bit_index % 8];
+    end
+  endfunction
+
+  // One-hot of a tag through two 16-way predecodes
+  function automatic logic [PHYS_REGS-1:0] decode_tag(input logic [TAG_W-1:0] tag);
+    logic [15:0] high;
+    logic [15:0] low;
+    for (int i = 0; i < 16; i++) begin
+      high[i] = tag[7:4] == 4'(i);
+      low[i]  = tag[3:0] == 4'(i);
+    end
+    for (int phys = 0; phys < PHYS_REGS; phys++) begin
+      decode_tag[phys] = high[phys / 16] & low[phys % 16];
+    end
+  endfunction
+
+  typedef struct packed {
+    logic               has1;
+    logic               has2;
+    logic [INDEX_W-1:0] first;
+    logic [INDEX_W-1:0] second;
+  } pick_t;
+
+  // Lowest and second-lowest free index of two halves, low half first
+  function automatic pick_t pick_merge(input pick_t low,
+                                       input pick_t high);
+    pick_merge.has1   = low.has1 | high.has1;
+    pick_merge.has2   = low.has2 | high.has2 | (low.has1 & high.has1);
+    pick_merge.first  = low.has1 ? low.first : high.first;
+    pick_merge.second = low.has2 ? low.second : (low.has1 ? high.first : high.second);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Commit free registers
+  // ---------------------------------------------------------------------------
+
+  logic [LANES-1:0]            commit_valid;
+  logic [LANES-1:0][TAG_W-1:0] commit_tag;
+  logic                        commit_gclk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_valid <= '0;
+    end else begin
+      commit_valid <= rob_free_valid;
+    end
+  end
+
+  rri_clock_gate u_commit_gate (
+    .clk     (clk),
+    .en      (|rob_free_valid),
+    .test_en (test_en),
+    .gclk    (commit_gclk)
+  );
+
+  always_ff @(posedge commit_gclk) begin
+    commit_tag <= rob_free_tag;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register masks
+  // ---------------------------------------------------------------------------
+
+  logic [PHYS_REGS-1:0] commit_mask;
+
+  always_comb begin
+    commit_mask = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      commit_mask = commit_mask | (decode_tag(commit_tag[lane]) & {PHYS_REGS{commit_valid[lane]}});
+    end
+  end
+
+  // Allocations are taken from one-hots of this unit's own picks and the
+  // bank bits of the tags, which keeps the picked index and its decode out
+  // of the free vector's loop
+  logic [PHYS_REGS-1:0] alloc_mask;
+  logic [PHYS_REGS-1:0] row_alloc_mask;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_alloc_bank
+    logic [LANES-1:0]     takers;
+    logic [LANES-1:0]     row_takers;
+    logic                 take_first;
+    logic                 take_second;
+    logic                 row_first;
+    logic                 row_second;
+    logic [BANK_REGS-1:0] first_onehot;
+    logic [BANK_REGS-1:0] second_onehot;
+
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        takers[lane] = alloc_valid[lane] & (alloc_tag[lane][TAG_W-1:INDEX_W] == 2'(bank));
+      end
+    end
+
+    assign row_takers    = takers & alloc_in_row;
+    assign take_first    = |takers;
+    assign take_second   = |(takers & (takers - LANES'(1)));
+    assign row_first     = |row_takers;
+    assign row_second    = |(row_takers & (row_takers - LANES'(1)));
+    assign first_onehot  = decode_index(pick_first[bank]);
+    assign second_onehot = decode_index(pick_second[bank]);
+
+    assign alloc_mask[bank*BANK_REGS +: BANK_REGS]     = (first_onehot & {BANK_REGS{take_first}}) | (second_onehot & {BANK_REGS{take_second}});
+    assign row_alloc_mask[bank*BANK_REGS +: BANK_REGS] = (first_onehot & {BANK_REGS{row_first}}) | (second_onehot & {BANK_REGS{row_second}});
+  end
+
+  // ---------------------------------------------------------------------------
+  // Free vector
+  // ---------------------------------------------------------------------------
+
+  logic [PHYS_REGS-1:0] free;
+  logic [PHYS_REGS-1:0] restore_merge;
+
+  // Allocations of a group flushed by a recovery are dropped
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free <= reset_free();
+    end else if (restore) begin
+      free <= restore_free | restore_merge | commit_mask;
+    end else if (recover) begin
+      free <= free | commit_mask;
+    end else begin
+      free <= (free & ~alloc_mask) | commit_mask;
+    end
+  end
+
+  // Row for a branch in R1: frees taken in this cycle are not in it
+  assign row_free = free & ~row_alloc_mask;
+
+  // ---------------------------------------------------------------------------
+  // Free stamps
+  // ---------------------------------------------------------------------------
+
+  // A recovery's clamp is applied in its restore cycle, from the registered
+  // position, so that the 256 compares start at a register. The free vector
+  // comes out the same, because frees of the recovery cycle already carry
+  // c+1 and no stamp is read in between. The stamps after c are then those
+  // at or after c+1.
+  //
+  // Valid stamps and c+1 lie within 32 positions after the head, so a stamp
+  // is at or after c+1 when stamp - (c+1), modulo 64, has its top bit clear.
+  logic [POS_W-1:0] clamp_pos;
+
+  assign clamp_pos = restore_pos + POS_W'(1);
+
+  for (genvar group = 0; group < PHYS_REGS / STAMP_GROUP; group++) begin : g_stamp_group
+    logic enable;
+    logic gclk;
+
+    assign enable = rst | restore | head_adv | (|commit_mask[group*STAMP_GROUP +: STAMP_GROUP]);
+
+    rri_clock_gate u_gate (
+      .clk     (clk),
+      .en      (enable),
+      .test_en (test_en),
+      .gclk    (gclk)
+    );
+
+    for (genvar member = 0; member < STAMP_GROUP; member++) begin : g_stamp
+      localparam int PHYS = group * STAMP_GROUP + member;
+
+      logic             valid;
+      logic [POS_W-1:0] pos;
+      logic [POS_W-1:0] distance;
+      logic             from_clamp;
+      logic             passed;
+
+      assign distance   = pos - clamp_pos;
+      assign from_clamp = valid & ~distance[POS_W-1];
+      assign passed     = head_adv & (pos == head);
+
+      always_ff @(posedge gclk) begin
+        if (rst) begin
+          valid <= 1'b0;
+        end else begin
+          valid <= commit_mask[PHYS] | (valid & ~passed);
+        end
+      end
+
+      // A free in this cycle wins over the clamp
+      always_ff @(posedge gclk) begin
+        if (commit_mask[PHYS]) begin
+          pos <= tail_next;
+        end else if (restore & from_clamp) begin
+          pos <= clamp_pos;
+        end
+      end
+
+      assign restore_merge[PHYS] = from_clamp;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Picks and counts per bank
+  // ---------------------------------------------------------------------------
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    for (genvar level = 0; level <= INDEX_W; level++) begin : g_level
+      localparam int NODES = BANK_REGS >> level;
+
+      pick_t [NODES-1:0]           pick;
+      logic  [NODES-1:0][level:0]  count;
+
+      for (genvar node = 0; node < NODES; node++) begin : g_node
+        if (level == 0) begin : g_leaf
+          assign pick[node].has1   = free[bank*BANK_REGS + node];
+          assign pick[node].has2   = 1'b0;
+          assign pick[node].first  = INDEX_W'(node);
+          assign pick[node].second = INDEX_W'(node);
+          assign count[node]       = free[bank*BANK_REGS + node];
+        end else begin : g_merge
+          assign pick[node]  = pick_merge(g_level[level-1].pick[2*node], g_level[level-1].pick[2*node+1]);
+          assign count[node] = {1'b0, g_level[level-1].count[2*node]} + {1'b0, g_level[level-1].count[2*node+1]};
+        end
+      end
+    end
+
+    assign pick_first[bank]  = g_level[INDEX_W].pick[0].first;
+    assign pick_second[bank] = g_level[INDEX_W].pick[0].second;
+    assign bank_has1[bank]   = g_level[INDEX_W].pick[0].has1;
+    assign bank_has2[bank]   = g_level[INDEX_W].pick[0].has2;
+    assign bank_count[bank]  = g_level[INDEX_W].count[0];
+  end
+
+  // The total only feeds the status register, so it is registered and reads
+  // one cycle late, which keeps the sum off the path into the read mux
+  always_ff @(posedge clk) begin
+    free_count <= (9'(bank_count[0]) + 9'(bank_count[1])) + (9'(bank_count[2]) + 9'(bank_count[3]));
+  end
+
+endmodule
