@@ -1,0 +1,220 @@
+# -----------------------------------------------------------------------------
+# Makefile  Build, check and sign-off targets of rri
+# -----------------------------------------------------------------------------
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+# -----------------------------------------------------------------------------
+# Build folder
+# -----------------------------------------------------------------------------
+
+# On a developer machine build/ links to a cache; a fresh checkout gets a
+# plain folder, and a link whose target is gone gets its target back
+BUILD  := build
+STAMPS := $(BUILD)/stamps
+$(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; \
+        elif [ ! -e $(BUILD) ]; then mkdir $(BUILD); fi)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# -----------------------------------------------------------------------------
+# Kit
+# -----------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+export FLOW_HOME
+
+# Liberty of one corner in every threshold flavour; the first file gives the
+# units (ps, fF), so the macros' ns Liberty always comes last
+VT_FLAVOURS := LVT RVT SLVT
+corner_libs = $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram_32x46.lib
+SS_LIBS    := $(strip $(call corner_libs,SS) $(MACRO_LIBS))
+FF_LIBS    := $(strip $(call corner_libs,FF) $(MACRO_LIBS))
+
+# The specification's limit on SLVT cells, in percent of standard cells
+SLVT_MAX_PCT := 25
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+# Empty keeps the RTL's default queue depth; set it for a sizing trial only
+IQ_DEPTH ?=
+
+RTL_FILES := rtl/rri_pkg.sv $(filter-out rtl/rri_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+SDC_FUNC  := constraints/rri_func.sdc
+SDC_SHIFT := constraints/rri_shift.sdc
+
+# Testbench, runs and macro models, as design.json states them
+BENCH_TOP      := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES    := $(shell python3 -c 'import json, glob; [print(name) for entry in json.load(open("design.json"))["bench"]["files"] for name in sorted(glob.glob(entry))]')
+BENCH_MODELS   := $(sort $(wildcard models/*.sv)) $(sort $(wildcard tb/cells/*.sv))
+BENCH_PERIOD   := +period_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PLUSARGS := python3 -c 'import json; [print(words) for words in json.load(open("design.json"))["bench"]["plusargs"]]'
+
+# -----------------------------------------------------------------------------
+# Layout results (flow/flow.mk builds them and may name them otherwise)
+# -----------------------------------------------------------------------------
+
+-include flow/flow.mk
+
+PLACED_DEF     ?= $(BUILD)/layout/3_place.def
+PLACED_NETLIST ?= $(BUILD)/layout/3_place.v
+FINAL_DEF      ?= $(BUILD)/layout/rri.def
+FINAL_GDS      ?= $(BUILD)/layout/rri.gds
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# $(STAMPS)/NAME.hash holds the hash of its files and words, and is rewritten
+# only when that changes, so a stage is redone on new content and not on a
+# newer date.  $(call content_stamp,NAME,FILES,WORDS)
+define content_stamp
+$(STAMPS)/$(1).hash: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+
+# Files that the synthesis recipe copies beside its netlist
+$(SYNTH_SOURCES): $(SYNTH_NETLIST) ;
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(filter-out $(SDC_SHIFT),$(SDC_FILES)) tools/synth.tcl,$(IQ_DEPTH) $(SS_LIBS) $(SLVT_MAX_PCT)))
+$(eval $(call content_stamp,equivalence-synth,$(SYNTH_NETLIST) $(SYNTH_SOURCES),$(EQ_WALL_S) $(EQ_LIBS)))
+$(eval $(call content_stamp,equivalence-placed,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(SYNTH_SOURCES),$(EQ_WALL_S) $(EQ_LIBS)))
+$(eval $(call content_stamp,bench,$(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES),$(BENCH_TOP)))
+$(eval $(call content_stamp,bench-runs,design.json,$(BENCH_PERIOD)))
+$(eval $(call content_stamp,sim,design.json $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES),$(BENCH_PERIOD)))
+
+# -----------------------------------------------------------------------------
+# Synthesis and equivalence
+# -----------------------------------------------------------------------------
+
+.PHONY: synth equivalence equivalence-placed sim
+
+synth: $(SYNTH_NETLIST)
+
+equivalence: $(BUILD)/equivalence/synth/pass
+
+equivalence-placed: $(BUILD)/equivalence/placed/pass
+
+sim: $(SIM_DIR)/pass
+
+# -----------------------------------------------------------------------------
+# Testbench
+# -----------------------------------------------------------------------------
+
+# Every run of design.json's plusargs, from the project's root, passes when
+# its last line before the simulator's own report is BENCH PASS and no line
+# says BENCH FAIL
+BENCH_DIR := $(BUILD)/bench
+BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+.PHONY: bench
+bench: $(BENCH_DIR)/pass
+
+$(BENCH_BIN): $(STAMPS)/bench.hash
+	@echo "testbench build: $(BENCH_DIR)/build.log"
+	@rm -rf $(BENCH_DIR)
+	@mkdir -p $(BENCH_DIR)
+	@test -n "$(BENCH_FILES)" || { echo "design.json names no testbench file"; exit 1; }
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --x-initial unique --x-assign unique --output-split-cfuncs 1000 --output-groups $(THREADS) \
+	  -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+	  --timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
+	  $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+$(BENCH_DIR)/pass: $(BENCH_BIN) $(STAMPS)/bench-runs.hash
+	@rm -f $@ $(BENCH_DIR)/run*.log
+	@failed=0; index=0; \
+	while read -r words; do \
+	  index=$$((index + 1)); \
+	  log=$(BENCH_DIR)/run$$index.log; \
+	  timeout 600 $(BENCH_BIN) +verilator+seed+1 $$words $(BENCH_PERIOD) > $$log 2>&1 || true; \
+	  if grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS $$words"; \
+	  else \
+	    echo "FAIL $$words ($$log)"; tail -10 $$log; failed=1; \
+	  fi; \
+	done < <($(BENCH_PLUSARGS)); \
+	test $$index -gt 0 && test $$failed -eq 0
+	@touch $@
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+.PHONY: early signoff
+
+# Constraints and taps on the placed layout, in every mode and corner
+early: $(PLACED_DEF)
+	signoff run signoff/rri.toml --early $(PLACED_DEF)
+
+# The whole sign-off, outside CI; it takes about an hour
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/rri.toml
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Each check runs even after another failed, and leaves one line, PASS or
+# FAIL, in $(CI_DIR)/results.txt.  $(call ci_check,NAME,COMMAND)
+CI_DIR := $(BUILD)/ci
+
+define ci_check
+	@echo "-- $(1)"; \
+	if $(2) > $(CI_DIR)/$(1).log 2>&1; then \
+	  echo "PASS $(1)" | tee -a $(CI_DIR)/results.txt; \
+	else \
+	  echo "FAIL $(1)" | tee -a $(CI_DIR)/results.txt; tail -40 $(CI_DIR)/$(1).log; \
+	fi
+endef
+
+SUBMAKE := $(MAKE) --no-print-directory
+
+.PHONY: ci
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	$(call ci_check,function,signoff run signoff/rri.toml --only lock$(comma)design$(comma)bench)
+	$(call ci_check,synthesis,$(SUBMAKE) synth)
+	$(call ci_check,placement,$(SUBMAKE) $(PLACED_DEF))
+	$(call ci_check,equivalence,$(SUBMAKE) equivalence-placed)
+	$(call ci_check,early,$(SUBMAKE) early)
+	$(call ci_check,floorplan,$(SUBMAKE) floorplan-check)
+	@! grep -q '^FAIL' $(CI_DIR)/results.txt
+
+# -----------------------------------------------------------------------------
+# Protocol models
+# -----------------------------------------------------------------------------
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+.PHONY: model
+model:
+	@echo "model/model.mk is missing"; exit 1
+endif
