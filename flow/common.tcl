@@ -1,0 +1,176 @@
+# -----------------------------------------------------------------------------
+# common.tcl  Libraries, stage loading and saving, outline helpers
+# -----------------------------------------------------------------------------
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+set layout_dir $::env(LAYOUT_DIR)
+file mkdir $layout_dir
+
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+
+# Threshold flavours named in a netlist or a database, RVT always included
+# because taps, lockup latches and the port driver are RVT cells
+proc flavours_of_netlist {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set found {R}
+  foreach {flavour} {L SL} {
+    if {[regexp "_ASAP7_75t_${flavour}\\s" $text]} {
+      lappend found $flavour
+    }
+  }
+  return $found
+}
+
+proc flavours_of_block {} {
+  set found {R}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {_ASAP7_75t_(L|SL)$} [$master getName] -> flavour] && $flavour ni $found} {
+        lappend found $flavour
+      }
+    }
+  }
+  return $found
+}
+
+proc read_cell_lefs {flavours} {
+  global platform_dir
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavour $flavours {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  read_lef $platform_dir/lef/fakeram_32x46.lef
+  read_lef $platform_dir/lef/fakeregfile_64x64.lef
+}
+
+# Slow corner only: placement is timed at SS, 0.63 V, 100 C
+proc read_slow_liberty {flavours} {
+  global platform_dir
+  set lib_dir $platform_dir/lib/NLDM
+  foreach flavour $flavours {
+    set tag [dict get {R RVT L LVT SL SLVT} $flavour]
+    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                   SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+      read_liberty $lib_dir/asap7sc7p5t_[format $group $tag]
+    }
+  }
+  read_liberty $lib_dir/fakeram_32x46.lib
+  read_liberty $lib_dir/fakeregfile_64x64.lib
+}
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+proc load_netlist {} {
+  set flavours [flavours_of_netlist $::env(LAYOUT_NETLIST)]
+  read_cell_lefs $flavours
+  read_slow_liberty $flavours
+  read_verilog $::env(LAYOUT_NETLIST)
+  link_design rri
+  set_dont_use $::dont_use_cells
+}
+
+proc load_stage {stage} {
+  global layout_dir
+  read_db $layout_dir/$stage.odb
+  read_slow_liberty [flavours_of_block]
+  set_dont_use $::dont_use_cells
+}
+
+# The scan enable stays free of case analysis, so that the enable tree and
+# the shift paths are timed and repaired with the functional paths
+proc read_constraints {} {
+  global platform_dir min_routing_layer max_routing_layer min_clock_routing_layer
+  set ::env(RRI_SCAN_FREE) 1
+  read_sdc $::env(LAYOUT_SDC)
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+                     -clock $min_clock_routing_layer-$max_routing_layer
+}
+
+proc save_stage {stage} {
+  global layout_dir
+  write_db $layout_dir/$stage.odb
+  write_def $layout_dir/$stage.def
+}
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+proc snap {value step} {
+  expr {round($value / $step) * $step}
+}
+
+proc to_microns {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc to_dbu {microns} {
+  expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Die bounding box and the notch's inside corner, in microns. The floorplan
+# keeps the corner as properties of the block, since the die polygon reads
+# back differently in the two tools.
+proc outline {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set corner_x [[odb::dbDoubleProperty_find $block notch_corner_x] getValue]
+  set corner_y [[odb::dbDoubleProperty_find $block notch_corner_y] getValue]
+  list [to_microns [$die xMax]] [to_microns [$die yMax]] $corner_x $corner_y
+}
+
+# Area of the core's L, less macros and their halos, in um2
+proc free_area {} {
+  global core_margin macro_halo
+  lassign [outline] width height corner_x corner_y
+  set core [expr {($width - 2 * $core_margin) * ($corner_y - 2 * $core_margin)
+                  + ($corner_x - 2 * $core_margin) * ($height - $corner_y)}]
+  set taken 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {max([to_microns [$box xMin]] - $macro_halo, $core_margin)}]
+    set y0 [expr {max([to_microns [$box yMin]] - $macro_halo, $core_margin)}]
+    set x1 [expr {[to_microns [$box xMax]] + $macro_halo}]
+    set y1 [expr {[to_microns [$box yMax]] + $macro_halo}]
+    set taken [expr {$taken + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  expr {$core - $taken}
+}
+
+# Standard-cell area without taps, fillers and decaps, in um2
+proc std_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [string match DECAP* [$master getName]]} continue
+    set area [expr {$area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc report_l_utilization {stage} {
+  set cells [std_cell_area]
+  set free [free_area]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+      incr count
+    }
+  }
+  puts [format "%-14s cells %6d  cell area %9.1f um2  free L %9.1f um2  utilization %5.1f %%" \
+    $stage $count $cells $free [expr {100.0 * $cells / $free}]]
+}
