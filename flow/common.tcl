@@ -87,11 +87,18 @@ proc load_stage {stage} {
 }
 
 # The scan enable stays free of case analysis, so that the enable tree and
-# the shift paths are timed and repaired with the functional paths
+# the shift paths are timed and repaired with the functional paths. An
+# object that the SDC names and the netlist lacks stops the stage, because
+# the constraint on it would otherwise be dropped with only a warning.
 proc read_constraints {} {
   global platform_dir min_routing_layer max_routing_layer min_clock_routing_layer
   set ::env(RRI_SCAN_FREE) 1
-  read_sdc $::env(LAYOUT_SDC)
+  tee -quiet -variable messages [list read_sdc $::env(LAYOUT_SDC)]
+  puts -nonewline $messages
+  set unmatched [lsearch -all -inline -regexp [split $messages \n] {not found|does nothing}]
+  if {[llength $unmatched]} {
+    error "[llength $unmatched] constraints match nothing, the first: [lindex $unmatched 0]"
+  }
   source $platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
@@ -103,6 +110,100 @@ proc save_stage {stage} {
   global layout_dir
   write_db $layout_dir/$stage.odb
   write_def $layout_dir/$stage.def
+}
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+# Every endpoint must be timed. check_setup also lists the synchronizer
+# inputs that only a set_max_delay from an unclocked reset pin times, so an
+# endpoint with a finite slack passes. Before the chains are stitched the
+# open scan inputs pass as well.
+proc check_constraints {stitched} {
+  tee -quiet -variable report {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \
+    -loops -generated_clocks}
+  set block [ord::get_db_block]
+  set faults {}
+  set section {}
+  set excused 0
+  foreach line [split $report \n] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: (.*)$} $line -> section]} {
+      if {![string match "*unconstrained endpoint*" $section]} {
+        lappend faults $section
+      }
+      continue
+    }
+    if {![regexp {^\s+(\S+)$} $line -> name] || $section eq ""} {
+      lappend faults "unread line of check_setup: $line"
+      continue
+    }
+    if {![string match "*unconstrained endpoint*" $section]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      lappend faults "unconstrained endpoint $name is no pin or port"
+    } elseif {[get_property $pin slack_max] ne "INF"} {
+      incr excused
+    } elseif {!$stitched && [regexp {^(.*)/SI$} $name -> inst_name]
+              && [[[$block findInst $inst_name] findITerm SI] getNet] eq "NULL"} {
+      incr excused
+    } else {
+      lappend faults "unconstrained endpoint $name"
+    }
+  }
+  if {[llength $faults]} {
+    puts [join [lrange $faults 0 19] \n]
+    error "[llength $faults] constraint faults, the first: [lindex $faults 0]"
+  }
+  puts "constraints: every endpoint timed ($excused listed by check_setup and timed by an exception or not yet stitched)"
+}
+
+# Each supply net's shapes form one grid, and every supply pin is on the
+# net of its kind
+proc check_supplies {args} {
+  global power_net ground_net
+  foreach net_name [list $power_net $ground_net] {
+    if {![check_power_grid -net $net_name {*}$args]} {
+      error "the grid of $net_name is not connected"
+    }
+  }
+  set open {}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [$iterm getSigType]
+      if {$kind ni {POWER GROUND}} continue
+      incr count
+      set net [$iterm getNet]
+      set wanted [expr {$kind eq "POWER" ? $power_net : $ground_net}]
+      if {$net eq "NULL" || [$net getName] ne $wanted} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] of $count supply pins are not on their net, the first: [lindex $open 0]"
+  }
+  puts "supplies: $power_net and $ground_net connected, all $count supply pins on their nets"
+}
+
+# The netlist writer puts instances and nets in one name space, which a
+# reader refuses to share
+proc check_unique_names {} {
+  set block [ord::get_db_block]
+  set shared {}
+  foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+      lappend shared [$inst getName]
+    }
+  }
+  if {[llength $shared]} {
+    error "[llength $shared] instances share their name with a net, the first: [lindex $shared 0]"
+  }
 }
 
 # -----------------------------------------------------------------------------

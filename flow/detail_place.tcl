@@ -6,12 +6,20 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage scan_stitch
 read_constraints
+check_constraints 1
 
 # Repair builds the scan enable's buffer tree with the other slew, load and
 # fanout fixes, on wires estimated from the global placement
 estimate_parasitics -placement
 repair_design
 
+detailed_placement
+
+# Setup repair ahead of the tree, because the placed worst paths were chains
+# of x1 adders and long unbuffered nets, which sizing, threshold swaps and
+# buffers mend
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -23,12 +31,34 @@ check_placement -verbose
 estimate_parasitics -placement
 report_l_utilization detail_place
 report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set enable_net [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]
 puts "scan enable port load pins: [llength [$enable_net getITerms]]"
+
+# Threshold mix against the SLVT limit
+set flavours {L 0 R 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}
+      && [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+set standard [tcl::mathop::+ {*}[dict values $flavours]]
+set shares [dict map {flavour count} $flavours { expr {100.0 * $count / $standard} }]
+set slvt_share [dict get $shares SL]
+puts [format "threshold mix   LVT %5.1f %%  RVT %5.1f %%  SLVT %5.1f %%" \
+  [dict get $shares L] [dict get $shares R] $slvt_share]
+if {$slvt_share > $slvt_max_share} {
+  error [format "SLVT cells are %.1f %% of the standard cells, over %.1f %%" $slvt_share $slvt_max_share]
+}
+
+check_supplies
+check_unique_names
 
 save_stage detail_place
 

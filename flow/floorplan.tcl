@@ -132,6 +132,50 @@ foreach {west east} $bank_macros index {0 1 2 3} {
     [expr {$bank_south + $row * $bank_step_y}] $bank_width
 }
 
+# Every macro on the placement grid, inside the core of the L and clear of
+# the notch, with no two halos overlapping
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+set step_x [to_dbu $macro_step_x]
+set step_y [to_dbu $macro_step_y]
+set halo [to_dbu $macro_halo]
+lassign [lmap value [list $m $m [expr {$width - $m}] [expr {$height - $m}]] { to_dbu $value }] \
+  core_x0 core_y0 core_x1 core_y1
+set notch_box [lmap value [list [expr {$corner_x - $m}] [expr {$corner_y - $m}] $width $height] { to_dbu $value }]
+set faults {}
+set zones {}
+foreach name [concat $ckpt_macros $bank_macros] {
+  set box [[$block findInst $name] getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  if {$x0 % $step_x || $y0 % $step_y} {
+    lappend faults "$name at ([to_microns $x0], [to_microns $y0]) is off the grid"
+  }
+  if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
+    lappend faults "$name lies outside the core"
+  }
+  if {[overlap [list $x0 $y0 $x1 $y1] $notch_box]} {
+    lappend faults "$name reaches into the notch"
+  }
+  set zone [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+  foreach {other other_zone} $zones {
+    if {[overlap $zone $other_zone]} {
+      lappend faults "$name and its halo overlap $other"
+    }
+  }
+  lappend zones $name $zone
+}
+if {[llength $faults]} {
+  error "[llength $faults] macro faults: [join [lrange $faults 0 4] {; }]"
+}
+puts "macros: [llength [concat $ckpt_macros $bank_macros]] on the grid, in the L, halos apart"
+
 # -----------------------------------------------------------------------------
 # Rows and taps
 # -----------------------------------------------------------------------------

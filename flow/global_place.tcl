@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage scan_swap
 read_constraints
+check_constraints 0
 
 global_placement -timing_driven -density $place_density
 

@@ -56,6 +56,7 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+check_supplies -floorplanning
 
 # -----------------------------------------------------------------------------
 # Results

@@ -207,7 +207,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
         set latch [odb::dbInst_create $block $lockup $latch_name]
         [$latch findITerm D] connect $previous_net
         [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
-        set latch_net [odb::dbNet_create $block $latch_name]
+        set latch_net [odb::dbNet_create $block ${latch_name}_q]
         [$latch findITerm Q] connect $latch_net
         $latch setLocation $previous_x $previous_y
         $latch setPlacementStatus PLACED
@@ -238,5 +238,6 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 }
 global_connect
 puts "scan flops [llength $flops] in $scan_chains chains, lockup latches $lockups, clocks $domains"
+check_unique_names
 
 save_stage scan_stitch

@@ -19,9 +19,29 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Bounding box of the L, first estimate; fixed at RTL freeze
-set die_width      165.0
-set die_height     165.0
+# Bounding box of the L, sized from the IQ_DEPTH = 32 netlist so that the
+# routed cells fill 46 % of the L less macros and halos. Areas in um2:
+#
+#   netlist standard cells                                  10,002.4
+#   scan flops, 11,100 x 0.0729                             +  809.2
+#   placement and its repairs, 8.0 %                        +  864.9
+#   clock tree, hold and setup repair to routing, 7.6 %     +  887.4
+#   routed standard cells                                   12,563.9
+#   free area at 46 %                                       27,312.9
+#   macros and their halos inside the core                  + 3,692.4
+#   core of the L                                           31,005.3
+#
+# With a margin m of 2.16 um and the notch's shares, a square box of side s
+# has a core L of (s - 2m)(0.6 s - 2m) + (2 s / 3 - 2m)(0.4 s), which gives
+# s = 194.14 um, rounded up to 194.4, a whole number of sites and rows on
+# which the notch's shares are exact. The 8.0 % are what a trial placement
+# at 193 um added to its scan netlist. The 7.6 % are a tree of about 700
+# buffers (0.7), five BUFx2 on each of the 1,260 macro inputs for their
+# 50 ps of hold (3.9), one hold buffer on every fourth scan link (1.7) and
+# setup repair once the clock is propagated (1.3). At the rounded side the
+# placed design should read 11,676.5 / 27,399.2 = 42.6 %.
+set die_width      194.4
+set die_height     194.4
 if {[info exists ::env(LAYOUT_DIE_SIZE)] && $::env(LAYOUT_DIE_SIZE) ne ""} {
   set die_width  $::env(LAYOUT_DIE_SIZE)
   set die_height $::env(LAYOUT_DIE_SIZE)
@@ -76,6 +96,10 @@ set grid_pin_layer M9
 # -----------------------------------------------------------------------------
 
 set place_density  0.62
+
+# The specification's limit on SLVT cells, in percent of standard cells,
+# which the threshold swaps of setup repair must keep
+set slvt_max_share 25.0
 
 # Utilization of the L, less macros and halos, at the routed stage
 set utilization_target   46.0

@@ -1,0 +1,13 @@
+run,date,stage,iq_depth,cells,wns_ps,tns_ns,worst_hold_ps,overflow,drc,std_cell_area_um2,utilization_pct
+synth-trial-iq32,2026-12-23,synthesis,32,73741,-223.7,-120.4,-,-,-,10349.2,-
+synth-trial-iq40,2026-12-23,synthesis,40,89028,-344.1,-801.0,-,-,-,12298.4,-
+synth-trial-iq48,2026-12-23,synthesis,48,100776,-458.1,-776.8,-,-,-,14203.8,-
+synth-iq40,2026-12-23,synthesis,40,87123,-258.7,-,-,-,-,12151.9,-
+place-165,2026-12-23,detail_place,40,101670,-188.1,-35.8,-8.1,0.0988,-,14391.2,77.7
+place-215,2026-12-23,detail_place,40,102786,-326.7,-856.5,-6.5,0.0989,-,14512.3,42.0
+synth-iq32-b,2026-12-23,synthesis,32,71117,-105.9,-36.6,-,-,-,9911.5,-
+place-193,2026-12-23,detail_place,32,79254,-162.2,-18.4,-7.5,0.0996,-,11481.7,42.6
+place-193-repair,2026-12-23,detail_place,32,79839,41.2,0.0,-7.5,0.0996,-,11704.7,43.4
+synth-iq32-d,2026-12-23,synthesis,32,70837,-426.0,-467.2,-,-,-,9888.9,-
+place-194-raw,2026-12-23,detail_place,32,79039,-207.5,-91.0,-8.4,0.0995,-,11458.4,41.8
+place-194,2026-12-23,detail_place,32,78979,40.6,0.0,-8.4,0.0995,-,11507.6,42.0
