@@ -28,7 +28,8 @@ The partition has two clocks, each with its own tree. They are listed below.
      - 10 ns, 10 ns
      - The ``cfg`` input registers, the acknowledge synchronizer, the
        synchronizers of ``core_rst_n`` and ``reg_rst_n`` on reg_clk,
-       ``cfg_ack`` and ``cfg_rdata``, about 80 flops in all
+       ``cfg_ack`` and ``cfg_rdata``, 51 flops in all, and the clock gates
+       of the input and read-data registers
 
 The macros are sinks of the same core_clk tree as the registers, balanced with
 them, with no separate tree and no offset. Their read and write paths are then
@@ -66,7 +67,7 @@ crosses.
    * - Registered ``cfg_req``
      - reg to core
      - ``rri_sync`` on core_clk
-   * - Registered ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+   * - Registered ``cfg_we``, ``cfg_addr``, ``cfg_wdata[1:0]``
      - reg to core
      - Qualified by the synchronized request. They are stable from the edge
        that registers the request and are used at least two core cycles
@@ -138,5 +139,6 @@ mode.
 No chain ends on the first stage of a synchronizer. That stage can go
 metastable when it captures an asynchronous input, and it would then drive
 ``scan_out`` directly. A chain keeps the second stage after the first, and an
-unknown value is resolved inside the chain. A scan shift simulation passes a
-pattern through every chain, and the shift budgets are 4 ns in and out.
+unknown value is resolved inside the chain. The shift budgets are 4 ns in and
+out. A scan shift simulation that passes a pattern through every chain is
+still to be added.

@@ -32,9 +32,9 @@ this table claims none of them.
      - High
      - The map and the free vector are updated at the end of R1, and R2 and
        the next R1 work from that registered state.
-     - ``test=workload`` with dependency chains across groups,
-       ``test=random`` with an assertion that no allocated register is
-       picked
+     - ``+test=workload`` and ``+test=rename_cases`` with dependency chains
+       across groups, and the check in every run that no tag is allocated
+       while another op holds it
    * - 2
      - A multiply selected in cycle 0 returns on ``res3_`` in cycle 8. A
        consumer issued in cycle 8 or 9 was outside a forwarding window counted
@@ -43,8 +43,8 @@ this table claims none of them.
      - The window is counted from the producer's result cycle R. The
        execution cluster forwards to ops issued from R-1 to R+1 and the
        partition supplies the rest.
-     - ``test=directed`` with a multiply consumer delayed by one and two
-       cycles, ``model/issue.m`` with the multiply latency
+     - ``+test=issue_cases`` with multiply consumers issued one and two
+       cycles late, ``model/issue.m``
    * - 3
      - A multiply on port 3 selected in cycle s and an ALU op on port 3
        selected in s+2 are both due on ``res3_`` in s+8, because only banks
@@ -52,7 +52,7 @@ this table claims none of them.
      - High
      - Arbitration books the result port together with the bank, and the
        later op is replayed.
-     - ``test=directed`` with a multiply and ALU pair on port 3, and the
+     - ``+test=issue_cases`` with a multiply and ALU ops on port 3, and the
        execution-model check of one result a port a cycle in every run
    * - 4
      - Producer P in entry 7 is released at the edge where consumer C is
@@ -61,8 +61,9 @@ this table claims none of them.
      - High
      - Dispatch matches only entries that stay valid, and the release clears
        the column in rows written at the same edge.
-     - ``model/issue.m`` with dispatch and entry reuse, ``test=directed``
-       under the watchdog
+     - ``model/issue.m``, ``+test=issue_cases`` with consumers dispatched in
+       their producer's release cycle and the entry reused, under the
+       progress watchdog of every run
    * - 5
      - Only a correct resolution marked a slot resolved. After a mispredict
        the head stopped at that slot, and 31 later branches filled the queue
@@ -70,8 +71,8 @@ this table claims none of them.
      - High
      - Every resolution marks its slot resolved, and allocation clears the
        mark.
-     - ``model/ownership.m`` deadlock check with recoveries,
-       ``test=directed`` with one mispredict and then 33 branches
+     - ``model/ownership.m``, ``+test=branch_cases`` with one mispredict and
+       then 40 branches
    * - 6
      - A free in the restore cycle of a recovery to position 1 took the old
        tail 3 as its stamp and escaped the clamp. A later recovery to 2 then
@@ -81,15 +82,15 @@ this table claims none of them.
      - A free is stamped with the first position whose row will show it free,
        the tail after that cycle's allocation or recovery. A free in a restore
        cycle is merged into the restored vector.
-     - ``model/ownership.m`` with events in one step, ``test=random`` with
-       the drain check (224 free, none held twice)
+     - ``model/ownership.m``, ``+test=rename_cases`` with commit frees in
+       recovery, restore, row-build and row-write cycles, and
+       ``+test=random`` with the drain check (224 free, none held twice)
    * - 7
      - With 32 live slots the tail equals the head modulo 32, so the queue
        looks empty and a stamp taken then reads as before every slot.
      - Medium
      - Head, tail and stamps are 6-bit positions with a wrap bit.
-     - ``model/ownership.m`` at a full queue, ``test=directed`` with 32
-       branches live
+     - ``model/ownership.m``, ``+test=branch_cases`` with 32 branches live
    * - 8
      - The port budgets named ``iss_*`` and ``res_*``, but the ports are
        ``iss0_`` to ``iss3_`` and ``res0_`` to ``res3_``. The 390 ps budget
@@ -102,7 +103,7 @@ this table claims none of them.
        group every 80 cycles, while the requirement is a sustained four.
      - Medium
      - Both goals are 4.0 over a steady window of whole cycles.
-     - ``test=workload`` figures held to the goals
+     - ``+test=workload`` figures held to the goals
    * - 10
      - The size check's ceiling of 96,000 cells is twice the planned size and
        reads as a relaxed target.
@@ -110,7 +111,7 @@ this table claims none of them.
      - The ceiling only bounds the size check, and synthesis settings alone
        move the count by half. The planned size is reached by setting
        ``IQ_DEPTH`` from the first synthesis count.
-     - runs/ record of the first synthesis and its cell count
+     - Run record Trial synthesis at three queue depths
    * - 11
      - The free stamps (1,792 flops with their compares) need about 10,000
        cells, not 5,000. About 1,300 macro inputs need hold buffers, and cell
@@ -119,8 +120,14 @@ this table claims none of them.
      - Medium
      - The free list is estimated at 10,000 cells, the first outline is 165
        um, and the 4 um pin channels hold cells and count as free area.
-     - runs/ record of the per-unit counts of the first synthesis, and the
+     - Run record Trial synthesis at three queue depths (section 3), and the
        floorplan check's utilization after placement in CI
+
+Findings 10 and 11 were overtaken by the first synthesis. Every allowed depth
+counted far above the planned 48,000 cells, ``IQ_DEPTH`` was set to 32, and the
+outline was sized again to 194.4 um from the netlist at that depth. The counts
+are given in the specification (section 10) and the outline in the floorplan
+specification (section 2).
 
 2 Recovery review
 =================
@@ -149,8 +156,9 @@ rename pipeline. In each case a mispredict is on the branch port in cycle t.
        low for three cycles after every mispredict, so no flushed slot is
        given out again before cycle t+6, after the last stale resolution has
        been ignored in t+4.
-     - ``test=directed`` with a stale resolution in each of t+1 to t+3, with
-       and without a mispredict, and ``test=random``
+     - ``+test=branch_cases`` with late mispredicts of flushed branches, and
+       ``+test=random`` with late resolutions of flushed branches, with and
+       without a mispredict
    * - 13
      - An op waits in the queue while its youngest older branch, at position
        9, resolves and the head moves to 10. The op's offset from the head
@@ -160,8 +168,8 @@ rename pipeline. In each case a mispredict is on the branch port in cycle t.
      - Every op carries the position of its youngest older branch and a
        speculative bit, which every stage clears when the head passes that
        position. Only speculative ops are flushed.
-     - ``test=directed`` with an op held while its branch retires and a
-       younger branch mispredicts, and ``test=random``
+     - ``+test=branch_cases`` with an op held while more than 32 branches
+       resolve and a younger branch mispredicts, and ``+test=random``
    * - 14
      - A wrong-path group waits at the decode port in cycle t. The link rule
        made the front end hold it until taken, so it was accepted after the
@@ -171,5 +179,5 @@ rename pipeline. In each case a mispredict is on the branch port in cycle t.
      - A group taken at edge t is discarded when the resolution starts a
        recovery. ``dec_ready`` is low in t+1 to t+3, and the front end may
        withdraw or replace a waiting group from t+1.
-     - ``test=directed`` with a group waiting across a mispredict in each
-       phase, and ``test=random``
+     - ``+test=branch_cases`` with wrong-path groups waiting at decode across
+       a mispredict, and ``+test=random``

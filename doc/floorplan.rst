@@ -12,10 +12,9 @@ Turtledove-RRI floorplan and power grid
 
 The partition has an L-shaped outline. The execution cluster's multiplier takes
 a notch cut from the north-east corner, a third of the width by two fifths of
-the height. The bounding box is first estimated at 165 x 165 um, which allows
-for the hold buffers and for 8 to 24% of cell growth from the scan netlist to
-routing. The outline is provisional until RTL freeze, when it is fixed from the
-figures of the first synthesis and placement.
+the height. The bounding box is 194.4 x 194.4 um. It is sized in section 2
+from the cell area of the netlist at IQ_DEPTH = 32, with the growth from that
+netlist to the routed design, and is provisional until RTL freeze.
 
 With the origin at the south-west corner, the outline has the vertices listed
 below.
@@ -31,31 +30,33 @@ below.
      - 0
      - 0
    * - South-east
-     - 165
+     - 194.4
      - 0
    * - East edge at the notch
-     - 165
-     - 99
+     - 194.4
+     - 116.64
    * - Inside corner
-     - 110
-     - 99
+     - 129.6
+     - 116.64
    * - North edge at the notch
-     - 110
-     - 165
+     - 129.6
+     - 194.4
    * - North-west
      - 0
-     - 165
+     - 194.4
 
-The notch spans x from 110 to 165 um and y from 99 to 165 um. It holds no cell,
-pin, wire or grid metal of the partition.
+The notch spans x from 129.6 to 194.4 um and y from 116.64 to 194.4 um. It holds
+no cell, pin, wire or grid metal of the partition. The side is a whole number
+of sites (0.054 um), rows (0.270 um) and macro steps (0.432 um), so the notch's
+shares are exact.
 
 2 Area
 ======
 
-Utilization is the standard-cell area over the free area, which is the L less
-the macros and their halos. The 4 um pin channels count as free area. The
-target is 46% in the routed database. The derivation for the first outline is
-listed below.
+Utilization is the standard-cell area over the free area, which is the core of
+the L less the macros and their halos. The core stands 2.16 um inside the die
+and the notch. The 4 um pin channels count as free area. The target is 46% in
+the routed database. The areas of the outline are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -65,49 +66,96 @@ listed below.
      - Arithmetic
      - um²
    * - Bounding box
-     - 165 x 165
-     - 27,225.0
+     - 194.4 x 194.4
+     - 37,791.36
    * - Notch
-     - (165 / 3) x (165 x 2 / 5) = 55 x 66
-     - 3,630.0
+     - (194.4 / 3) x (194.4 x 2 / 5) = 64.8 x 77.76
+     - 5,038.85
    * - L
-     - 27,225 - 3,630
-     - 23,595.0
+     - 37,791.36 - 5,038.85
+     - 32,752.51
+   * - Core of the L
+     - 190.08 x 112.32 + 125.28 x 77.76
+     - 31,091.56
    * - Checkpoint macros
      - 12 x 6.08 x 11.2 = 12 x 68.096
      - 817.152
    * - Register file macros
      - 8 x 8.36 x 28.0 = 8 x 234.08
      - 1,872.640
-   * - All macros
-     - 817.152 + 1,872.640
-     - 2,689.792
    * - Checkpoint halos (1 um)
      - 12 x (8.08 x 13.2 - 68.096) = 12 x 38.56
      - 462.72
    * - Register file halos (1 um)
      - 8 x (10.36 x 30.0 - 234.08) = 8 x 76.72
      - 613.76
-   * - Macros and halos
-     - 2,689.792 + 462.72 + 613.76
-     - 3,766.27
+   * - Halos in the core margin
+     - 2 x 13.2 + 6 x 8.08 - 1
+     - 73.88
+   * - Macros and halos in the core
+     - 2,689.792 + 462.72 + 613.76 - 73.88
+     - 3,692.39
    * - Free area
-     - 23,595 - 3,766.27
-     - 19,828.73
+     - 31,091.56 - 3,692.39
+     - 27,399.17
    * - Standard-cell area at 46%
-     - 0.46 x 19,828.73
-     - 9,121.21
+     - 0.46 x 27,399.17
+     - 12,603.62
 
-The macro area is 2,689.8 um². The halo figures assume that no two halos
-overlap, which holds with the spacing of section 3. The 9,121 um² include the
-hold buffers, the clock tree and the repair buffers. With 8 to 24% of growth
-from the scan netlist to routing, the scan netlist may hold 9,121.2 / 1.24 =
-7,355.8 um² to 9,121.2 / 1.08 = 8,445.6 um² of cells.
+The macro area is 2,689.8 um². The halos of the checkpoint macros on the west
+and south edges of the core lie in the core margin. No two halos overlap, which
+holds with the spacing of section 3 and is checked by the floorplan script.
 
-At RTL freeze, a routed cell area A (um²) gives the side s of the square
-bounding box that keeps 46%. The L is 13/15 of the box, so
-s = sqrt((A / 0.46 + 3,766.27) x 15 / 13). With A = 9,121.2 um² this gives
-165.0 um.
+The routed cell area is taken from the netlist at IQ_DEPTH = 32 (run
+synth-iq32-d) with the growth listed below. The netlist's area is that of the
+cells' LEF outlines, as the layout counts it. Placement growth is that of a
+trial placement at 193 um (run place-193-repair), and the growth from
+placement to routing is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - Step
+     - Growth
+     - um²
+   * - Netlist standard cells
+     -
+     - 10,002.4
+   * - Scan flops in place of plain flops
+     - 11,100 x 0.0729
+     - 10,811.6
+   * - Timing-driven placement, electrical and setup repair
+     - 8.0%
+     - 11,676.5
+   * - Clock tree
+     - 0.7%, about 700 buffers
+     -
+   * - Hold at the 1,260 macro inputs (50 ps each)
+     - 3.9%, five BUFx2 an input
+     -
+   * - Hold on the scan links
+     - 1.7%, one buffer every fourth link
+     -
+   * - Setup repair with the propagated clock
+     - 1.3%
+     -
+   * - Routed standard cells
+     - 7.6% over placement
+     - 12,563.9
+
+The routed design then fills 12,563.9 / 27,399.17 = 45.9% of the free area,
+and the placed design 11,676.5 / 27,399.17 = 42.6%, inside the 40 to 45% that
+the floorplan check allows after placement.
+
+Run place-194 placed synth-iq32-d in this outline. It grew 6.4% in placement
+and read 42.0% after placement.
+
+For a square bounding box of side s (um), the core of the L is
+(s - 4.32)(0.6 s - 4.32) + (2 s / 3 - 4.32)(0.4 s) = 0.8667 s² - 8.64 s + 18.66.
+A routed cell area A (um²) is held at 46% when this equals A / 0.46 + 3,692.39.
+With A = 12,563.9 um² this gives s = 194.14 um, which is rounded up to 194.4 um,
+the next side on which sites, rows and the notch's shares all come out whole.
 
 3 Macro placement
 =================
@@ -119,10 +167,14 @@ Both macros have every signal pin on M4 along their west edge, and M4 runs
 horizontally, so a macro may only be flipped about its vertical axis (R0 or MY)
 and never rotated by 90 degrees. Macros stand in mirrored pairs, the western
 macro in MY and the eastern in R0, so that both pin edges face one channel. The
-pin edges of a pair are 6 um apart, which is a 1 um halo on each macro and a
-4 um channel between them. The channel holds the macros' hold buffers and the
-fan-out of their shared inputs. Halos hold no cells. Every macro is on the
-manufacturing grid.
+pin edges of a pair are at least 6 um apart, which is a 1 um halo on each
+macro and a 4 um channel between them. The channel holds the macros' hold
+buffers and the fan-out of their shared inputs. Halos hold no cells.
+
+Every macro stands on a grid of 0.432 um in x and 0.048 um in y, so that its
+pins lie on tracks in R0 and in MY. The offsets within a pair are rounded up
+to that grid, which makes the gap between pin edges 6.016 um in a checkpoint
+pair and 6.328 um in a register file pair.
 
 The macro groups are listed below.
 
@@ -136,14 +188,14 @@ The macro groups are listed below.
      - Place
    * - Checkpoint
      - 12 fakeram_32x46
-     - A pair is 20.16 x 13.2 um. The array of three pairs by two rows is
-       60.48 x 26.4 um.
+     - A pair is 20.176 x 13.2 um. The array of three pairs by two rows is
+       60.784 x 26.4 um.
      - Two rows of six at the south-west corner, under the map and free-list
        flops that they save and restore. The channels of the two rows line up
        and open north into that logic.
    * - Register file
      - 8 fakeregfile_64x64
-     - A bank pair is 24.72 x 30.0 um.
+     - A bank pair is 25.048 x 30.0 um.
      - Four bank pairs south and west of the inside corner, copy 0 west and
        copy 1 east in each pair. Both copies of a bank take the same write
        data and address from their channel.
@@ -151,10 +203,10 @@ The macro groups are listed below.
 3.2 Channel capacity
 --------------------
 
-The channels give 4 x 28.0 x 4 = 448 um² beside the register file and
-4 x 11.2 x 6 = 268.8 um² beside the checkpoint macros, 716.8 um² in all. The
-macros have 1,260 timed inputs, 78 on each register file macro (read and write
-address and enable, 64 data bits, the mask being constant) and 53 on each
+The channels give 4.328 x 28.0 x 4 = 484.7 um² beside the register file and
+4.016 x 11.2 x 6 = 269.9 um² beside the checkpoint macros, 754.6 um² in all.
+The macros have 1,260 timed inputs, 78 on each register file macro (read and
+write address and enable, 64 data bits, the mask being constant) and 53 on each
 checkpoint macro. One HB1xp67_ASAP7_75t_R (0.058 um²) on each takes 73.5 um²,
 about a tenth of the channel area.
 
@@ -180,7 +232,8 @@ the inside corner, and the twelve-port map read.
 
 The pins of each interface are placed on one edge, as listed below. Pins on the
 west and east edges use M4, and pins on the north and south edges and the
-notch's south face use M5. The pitch column is the edge span over the pin
+notch's south face use M5. Each span keeps 3 um from the corners and from the
+checkpoint array at its ends. The pitch column is the span over the pin
 count.
 
 .. list-table::
@@ -193,36 +246,36 @@ count.
      - Layer
      - Pitch (um)
    * - Decode (``dec_``)
-     - West, y 27 to 165 um
+     - West, y 29.56 to 191.4 um
      - 229
      - M4
-     - 0.60
+     - 0.71
    * - Reorder-buffer link (``rob_``)
-     - North, x 0 to 110 um
+     - North, x 3.0 to 126.6 um
      - 160
      - M5
-     - 0.69
+     - 0.77
    * - Issue and result ports 0 to 2
-     - East, y 0 to 99 um
+     - East, y 3.0 to 113.64 um
      - 822
      - M4
-     - 0.12
+     - 0.13
    * - Issue and result port 3
-     - Notch south face, x 110 to 165 um
+     - Notch south face, x 132.6 to 191.4 um
      - 274
      - M5
-     - 0.20
+     - 0.21
    * - Branch, register port, clocks, resets, scan
-     - South, x 61 to 165 um
+     - South, x 63.94 to 191.4 um
      - 111
      - M5
-     - 0.94
+     - 1.15
 
 Each result port stands beside the issue port of the same number. The east edge
-is the densest. At every second M4 track (0.096 um) its 822 pins take 78.9 um
-of the 99 um, and the 274 pins of port 3 take 26.3 um of the notch's 55 um
-south face at every second M5 track. The notch's west face and the north edge
-east of x = 110 um hold no pin.
+is the densest. At every second M4 track (0.096 um) its 822 pins would take
+78.9 um of their 110.64 um span, and the 274 pins of port 3 would take 26.3 um
+of their 58.8 um span at every second M5 track. The notch's west face and the
+north edge east of x = 129.6 um hold no pin.
 
 6 Power grid
 ============
@@ -230,36 +283,47 @@ east of x = 110 um hold no pin.
 6.1 Layers
 ----------
 
-The grid uses the layers listed below. Signals are routed on M1 to M7 only.
+The grid uses the layers listed below. Each pitch holds one VDD and one VSS
+stripe.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 14 16 24 46
 
    * - Layers
      - Direction
+     - Width and pitch
      - Use
    * - M1, M2
      - Along the rows
-     - Standard-cell rails
+     - 0.018 um, 0.54 um
+     - Standard-cell rails on the row edges
    * - M5
      - Vertical
+     - 0.12 um, 5.4 um
      - Straps across the rows and across every macro's M4 supply pins, with
        at least one VDD and one VSS strap over each macro
    * - M6
      - Horizontal
+     - 0.288 um, 5.4 um
      - Straps joining the M5 straps
    * - M7
      - Vertical
-     - Signals only, crossed by the vias from M6 to M8
+     - 0.544 um, 21.6 um
+     - Sparse straps joining M6 to M8
    * - M8
      - Horizontal
+     - 1.6 um, 21.6 um
      - Main mesh
    * - M9
      - Vertical
+     - 1.6 um, 21.6 um
      - Main mesh, carrying the partition's supply pins and feed points
 
-The grid stops at the edges of the notch.
+M6 and M8 both run horizontally, so they meet only through M7. The M7 straps
+take about 5% of the layer (1.088 um in every 21.6 um) and leave the rest to
+signals. Signals are routed on M1 to M7 only, so the specification's limit of
+no signal above M7 holds. The grid stops at the edges of the notch.
 
 6.2 Power and IR drop
 ---------------------

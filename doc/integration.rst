@@ -36,7 +36,7 @@ routed database.
        fakeregfile_64x64 and fakeram_32x46, so the GDS holds them as empty
        cells.
    * - LEF
-     - Abstract with the bounding box (165 x 165 um, provisional), the pins
+     - Abstract with the bounding box (194.4 x 194.4 um, provisional), the pins
        on their edges, the VDD and VSS pins on M9, and obstructions over the
        L only. The notch carries no obstruction.
    * - Liberty
@@ -53,11 +53,11 @@ routed database.
 3 Outline, notch and pins
 =========================
 
-The bounding box is 165 x 165 um with the origin at the south-west corner
-(provisional until RTL freeze). The notch spans x from 110 to 165 um and y from
-99 to 165 um and is left to the execution cluster's multiplier. The partition
-puts no cell, pin, wire or grid metal in it, so the chip may place and route
-there freely.
+The bounding box is 194.4 x 194.4 um with the origin at the south-west corner
+(provisional until RTL freeze). The notch spans x from 129.6 to 194.4 um and y
+from 116.64 to 194.4 um and is left to the execution cluster's multiplier. The
+partition puts no cell, pin, wire or grid metal in it, so the chip may place
+and route there freely.
 
 The pins stand on the edges listed below. Exact positions are provisional until
 the pin placement of the signed-off database, and the floorplan specification
@@ -84,9 +84,10 @@ the pin placement of the signed-off database, and the floorplan specification
 =======
 
 The partition has one supply, VDD and VSS. Standard cells use M1 and M2 rails,
-M5 and M6 straps cross the rows and the macros' supply pins, and M8 and M9
-carry the main mesh. The supply pins are on M9. Signals inside the partition
-use M1 to M7, and M8 and M9 are taken by the mesh. The chip routes no signal
+M5 and M6 straps cross the rows and the macros' supply pins, sparse M7 straps
+join M6 to M8, and M8 and M9 carry the main mesh. The supply pins are on M9.
+Signals inside the partition use M1 to M7, where they share M7 with the
+sparse straps, and M8 and M9 are taken by the mesh. The chip routes no signal
 over the partition.
 
 The chip connects to the mesh at the M9 feed points, whose locations are

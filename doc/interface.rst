@@ -610,7 +610,8 @@ older branch that is still live, and it is handled in the same way.
 ---------
 
 The register port is listed below. Every input is registered in reg_clk first,
-and the outputs are reg_clk registers.
+``cfg_wdata`` only in the two low bits that CTRL takes, and the outputs are
+reg_clk registers.
 
 .. list-table::
    :header-rows: 1
@@ -674,9 +675,9 @@ reg_clk edge after the edge that registers it low. ``cfg_rdata`` is loaded at
 the edge at which ``cfg_ack`` rises and held while ``cfg_ack`` is high. After a
 write its value is not defined. The access itself is done in one core cycle
 inside that window, and a read returns the value that the register holds in
-that cycle. That core cycle follows the reg_clk edge that registers the request
-by two to three core cycles, and a test that compares ``CYCLES`` allows for
-that range.
+that cycle. STATUS and the counters hold values one cycle old (section 8.3).
+That core cycle follows the reg_clk edge that registers the request by two to
+three core cycles, and a test that compares ``CYCLES`` allows for that range.
 
 8.3 Register map
 ----------------
@@ -706,7 +707,8 @@ of unmapped registers return 0.
      - STATUS
      - RO
      - Bits 8:0 free physical registers, bits 21:16 free queue entries, bits
-       29:24 live checkpoints. Other bits read 0.
+       29:24 live checkpoints, all three as they were in the cycle before the
+       access. Other bits read 0.
    * - 0x04
      - CYCLES
      - RO
@@ -733,11 +735,18 @@ of unmapped registers return 0.
      - RO
      - ``{24'b0, map[addr[4:0]]}``, the current speculative map entry
 
-The counters are 32 bits wide and wrap. They count only in cycles in which
-``count_en`` is 1, and a write of ``count_en`` takes effect from the next cycle.
-A counter clear and an increment in the same cycle leave the counter at 0.
-After a core reset, CTRL reads 1 and every counter reads 0. STATUS after reset
-reads 224 free registers, ``IQ_DEPTH`` free entries and 0 live checkpoints.
+The counters are 32 bits wide and wrap. An event is added one cycle after the
+cycle in which it happens, so a read in core cycle a shows the events up to
+cycle a-2. The counters count only events in cycles in which ``count_en`` is
+1, and a write of ``count_en`` takes effect from the next cycle. After a clear
+in cycle a, a counter holds only the events from cycle a+1 on, and the events
+of cycles a-1 and a are dropped. After a core reset, CTRL reads 1 and every
+counter reads 0.
+
+The queue counts the entries flushed by a recovery as free one edge late, so
+the free-entry count of STATUS misses them for one cycle and is exact
+otherwise. STATUS after reset reads 224 free registers, ``IQ_DEPTH`` (32) free
+entries and 0 live checkpoints.
 
 9 Reset behaviour at the ports
 ==============================
@@ -856,8 +865,8 @@ address or resource, or says that their order is free.
        A on that wakeup is cancelled in A+1, and its own wakeup is revoked in
        turn.
    * - A release and a dispatch match in one cycle
-     - The match is masked, and the release clears the column in rows written
-       in that cycle too. The consumer does not wait on the entry.
+     - The release clears the entry's column in every row, the rows written
+       at that edge included. The consumer does not wait on the entry.
    * - A release and a new write of one entry in one cycle
      - The entry is not reused until the next cycle.
    * - An entry granted in a recovery cycle and flushed by it
@@ -879,10 +888,13 @@ address or resource, or says that their order is free.
    * - A register-port transfer during a reg reset
      - Abandoned, and ``cfg_ack`` is 0. A write may or may not have taken
        effect, and the host repeats the transfer after the reset.
-   * - A CTRL counter clear and a counter increment in one cycle
-     - The clear wins.
-   * - A MAP or STATUS read in a restore cycle
-     - It may show state left by the flushed group. From the next cycle on it
+   * - A CTRL counter clear and an event in the same cycle or the cycle
+       before
+     - The clear wins, and the event is not counted.
+   * - A MAP or STATUS read near a recovery in cycle X (restore in X+1)
+     - A MAP read up to cycle X+1 may show the map left by the flushed
+       groups, and from X+2 on it shows the restored map. A STATUS read up to
+       cycle X+2 may show state left by the flushed groups, and from X+3 on it
        shows the restored state.
    * - A group with two branches, a free of a free tag, or live uids more than
        128 apart

@@ -12,8 +12,9 @@ Turtledove-RRI specification
 
 Turtledove-RRI is the integer rename, register file and issue partition of
 the server core. Each of the 64 cores holds one instance. The partition is
-implemented on ASAP7 at 900 MHz as one flat level of about 48,000 standard
-cells and 20 SRAM macros in an L-shaped outline.
+implemented on ASAP7 at 900 MHz as one flat level with 20 SRAM macros in an
+L-shaped outline. It was planned at about 48,000 cells, and its netlist is
+about half as large again (section 10).
 
 The front end hands over up to four decoded operations (ops) a cycle. Rename
 maps their architectural registers to physical tags, resolves dependencies
@@ -50,55 +51,81 @@ bank conflicts. The main sizes are listed below.
    * - Checkpoints
      - 32 slots, one 552-bit row each, in 12 fakeram_32x46
    * - Issue queue
-     - ``IQ_DEPTH`` entries, 40 planned, 32 to 48 allowed (section 10)
+     - 32 entries (``IQ_DEPTH``), 40 planned, 32 to 48 allowed (section 10)
    * - Reorder-buffer index (uid)
      - 8 bits, live uids within 128 of each other
 
 1.1 Units
 ---------
 
-The RTL holds one module a file. The units and their first size estimates are
-listed below. The estimates add up to 52,000 cells at ``IQ_DEPTH`` = 40.
+The RTL holds one module a file. The units are listed below with their first
+size estimates and their counts at the first synthesis at ``IQ_DEPTH`` = 32
+(run synth-trial-iq32). The estimates add up to 52,000 cells at ``IQ_DEPTH`` =
+40. The counts include the macros, and logic that synthesis moved across unit
+borders is counted under the top level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 62 20
+   :widths: 16 50 17 17
 
    * - Unit
      - Contents
      - First estimate (cells)
+     - synth-trial-iq32 (cells)
    * - ``rri_rename``
      - Decode input register (D), ``dec_ready`` register, 32 x 8 map with 12
        read ports and a debug read, R1 logic, R2 register
      - 6,000
+     - 4,346
    * - ``rri_freelist``
      - Commit-free input registers, 256-bit free vector, per-register stamps,
        free-register picks
      - 10,000
+     - 12,208
    * - ``rri_ckpt``
      - Branch input registers, head, tail and resolved bits, checkpoint row
        register, 12 checkpoint macros
      - 1,500
+     - 2,544
    * - ``rri_dispatch``
      - R2 logic (entry choice, port binding, dependency rows), reorder-buffer
        output registers
      - 4,000
+     - 182
    * - ``rri_iq``
      - ``IQ_DEPTH`` entries with payload, valid, issued and speculative bits,
-       dependency, woken and age matrices, four pickers, arbitration-stage
-       control
+       dependency and age matrices, woken vector, four pickers,
+       arbitration-stage control
      - 17,000
+     - 24,579
    * - ``rri_regfile``
      - Bank arbitration, write reservation, 8 register file macros
      - 3,000
+     - 1,163
    * - ``rri_operand``
      - Result input registers and bypass, availability scoreboard, 512-bit
        read crossbar, issue registers
      - 9,000
+     - 16,335
    * - ``rri_regport``
      - reg_clk request and acknowledge, clock crossing, control, status and
        counter registers, map debug read
      - 1,500
+     - 1,188
+   * - Top level
+     - Logic moved out of the units by synthesis
+     -
+     - 11,192
+   * - Total
+     -
+     - 52,000
+     - 73,741
+
+The two reset synchronizers (4 cells) make up the rest of the total. The
+issue queue, the free list and the operand unit are well above their
+estimates and together hold 53,122 cells at this depth. The dispatch unit
+keeps only its 124 reorder-buffer output flops and 58 other cells, and the
+rest of its logic is counted elsewhere.
 
 1.2 Wrappers and macros
 -----------------------
@@ -221,8 +248,9 @@ An op selected in cycle S moves through the issue stages as shown below.
      - Work
    * - S
      - Select
-     - Ready from the dependency and woken rows, oldest ready op for each
-       port. A granted ALU or branch op wakes its dependants at edge S.
+     - Ready from the dependency rows and the woken vector, oldest ready op
+       for each port. A granted ALU or branch op wakes its dependants at edge
+       S.
    * - S+1 (A)
      - Arbitrate
      - Payload read, bank arbitration and write reservation, replay or
@@ -361,6 +389,11 @@ The quiet window (``QUIET_CYCLES`` = 3) holds ``dec_ready`` low in cycles t+1,
 t+2 and t+3 after a mispredict on the pins in cycle t, whether or not the
 resolution starts a recovery. ``dec_ready`` is also low in reset (section 9).
 
+``iq_free_count`` counts the entries that a recovery flushes at edge X = t+1
+only from edge X+1 (section 6.2). It is then too low in cycle t+2 alone, and
+the ``dec_ready`` computed in that cycle is for cycle t+3, which the quiet
+window holds low anyway.
+
 4.6 Positions and the speculative bit
 -------------------------------------
 
@@ -466,7 +499,8 @@ The reorder buffer frees the old tag of each committed op with a destination,
 up to four a cycle. The ``rob_free`` inputs are registered at edge n and applied
 in cycle n+1, where they set their free bits at edge n+1. The free count of
 each bank is the population count of the registered vector and is exact in
-each cycle.
+each cycle. The total over the four banks feeds only the STATUS register and
+is registered (section 8).
 
 A checkpointed free vector alone leaks registers. A register that a commit frees
 after a checkpoint is taken, and that a wrong-path op then allocates, is
@@ -519,12 +553,20 @@ free. The rules are listed below.
      - The stamps equal to h are cleared. A stamp behind the head would
        otherwise read as after every live position.
    * - Recovery to c in cycle X
-     - Valid stamps after c + 1 are set to c + 1, which is the first
-       position that a new row can take. Frees in cycle X are stamped c + 1.
+     - Frees in cycle X are stamped c + 1, the tail after the cycle. No other
+       stamp changes.
    * - Restore in cycle X+1
      - The free vector becomes the union of row c's free part, the
        registers with a valid stamp after c and the registers freed in cycle
-       X+1. Frees in cycle X+1 are stamped c + 1.
+       X+1. Valid stamps after c + 1 are set to c + 1, which is the first
+       position that a new row can take. Frees in cycle X+1 are stamped
+       c + 1.
+
+The clamp to c + 1 works from the recovery position registered at edge X, so
+that its 256 compares start at a register. Clamping in cycle X+1 rather than
+in cycle X leaves the restored free vector the same, because the frees of
+cycle X already carry c + 1, and a head advance in cycle X+1 cannot reach a
+stamp after c.
 
 A free in the cycle of a checkpoint's R1 or row write is stamped with the
 position after that checkpoint and is restored correctly although the row
@@ -546,10 +588,12 @@ same edge, with ``rob_valid`` set for valid lanes when there is no recovery.
 
 The dependency row of lane k has bit j set when an enabled source tag of lane k
 equals the destination tag of entry j, entry j has a destination, and entry j
-stays valid after this cycle (it is valid and neither released nor flushed in
-this cycle). Entries given to older lanes of the same group are added in the
-same way. A source whose producer is not in the queue needs no wakeup. The
-written spec bit is ``spec_next`` of the R2 value.
+is valid in this cycle. Entries given to older lanes of the same group are
+added in the same way. An entry that is released or flushed at the same edge
+is not masked here, to keep the late arbitration result out of dispatch.
+The queue clears its bit as it writes the row instead (section 6.4). A source
+whose producer is not in the queue needs no wakeup. The written spec bit is
+``spec_next`` of the R2 value.
 
 6.2 Entry state
 ---------------
@@ -557,23 +601,31 @@ written spec bit is ``spec_next`` of the R2 value.
 Each entry holds a valid bit, an issued bit (selected and in flight), the spec
 bit, its port (2 bits), the payload (uid, opcode, class, immediate, source
 enables and tags, destination enable and tag, pos), a dependency row
-``dep[i][*]`` and a woken row ``woken[i][*]``. An age matrix orders the
+``dep[i][*]`` and a woken bit ``woken[i]``. The woken bit belongs to the entry
+as a producer and is shared by all its dependants. An age matrix orders the
 entries. An entry written at an edge is younger than every entry valid before
 it, the lanes of one group are ordered by lane, and a replayed entry keeps its
-age. ``iq_free_count`` is the registered count of invalid entries.
+age.
+
+``iq_free_count`` is the registered count of invalid entries. Entries released
+at an edge are counted at that edge, but entries flushed at an edge are
+counted one edge later, which keeps the recovery compare out of the count. The
+count is exact in every cycle other than the one after a flush.
 
 6.3 Select and wakeup
 ---------------------
 
-Entry i is ready when, for every j, ``dep[i][j]`` is clear or ``woken[i][j]``
-is set. In cycle S each port grants the oldest entry that is valid, not
-issued, ready and bound to that port. A granted entry sets its issued bit at
-edge S.
+Entry i is ready when, for every j, ``dep[i][j]`` is clear or ``woken[j]`` is
+set. In cycle S each port grants the oldest entry that is valid, not issued,
+ready and bound to that port. A granted entry sets its issued bit at edge S.
 
-A granted ALU or branch op j sets ``woken[*][j]`` at edge S, in rows written at
-that edge too, so its dependants can be selected in S+1. A multiply sets
-nothing at grant. Its dependants become ready when it is released (section
-6.4) and can be selected from S+3.
+A granted ALU or branch op in entry j sets ``woken[j]`` at edge S, so its
+dependants, rows written at that edge included, can be selected in S+1.
+``woken[j]`` is cleared at a replay or cancellation of entry j and when entry
+j is written again. It stays set after a release, when column j of the
+dependency matrix is already clear. A multiply sets nothing at grant. Its
+dependants become ready when it is released (section 6.4) and can be selected
+from S+3.
 
 6.4 Arbitration, replay, cancellation and release
 -------------------------------------------------
@@ -599,20 +651,23 @@ replay in the same cycle (section 7.2). The outcomes are listed below.
        cleared then.
    * - Replay or cancellation
      - The issued bit is cleared at edge A and the entry returns to the
-       queue with its age. ``woken[*][i]`` is cleared, which revokes its wakeup, so
-       a dependant selected in A is cancelled in A+1.
+       queue with its age. ``woken[i]`` is cleared, which revokes its wakeup,
+       so a dependant selected in A is cancelled in A+1.
 
-A cancellation therefore follows the wakeup chain one cycle at a time. Dispatch
-matches tags only against entries that stay valid, and the release clears the
-column in rows written in the same cycle, so a consumer never waits on the next
-occupant of a released entry.
+A cancellation therefore follows the wakeup chain one cycle at a time. When an
+entry leaves the queue, released or flushed, its column is cleared at that
+edge in every row, rows written at the same edge included. Dispatch never
+writes in a recovery cycle, so only a release can meet a written row. A
+consumer therefore never waits on the next occupant of an entry that has
+left.
 
 6.5 Flush
 ---------
 
 A recovery to c in cycle X invalidates at edge X the entries for which
-``flushed_by(spec, pos, c, head)`` holds. Each issue-stage register drops its
-op under the same condition in cycle X.
+``flushed_by(spec, pos, c, head)`` holds, and clears their columns of the
+dependency matrix. Each issue-stage register drops its op under the same
+condition in cycle X.
 
 7 Register file and operands
 ============================
@@ -663,10 +718,14 @@ that returned new data would need only two. A result with R at least S+3 has
 not been registered by edge S+3, and the execution cluster forwards it.
 
 The availability scoreboard ``avail`` has one bit a register. It is set at edge
-R+1 for each registered result and cleared at edge A for the destination of
-each op that passes arbitration, which also wipes a late write of a flushed
-op. After reset the 32 reset-map registers are set and the others are clear.
-``avail`` is sampled in S+2.
+R+1 for each registered result. It is cleared for the destination of each op
+that passes arbitration at edge A+1, one edge after the pass, from a
+registered pass and the read-stage payload. This keeps the late pass off the
+256 scoreboard flops. The earliest dependant samples ``avail`` in the
+producer's A+2, so it still sees the clear. A clear wins over a set at the
+same edge, and the clear also wipes a late write of a flushed op. After reset
+the 32 reset-map registers are set and the others are clear. ``avail`` is
+sampled in S+2.
 
 In S+3 each enabled source takes its value as shown below, newest first.
 
@@ -702,7 +761,7 @@ A late result of a flushed op cannot land on the value of the register's next
 owner. A flushed op was driven no later than cycle t+1, and its result arrives
 by cycle t+5 and is written at edge t+6. The register's next owner is renamed
 at edge t+5 at the earliest and passes arbitration at edge t+8 at the
-earliest, clearing ``avail`` after that write.
+earliest, clearing ``avail`` at edge t+9, after that write.
 
 8 Register port
 ===============
@@ -711,11 +770,15 @@ The configuration, status and counter registers and the map's debug window
 live in the core domain. The host's handshake, the register map and the
 timing at the pins are given in the interface specification (section 8).
 
-Every ``cfg_`` input is registered in reg_clk first. The registered request
-crosses to core_clk through ``rri_sync``. When the synchronized request is high
-and the core-side acknowledge flag is low, the core side performs the access in
-one cycle, loads its read-data register and sets the flag. It clears the flag
-when the synchronized request is low. The flag crosses back through an
+The ``cfg_`` inputs are registered in reg_clk first. ``cfg_we``, ``cfg_addr``
+and the two low bits of ``cfg_wdata``, which are all that CTRL takes, are
+loaded at the edge that registers a rising request. They are not reset, so
+they hold still for a core access under way when the reg domain resets. The
+registered request crosses to core_clk through ``rri_sync``. The core-side
+acknowledge flag follows the synchronized request one cycle late and is held
+low in a core reset. The access is performed in the one cycle in which the
+synchronized request is high and the flag is still low, and it loads the
+core read-data register. The flag crosses back through an
 ``rri_sync`` on reg_clk, and ``cfg_ack`` is a reg_clk register that follows
 the synchronized flag. ``cfg_ack`` is held low while the core domain is in
 reset as seen in reg_clk, through a third ``rri_sync`` of ``core_rst_n`` on
@@ -731,6 +794,15 @@ reg_clk flops and the ``cfg_ack`` register. ``cfg_ack`` therefore rises at the
 third reg_clk edge after the edge that registers ``cfg_req`` high, and falls at
 the third reg_clk edge after the edge that registers it low, when the core
 domain is out of reset.
+
+The free list registers its total of free registers, which keeps the sum off
+the path into the read data, and the register port delays the queue's free
+count and the live count by one cycle to match. The three STATUS fields
+therefore all show the cycle before the access. Each counter registers the
+events of a cycle before adding them, which keeps the issue and replay logic
+off the counter adders, so a counter lags its events by one cycle. The rules
+that follow at the port are given in the interface specification (section
+8.3).
 
 9 Resets
 ========
@@ -761,8 +833,9 @@ the pin rises. What each reset does alone is listed below.
        request outstanding across the reset is performed after the reset ends,
        because the host keeps ``cfg_req`` high until ``cfg_ack``.
    * - ``reg_rst_n``
-     - The ``cfg`` input registers, the acknowledge synchronizer,
-       ``cfg_ack`` and ``cfg_rdata`` are reset.
+     - The registered request, ``cfg_ack`` and ``cfg_rdata`` are reset. The
+       registers of ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and the
+       synchronizers are not.
      - The registered request falls, so the core side clears its flag. The
        core domain is otherwise unaffected.
 
@@ -788,25 +861,64 @@ four reg_clk edges, and at least three of them sample it clearly whatever its
 phase, and ``cfg_ack`` is always gated. The core side needs only two cycles to
 enter reset and one to clear its pipelines, which 36 cycles cover many times.
 
-A reg reset must clear the reg-domain registers and the core-side flag before
-the acknowledge synchronizer leaves reset. The request register is reset by the
-third reg_clk edge after the pin falls, at most 30 ns after the fall. The core
-sees the request fall and clears its flag within four core cycles, about 4.4
-ns, plus the 1.0 ns bound on the crossing. The acknowledge synchronizer stays
-in reset until two reg_clk edges after the pin rises, at least 50 ns after the
-fall. The first flag value it samples is therefore the cleared one.
+A reg reset must clear the request register and the core-side flag before
+``cfg_ack`` leaves reset. The request register is reset by the third reg_clk
+edge after the pin falls, at most 30 ns after the fall. The core sees the
+request fall and clears its flag within four core cycles, about 4.4 ns, plus
+the 1.0 ns bound on the crossing. ``cfg_ack`` is held in reset up to the
+second reg_clk edge after the pin rises. Its first sample after that is the
+flag as the acknowledge synchronizer took it at the first edge after the
+rise, at least 40 ns after the fall, which is the cleared flag.
 
 10 Sizing
 =========
 
 ``IQ_DEPTH`` is the sizing parameter of the partition. It is 40 in the plan,
 and 32 to 48 are allowed. The queue's matrices grow with the square of the
-depth and the rate does not depend on it. It moves area more than anything
-else. The cells are counted at the first synthesis, and ``IQ_DEPTH`` is then set
-within that range to come nearest 48,000 cells. Nothing is added to reach a
-size. The hold buffers at the macro inputs, the clock tree and the repair
-buffers come on top of that count. The count and the depth chosen are recorded
-in runs/.
+depth and the rate does not depend on it, so the depth moves area more than
+anything else. The cells were counted at the first synthesis, and
+``IQ_DEPTH`` was then set within that range to come nearest 48,000 cells.
+Nothing is added to reach a size. The hold buffers at the macro inputs, the
+clock tree and the repair buffers come on top of that count.
+
+The counts of the first syntheses are listed below, from the run record
+Trial synthesis at three queue depths (section 1). Cell counts include the
+20 macros, and the standard-cell area leaves them out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 22 34
+
+   * - Run
+     - ``IQ_DEPTH``
+     - Cells
+     - Standard-cell area (um²)
+   * - synth-trial-iq32
+     - 32
+     - 73,741
+     - 10,349.2
+   * - synth-trial-iq40
+     - 40
+     - 89,028
+     - 12,298.4
+   * - synth-trial-iq48
+     - 48
+     - 100,776
+     - 14,203.8
+   * - synth-iq40
+     - 40
+     - 87,123
+     - 12,151.9
+
+``IQ_DEPTH`` is therefore 32, the allowed depth nearest the plan. No allowed
+depth reaches the planned 48,000 cells, and the count at 32 is about half as
+large again. The free list (12,208 cells in synth-trial-iq32) and the operand
+unit (16,335) hardly change with the depth and together hold 28,543 cells. The
+queue grows by about 1,900 cells an entry from 32 to 40 entries and by about
+1,500 from 40 to 48. After later reductions of the RTL, the netlist placed in
+run place-194 (run synth-iq32-d) has 70,837 cells, still 48% above the plan.
+The per-unit counts of section 1.1 are those of synth-trial-iq32, the last run
+recorded by unit.
 
 11 Timing budgets
 =================
@@ -931,49 +1043,84 @@ and their windows are described in the clocking specification (section 3).
 ===============
 
 A SystemVerilog reference model of the function above comes before the RTL.
-Two Murphi models check the ownership rule of section 5.4 and the replay rule
-of section 6.4, at the smallest size at which their events collide. ``model/ownership.m`` holds rename,
-commit frees, branches, resolutions and recoveries, and checks that every
-physical register has exactly one owner or is free, that no register leaks and
-that the checkpoint queue cannot deadlock. ``model/issue.m`` holds the issue
-pipeline cycle by cycle with the dependency, woken and age matrices,
-arbitration, replay, cancellation, release and entry reuse, and checks that no
-operand is used before it exists and that no op starves. Each counterexample
-becomes a bench test.
+Two Murphi models, ``model/ownership.m`` and ``model/issue.m``, stand beside
+it and are run by ``make model``. A counterexample of a model becomes a
+testbench case.
 
 The self-checking testbench is written from this specification, apart from the
-RTL. It runs an execution-cluster model that checks each operand and each
-port rule against the reference model. The runs are listed below.
+RTL. It runs an execution-cluster model and a reorder-buffer model. In every
+run it checks the reorder-buffer outputs, each op on an issue port and each
+operand and forward flag against the reference model. It fails when a tag is
+allocated while another op holds it, when two results fall on one result port
+or one bank in a cycle, and when no op commits for 3,000 cycles. The runs are
+listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 26 74
 
    * - Run
      - Contents
-   * - ``test=workload``
-     - Sustained traffic without bank conflicts. It prints
+   * - ``+test=workload``
+     - Sustained traffic of four ALU ops a group, with dependency chains
+       across groups and no bank conflicts. It prints
        ``FIGURE renames_per_cycle`` and ``FIGURE issues_per_cycle`` over a
-       steady window of at least 2,000 cycles, where the specification's limit
-       is 4.0 for both, and gives the activity for power.
-   * - ``test=random``
-     - Random traffic with branches, recoveries, replays and bank conflicts,
-       with a drain check that 224 registers are free and none is held twice.
-   * - ``test=directed``
-     - The cases of the design review and each Murphi counterexample.
-   * - ``test=regport``
-     - Every register, the handshake and the counter rules.
-   * - ``test=reset_core``, ``test=reset_reg``
-     - Each reset alone in mid-traffic and an access in the first cycle after
-       it ends.
-   * - ``test=reset_min``
-     - Both resets at their minimum length, alone and together, from a random
-       state and in each cycle of a crossing transfer.
+       steady window of 2,000 cycles, where the specification's limit is 4.0
+       for both, and fails at the first cycle of the window with fewer than
+       four renames or issues. REPLAYS must read 0 afterwards. The
+       sign-off command's power check takes its switching activity from
+       this run on the final netlist.
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Random traffic in six phases with branches, recoveries, replays, bank
+       conflicts, commit holds and late results and resolutions of flushed
+       ops. Each phase ends with a drain check that 224 registers are free,
+       none is held twice and the map reads as the reference has it. STATUS is
+       read during traffic. At the end RENAMED, ISSUED and RECOVERIES are
+       checked against the testbench's counts, and REPLAYS must not read 0.
+   * - ``+test=regport``
+     - ID, CTRL, STATUS, the counters other than REPLAYS and every MAP entry,
+       writes to read-only and unmapped registers, both CTRL bits, a counter
+       clear with counting off and on, counting off during traffic, and
+       STATUS during traffic.
+   * - ``+test=reset_core``
+     - Four core resets in mid-traffic, each followed by a drain. Two have a
+       read outstanding across the reset, and two have a request in the first
+       reg_clk cycle after the pin rises.
+   * - ``+test=reset_reg``
+     - Four reg resets in mid-traffic, while the core runs on. Two have a read
+       outstanding across the reset, and two have a request in the reg_clk
+       cycle in which the pin rises.
+   * - ``+test=reset_min``
+     - A core reset, a reg reset and both together, each at its minimum
+       length, at each of 14 reg_clk offsets from the start of a read of ID
+       or STATUS, with traffic and a drain after some of the core resets.
+   * - ``+test=rename_cases``
+     - Dependency chains across groups at full rate, commit frees in recovery,
+       restore, row-build and row-write cycles, and bank pressure that empties
+       a bank. It fails when no free falls in one of those cycles, when no
+       second-round pick occurs or when no empty bank is skipped.
+   * - ``+test=issue_cases``
+     - Consumers of a multiply dispatched 0 to 10 cycles after it, a multiply
+       and ALU ops that meet on ``res3_``, consumers dispatched in their
+       producer's release cycle with the entry then reused, and dense
+       dependencies with multiplies. It fails when no multiply consumer issues
+       one cycle late or none two cycles late, when REPLAYS reads 0 after the
+       port-3 cases, or when no consumer is dispatched in a release cycle.
+   * - ``+test=branch_cases``
+     - One mispredict and then 40 branches, 32 branches live with a recovery
+       to the oldest and to a younger slot, late mispredicts of flushed
+       branches and nested recoveries, wrong-path groups waiting at decode
+       across a mispredict, and an op held in the queue while more than 32
+       branches resolve before a recovery. It fails when the queue never holds
+       32 live, when no late mispredict of a flushed branch arrives, when no
+       waiting group is withdrawn, or when fewer than 33 branches resolve
+       while the held op waits or none of them mispredicts.
 
-Beside these, a scan shift simulation passes a pattern through each chain, and
-a short four-state simulation checks that no control output is unknown after
-reset. What each run and model found, and what a model leaves out, is recorded
-in runs/.
+The testbench also holds the cases ``+test=stamp_cases`` and
+``+test=queue_cases``, which are not in the list of runs. A scan shift
+simulation that passes a pattern through each chain, and a short four-state
+simulation that checks that no control output is unknown after reset, are
+still to be added. What each run and model found is recorded in runs/.
 
 13 Kit update
 =============
