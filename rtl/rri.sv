@@ -5,7 +5,7 @@
 module rri
   import rri_pkg::*;
 #(
-  parameter int IQ_DEPTH = 40
+  parameter int IQ_DEPTH = 32
 ) (
   input  logic                      core_clk,
   input  logic                      reg_clk,
@@ -13,7 +13,10 @@ module rri
   input  logic                      reg_rst_n,
 
   input  logic                      scan_en,
+  // Read only by the chains that layout stitches
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]               scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [11:0]               scan_out,
 
   input  logic [LANES-1:0]          dec_valid,
@@ -324,7 +327,6 @@ module rri
   // ---------------------------------------------------------------------------
 
   logic [IQ_DEPTH-1:0]             iq_valid;
-  logic [IQ_DEPTH-1:0]             iq_stay;
   logic [IQ_DEPTH-1:0][TAG_W-1:0]  iq_dst_tag;
   logic [IQ_DEPTH-1:0]             iq_dst_en;
   logic [LANES-1:0]                wr_valid;
@@ -346,7 +348,6 @@ module rri
     .head         (ckpt_head),
     .head_adv     (head_adv),
     .iq_valid     (iq_valid),
-    .iq_stay      (iq_stay),
     .iq_dst_tag   (iq_dst_tag),
     .iq_dst_en    (iq_dst_en),
     .wr_valid     (wr_valid),
@@ -386,7 +387,6 @@ module rri
     .wr_dep        (wr_dep),
     .wr_spec       (wr_spec),
     .iq_valid      (iq_valid),
-    .iq_stay       (iq_stay),
     .iq_dst_tag    (iq_dst_tag),
     .iq_dst_en     (iq_dst_en),
     .iq_free_count (iq_free_count),

@@ -5,7 +5,7 @@
 module rri_dispatch
   import rri_pkg::*;
 #(
-  parameter int IQ_DEPTH = 40
+  parameter int IQ_DEPTH = 32
 ) (
   input  logic                              clk,
   input  logic                              rst,
@@ -18,7 +18,6 @@ module rri_dispatch
   input  logic                              head_adv,
 
   input  logic [IQ_DEPTH-1:0]               iq_valid,
-  input  logic [IQ_DEPTH-1:0]               iq_stay,
   input  logic [IQ_DEPTH-1:0][TAG_W-1:0]    iq_dst_tag,
   input  logic [IQ_DEPTH-1:0]               iq_dst_en,
 
@@ -97,7 +96,10 @@ module rri_dispatch
     end
     for (int k = 0; k < LANES; k++) begin
       wr_valid[k] = r2_valid[k] & ~recover;
-      wr_entry[k] = pick[lane_rank[k]];
+      wr_entry[k] = '0;
+      for (int n = 0; n < LANES; n++) begin
+        wr_entry[k] = wr_entry[k] | (pick[n] & {IQ_DEPTH{lane_rank[k] == 2'(n)}});
+      end
     end
   end
 
@@ -154,7 +156,7 @@ module rri_dispatch
   logic [LANES-1:0][IQ_DEPTH-1:0]     queue_match;
   logic [LANES-1:0][LANES-1:0]        lane_match;
 
-  // Producers already in the queue count only if they stay after this edge
+  // Producers already in the queue
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       for (int j = 0; j < IQ_DEPTH; j++) begin
@@ -181,9 +183,12 @@ module rri_dispatch
     end
   end
 
+  // A producer released at this edge is not masked here. The queue clears
+  // its column in the rows written at that edge, which keeps the late
+  // arbitration result off this path.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      wr_dep[k] = queue_match[k] & iq_stay;
+      wr_dep[k] = queue_match[k] & iq_valid;
       for (int m = 0; m < k; m++) begin
         wr_dep[k] = wr_dep[k] | (wr_entry[m] & {IQ_DEPTH{lane_match[k][m]}});
       end

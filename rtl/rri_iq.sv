@@ -5,7 +5,7 @@
 module rri_iq
   import rri_pkg::*;
 #(
-  parameter int IQ_DEPTH = 40
+  parameter int IQ_DEPTH = 32
 ) (
   input  logic                              clk,
   input  logic                              rst,
@@ -19,7 +19,6 @@ module rri_iq
   input  logic [LANES-1:0]                  wr_spec,
 
   output logic [IQ_DEPTH-1:0]               iq_valid,
-  output logic [IQ_DEPTH-1:0]               iq_stay,
   output logic [IQ_DEPTH-1:0][TAG_W-1:0]    iq_dst_tag,
   output logic [IQ_DEPTH-1:0]               iq_dst_en,
   output logic [$clog2(IQ_DEPTH+1)-1:0]     iq_free_count,
@@ -122,7 +121,7 @@ module rri_iq
   logic [IQ_DEPTH-1:0]                valid;
   logic [IQ_DEPTH-1:0]                issued;
   logic [IQ_DEPTH-1:0][IQ_DEPTH-1:0]  dep;
-  logic [IQ_DEPTH-1:0][IQ_DEPTH-1:0]  woken;
+  logic [IQ_DEPTH-1:0]                woken;
   logic [IQ_DEPTH-1:0][IQ_DEPTH-1:0]  age;
   logic [IQ_DEPTH-1:0][IQ_DEPTH-1:0]  older_same_port;
   logic [IQ_DEPTH-1:0]                ready;
@@ -134,7 +133,7 @@ module rri_iq
   // Ready rows (the diagonal of dep is held at zero)
   always_comb begin
     for (int i = 0; i < IQ_DEPTH; i++) begin
-      ready[i] = &(~dep[i] | woken[i]);
+      ready[i] = &(~dep[i] | woken);
     end
   end
 
@@ -291,33 +290,54 @@ module rri_iq
   end
 
   // ---------------------------------------------------------------------------
-  // Dependency, woken and age matrices
+  // Woken vector
+  // ---------------------------------------------------------------------------
+
+  // A single-cycle grant wakes every dependant of its entry. A replay or
+  // cancel takes the wakeup back, and a new occupant starts without one.
+  always_ff @(posedge clk) begin
+    woken <= wakeup | (woken & ~revoke & ~write);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Dependency and age matrices
   // ---------------------------------------------------------------------------
 
   // A column is cleared when its entry leaves, in rows written at the same
-  // edge too. A single-cycle grant sets its woken column in every row, rows
-  // written at the same edge included, and a replay or cancel clears it.
-  // Lanes take entries in increasing order, so of two entries written
-  // together the lower one is older.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < IQ_DEPTH; i++) begin
-      for (int j = 0; j < IQ_DEPTH; j++) begin
-        if (j == i) begin
-          dep[i][j] <= 1'b0;
-        end
-        else if (write[i]) begin
-          dep[i][j] <= write_dep[i][j] & ~leave[j];
-        end
-        else begin
-          dep[i][j] <= dep[i][j] & ~leave[j];
+  // edge too. Lanes take entries in increasing order, so of two entries
+  // written together the lower one is older. Flops hold only the bits that
+  // are read: dep off the diagonal and age above it.
+  for (genvar i = 0; i < IQ_DEPTH; i++) begin : g_row
+    for (genvar j = 0; j < IQ_DEPTH; j++) begin : g_col
+      if (j == i) begin : g_self
+        assign dep[i][j] = 1'b0;
+        assign age[i][j] = 1'b0;
+      end
+      else begin : g_pair
+        logic depends;
+
+        always_ff @(posedge clk) begin
+          if (write[i]) begin
+            depends <= write_dep[i][j] & ~leave[j];
+          end
+          else begin
+            depends <= depends & ~leave[j];
+          end
         end
 
-        if (j != i) begin
-          woken[i][j] <= wakeup[j] | (woken[i][j] & ~revoke[j] & ~write[i]);
-        end
+        assign dep[i][j] = depends;
 
-        if (j > i) begin
-          age[i][j] <= write[j] | (age[i][j] & ~write[i]);
+        if (j > i) begin : g_upper
+          logic older;
+
+          always_ff @(posedge clk) begin
+            older <= write[j] | (older & ~write[i]);
+          end
+
+          assign age[i][j] = older;
+        end
+        else begin : g_lower
+          assign age[i][j] = 1'b0;
         end
       end
     end
@@ -394,7 +414,6 @@ module rri_iq
   // ---------------------------------------------------------------------------
 
   assign iq_valid = valid;
-  assign iq_stay  = valid & ~leave;
 
   always_comb begin
     for (int i = 0; i < IQ_DEPTH; i++) begin

@@ -37,7 +37,10 @@ package rri_pkg;
   // Functional class
   // ---------------------------------------------------------------------------
 
+  // ALU ops are decoded as neither branch nor multiply
+  /* verilator lint_off UNUSEDPARAM */
   localparam logic [CLS_W-1:0] CLS_ALU    = 2'd0;
+  /* verilator lint_on UNUSEDPARAM */
   localparam logic [CLS_W-1:0] CLS_BRANCH = 2'd1;
   localparam logic [CLS_W-1:0] CLS_MUL    = 2'd2;
 

@@ -205,7 +205,9 @@ module rri_regfile
   // ---------------------------------------------------------------------------
 
   // Each order runs the oldest-first allocation on the fit table, one mux a
-  // position, and the age order picks one result
+  // position, and the age order picks one result. The mux is an AND-OR over
+  // every subset, because an indexed read of the row, narrowed to the
+  // subsets reachable at a position, leaves synthesis an index out of range.
   logic [ORDERS-1:0][PORTS-1:0]  order_pass;
 
   always_comb begin
@@ -216,7 +218,10 @@ module rri_regfile
       passed = '0;
       for (int position = 0; position < PORTS; position++) begin
         k                    = int'(ORDER[order][position]);
-        order_pass[order][k] = fit[k][passed];
+        order_pass[order][k] = 1'b0;
+        for (int m = 0; m < SUBSETS; m++) begin
+          order_pass[order][k] = order_pass[order][k] | (fit[k][m] & (passed == PORTS'(m)));
+        end
         passed[k]            = order_pass[order][k];
       end
     end

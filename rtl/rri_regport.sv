@@ -5,7 +5,7 @@
 module rri_regport
   import rri_pkg::*;
 #(
-  parameter  int IQ_DEPTH = 40,
+  parameter  int IQ_DEPTH = 32,
   localparam int IQ_CNT_W = $clog2(IQ_DEPTH + 1)
 ) (
   input  logic                core_clk,
@@ -109,15 +109,15 @@ module rri_regport
     .q   (request_core)
   );
 
+  // The flag follows the request one cycle late, so an access is the first
+  // cycle of a request outside reset
   assign access = request_core & ~ack_flag;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       ack_flag <= 1'b0;
-    end else if (access) begin
-      ack_flag <= 1'b1;
-    end else if (~request_core) begin
-      ack_flag <= 1'b0;
+    end else begin
+      ack_flag <= request_core;
     end
   end
 
@@ -144,14 +144,38 @@ module rri_regport
   // Event counters
   // ---------------------------------------------------------------------------
 
+  logic                      counting;
+  logic [2:0]                renamed_q;
+  logic [2:0]                issued_q;
+  logic [2:0]                replays_q;
+  logic                      recover_q;
   logic [COUNTERS-1:0][2:0]  increment;
   logic [COUNTERS-1:0][31:0] counter;
 
-  assign increment[CYCLES]     = 3'd1;
-  assign increment[RENAMED]    = renamed_count;
-  assign increment[ISSUED]     = issue_count;
-  assign increment[REPLAYS]    = replay_count;
-  assign increment[RECOVERIES] = 3'(recover);
+  // Events are registered before they are added, which keeps the issue and
+  // replay logic off the counter adders, so a counter lags by one cycle. A
+  // clear also drops the events still held, as they came before it.
+  always_ff @(posedge core_clk) begin
+    if (core_rst | clear | ~count_en) begin
+      counting  <= 1'b0;
+      renamed_q <= '0;
+      issued_q  <= '0;
+      replays_q <= '0;
+      recover_q <= 1'b0;
+    end else begin
+      counting  <= 1'b1;
+      renamed_q <= renamed_count;
+      issued_q  <= issue_count;
+      replays_q <= replay_count;
+      recover_q <= recover;
+    end
+  end
+
+  assign increment[CYCLES]     = 3'(counting);
+  assign increment[RENAMED]    = renamed_q;
+  assign increment[ISSUED]     = issued_q;
+  assign increment[REPLAYS]    = replays_q;
+  assign increment[RECOVERIES] = 3'(recover_q);
 
   // The clear wins over an increment in the same cycle
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
@@ -159,7 +183,7 @@ module rri_regport
     logic        gclk;
     logic [31:0] value;
 
-    assign enable = core_rst | clear | (count_en & (|increment[index]));
+    assign enable = core_rst | clear | (|increment[index]);
 
     rri_clock_gate u_gate (
       .clk     (core_clk),

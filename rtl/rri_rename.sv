@@ -5,7 +5,7 @@
 module rri_rename
   import rri_pkg::*;
 #(
-  parameter  int IQ_DEPTH = 40,
+  parameter  int IQ_DEPTH = 32,
   localparam int IQ_CNT_W = $clog2(IQ_DEPTH + 1)
 ) (
   input  logic                          clk,
