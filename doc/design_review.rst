@@ -59,8 +59,9 @@ this table claims none of them.
        written with bit 7 set. N then takes entry 7, and C waits on N while N
        may wait on C.
      - High
-     - Dispatch matches only entries that stay valid, and the release clears
-       the column in rows written at the same edge.
+     - Dispatch matches only valid entries, and a release or flush clears
+       the producer's column in every row, rows written at the same edge
+       included.
      - ``model/issue.m``, ``+test=issue_cases`` with consumers dispatched in
        their producer's release cycle and the entry reused, under the
        progress watchdog of every run
