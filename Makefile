@@ -199,7 +199,7 @@ SUBMAKE := $(MAKE) --no-print-directory
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	$(call ci_check,function,signoff run signoff/rri.toml --only lock$(comma)design$(comma)bench)
+	$(call ci_check,function,signoff run signoff/rri.toml --only lock$(comma)design$(comma)bench$(comma)mutants)
 	$(call ci_check,synthesis,$(SUBMAKE) synth)
 	$(call ci_check,placement,$(SUBMAKE) $(PLACED_DEF))
 	$(call ci_check,equivalence,$(SUBMAKE) equivalence-placed)
