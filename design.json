@@ -60,7 +60,9 @@
       "+test=reset_min",
       "+test=rename_cases",
       "+test=issue_cases",
-      "+test=branch_cases"
+      "+test=branch_cases",
+      "+test=stamp_cases",
+      "+test=queue_cases"
     ],
     "timescale": "1ns/1ps"
   },

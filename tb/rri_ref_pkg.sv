@@ -157,6 +157,11 @@ package rri_ref_pkg;
     int                   cover_full_queue;
     int                   cover_recovery_full_queue;
     int                   cover_max_live;
+    logic [PHYS_REGS-1:0] cover_stamp_restored;
+    logic [PHYS_REGS-1:0] cover_held_restored;
+
+    // Positions c+1 of the restores that each register was held through, since its last free
+    logic [63:0]          held_restore_pos [PHYS_REGS];
 
     // Errors
     int                   errors;
@@ -186,6 +191,8 @@ package rri_ref_pkg;
       cover_full_queue          = 0;
       cover_recovery_full_queue = 0;
       cover_max_live            = 0;
+      cover_stamp_restored      = '0;
+      cover_held_restored       = '0;
     endfunction
 
     function void fail(string message);
@@ -325,8 +332,9 @@ package rri_ref_pkg;
       end
       stamp_valid = '0;
       for (int t = 0; t < PHYS_REGS; t++) begin
-        stamp[t]         = '0;
-        pending_owner[t] = -1;
+        stamp[t]            = '0;
+        pending_owner[t]    = -1;
+        held_restore_pos[t] = '0;
       end
       bank_start = '0;
       for (int k = 0; k < LANES; k++) begin
@@ -379,6 +387,18 @@ package rri_ref_pkg;
 
     function bit pos_after(logic [POS_W-1:0] a, logic [POS_W-1:0] b);
       return pos_offset(a, head) > pos_offset(b, head);
+    endfunction
+
+    // No run of span positions, cyclically, without a marked one
+    function bit marks_within(logic [63:0] marks, int span);
+      int gap;
+      gap = 0;
+      if (marks == '0) return 1'b0;
+      for (int i = 0; i < 128; i++) begin
+        gap = marks[i % 64] ? 0 : gap + 1;
+        if (gap >= span) return 1'b0;
+      end
+      return 1'b1;
     endfunction
 
     // The branch that the resolution registered now recovers to, or -1
@@ -670,7 +690,10 @@ package rri_ref_pkg;
       if (restore_q) begin
         free_next = row_free[restore_pos[SLOT_W-1:0]];
         for (int t = 0; t < PHYS_REGS; t++) begin
-          if (stamp_valid[t] && pos_after(stamp[t], restore_pos)) free_next[t] = 1'b1;
+          if (stamp_valid[t] && pos_after(stamp[t], restore_pos)) begin
+            if (!free_next[t]) cover_stamp_restored[t] = 1'b1;
+            free_next[t] = 1'b1;
+          end
         end
       end else begin
         free_next = free & ~alloc;
@@ -682,6 +705,17 @@ package rri_ref_pkg;
             fail($sformatf("commit free of tag %02x that no op owns", free_q_tag[k]));
           end
           pending_owner[free_q_tag[k]] = -1;
+        end
+      end
+
+      // Restores that a stale stamp of a held register would show in, at most
+      // 32 positions apart, so that one of them lies after any stamp value
+      for (int t = 0; t < PHYS_REGS; t++) begin
+        if (free_next[t]) begin
+          held_restore_pos[t] = '0;
+        end else if (restore_q) begin
+          held_restore_pos[t][restore_pos + 1'b1] = 1'b1;
+          if (marks_within(held_restore_pos[t], 32)) cover_held_restored[t] = 1'b1;
         end
       end
 

@@ -139,8 +139,8 @@ module rri_tb;
     end
     $display("run: %0d core cycles, %0d ops renamed, %0d issued, %0d recoveries, %0d core resets",
              cycle, total_renamed, total_issued, total_recoveries, core_resets);
-    $display("run: dec_ready required high in %0d cycles (%0d at the queue limit)",
-             cover_ready_armed, cover_ready_edge);
+    $display("run: dec_ready required high in %0d cycles (%0d at the queue limit), low for the queue in %0d",
+             cover_ready_armed, cover_ready_edge, cover_ready_short);
     if (fail_count != 0) begin
       $display("BENCH FAIL: %0d errors, first at %s", fail_count, first_fail);
     end else begin
@@ -310,8 +310,10 @@ module rri_tb;
   int               flushed_now [$];
   int               cover_ready_armed;
   int               cover_ready_edge;
+  int               cover_ready_short;
   int               cover_mul_consumer [5];
   int               cover_release_dispatch;
+  int               cover_release_wait;
 
   // Workload window
   int               window_start;
@@ -862,6 +864,7 @@ module rri_tb;
     logic [DATA_W-1:0] value;
     int               producer;
     int               r;
+    int               release_edge;
     string            name;
     name     = $sformatf("port %0d uid %0d src%0d", p, model.ops[serial].uid, which + 1);
     en       = (which == 0) ? model.ops[serial].src1_en : model.ops[serial].src2_en;
@@ -906,9 +909,14 @@ module rri_tb;
       end
     end
 
-    // Consumers of a multiply around its result cycle, and dispatch in the
-    // producer's release cycle
+    // Consumers of a multiply around its result cycle, dispatch in the
+    // producer's release cycle, and consumers that were written by the
+    // producer's release edge and still waited eight cycles after it
     if (producer >= 0 && model.ops[producer].issued) begin
+      release_edge = model.ops[producer].issue_cycle - (model.ops[producer].cls == CLS_MUL ? 2 : 3);
+      if (model.ops[serial].rob_cycle - 1 <= release_edge && cycle - release_edge >= 8) begin
+        cover_release_wait++;
+      end
       if (model.ops[producer].cls == CLS_MUL && cycle - r >= -1 && cycle - r <= 3) begin
         cover_mul_consumer[cycle - r + 1]++;
       end
@@ -1150,8 +1158,10 @@ module rri_tb;
   // ---------------------------------------------------------------------------
 
   // Issues up to this cycle fix the releases up to e_{cycle-3}, so occupancy is
-  // settled for cycle n = cycle-2. The count is taken from the larger of n and n-1,
-  // which allows the registered free count one cycle of lag.
+  // settled for cycle n = cycle-2. iq_free_count in cycle n counts the entries
+  // invalid in cycle n, so the queue term decides dec_ready in n+1 both ways
+  // whenever the other terms allow it. Next to a recovery the count from the
+  // pins is not exact, but the quiet window holds dec_ready low there.
   function automatic void check_ready_high();
     int n;
     int occupied;
@@ -1172,16 +1182,23 @@ module rri_tb;
       fail($sformatf("the queue holds %0d ops in cycle %0d, more than its %0d entries",
                      occupancy[n], n, iq_depth));
     end
-    occupied = (occupancy[n] > occupancy[n-1]) ? occupancy[n] : occupancy[n-1];
-    if (history_running[n-1] != 0 && history_running[n+1] != 0 && history_ready_allowed[n] != 0 &&
-        iq_depth - occupied >= history_lanes[n] + LANES) begin
-      cover_ready_armed++;
-      if (iq_depth - occupied == history_lanes[n] + LANES) cover_ready_edge++;
-    end
-    if (history_running[n-1] != 0 && history_running[n+1] != 0 && history_ready_allowed[n] != 0 &&
-        iq_depth - occupied >= history_lanes[n] + LANES && history_ready[n+1] == 0) begin
-      fail($sformatf("dec_ready low in cycle %0d with every condition met (queue free >= %0d, %0d needed)",
-                     n + 1, iq_depth - occupied, history_lanes[n] + LANES));
+    occupied = occupancy[n];
+    if (iq_depth != 0 && history_running[n-1] != 0 && history_running[n+1] != 0 &&
+        history_ready_allowed[n] != 0) begin
+      if (iq_depth - occupied >= history_lanes[n] + LANES) begin
+        cover_ready_armed++;
+        if (iq_depth - occupied == history_lanes[n] + LANES) cover_ready_edge++;
+        if (history_ready[n+1] == 0) begin
+          fail($sformatf("dec_ready low in cycle %0d with every condition met (queue free %0d, %0d needed)",
+                         n + 1, iq_depth - occupied, history_lanes[n] + LANES));
+        end
+      end else begin
+        cover_ready_short++;
+        if (history_ready[n+1] != 0) begin
+          fail($sformatf("dec_ready high in cycle %0d with the queue short (queue free %0d, %0d needed)",
+                         n + 1, iq_depth - occupied, history_lanes[n] + LANES));
+        end
+      end
     end
   endfunction
 
@@ -1523,25 +1540,43 @@ module rri_tb;
     end
   endfunction
 
-  // Status fields must match the reference in some cycle of the access
+  // Free queue entries in the cycle after c, as history_free counts cycles
+  function automatic int queue_free_at(int c);
+    if (c + 1 < 0 || c + 1 >= occupancy.size()) return -1;
+    return iq_depth - occupancy[c + 1];
+  endfunction
+
+  // Ops killed in the issue stages are counted until the recovery edge, and
+  // flushed entries are counted free one edge late, so the queue count from
+  // the pins is not exact next to a recovery
+  function automatic bit near_recovery(int c);
+    return history_at(history_recoveries, c + 3) != history_at(history_recoveries, c - 3);
+  endfunction
+
+  // Status fields must match the reference in one cycle around the core
+  // access, which lies about 35 ns (the acknowledge crossing) before the host
+  // sees cfg_ack
   task automatic check_status_live();
     logic [31:0] data;
     bit          found;
+    int          back;
     cfg_read(8'h02, data);
+    wait_cycles(3);
+    back  = int'(35.0 / period_ns);
     found = 1'b0;
-    for (int c = last_start; c <= last_end; c++) begin
+    for (int c = last_end - back - 2; c <= last_end - back + 3; c++) begin
       if (history_at(history_free, c) == int'(data[8:0]) &&
-          history_at(history_live, c) == int'(data[29:24])) begin
+          history_at(history_live, c) == int'(data[29:24]) &&
+          (queue_free_at(c) == int'(data[21:16]) || near_recovery(c))) begin
         found = 1'b1;
       end
     end
     if (!found) begin
-      fail($sformatf("STATUS %08x matches no cycle of the access (free %0d..%0d, live %0d..%0d)",
-                     data, history_at(history_free, last_start), history_at(history_free, last_end),
-                     history_at(history_live, last_start), history_at(history_live, last_end)));
-      for (int c = last_start - 3; c <= last_end; c++) begin
-        $display("  cycle %0d: free %0d, live %0d", c + 1, history_at(history_free, c),
-                 history_at(history_live, c));
+      fail($sformatf("STATUS %08x matches no cycle from %0d to %0d, where the access samples it",
+                     data, last_end - back - 1, last_end - back + 4));
+      for (int c = last_end - back - 2; c <= last_end - back + 3; c++) begin
+        $display("  cycle %0d: free %0d, queue %0d, live %0d", c + 1, history_at(history_free, c),
+                 queue_free_at(c), history_at(history_live, c));
       end
     end
   endtask
@@ -1888,19 +1923,15 @@ module rri_tb;
     end
   endtask
 
-  // Groups whose last destination lands in bank 0, from the given rotating start
-  function automatic void put_bank_groups(int count, int start);
+  // Groups whose last destination lands in the target bank, from the given
+  // rotating start: k destinations from start s end in bank s+k-1
+  function automatic void put_bank_groups(int count, int start, int target = 0);
     int    k;
     int    arch;
     lane_op_t [3:0] lanes;
     arch = 0;
     for (int g = 0; g < count; g++) begin
-      case ((start + g) % BANKS)
-        0:       k = 1;
-        1:       k = 4;
-        2:       k = 3;
-        default: k = 2;
-      endcase
+      k = (target - (start + g) % BANKS + BANKS) % BANKS + 1;
       lanes = '0;
       for (int lane = 0; lane < k; lane++) begin
         lanes[lane] = (lane == k - 1) ? fill(arch) : alu(31, 31, -1);
@@ -1976,6 +2007,149 @@ module rri_tb;
     end
     if (model.cover_second_round == 0 || model.cover_bank_skipped == 0) begin
       fail("coverage: no second-round pick or no empty bank skipped");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Free stamps
+  // ---------------------------------------------------------------------------
+
+  // Branches that keep x0..x30 mapped while the positions pass more than a
+  // full wrap, with a recovery every spacing branches
+  function automatic void put_branch_stream(int count, int spacing);
+    for (int g = 0; g < count; g++) begin
+      put_group(branch(-1, g % spacing == spacing - 1), alu(31, 31, -1), no_op(), no_op());
+    end
+  endfunction
+
+  // x0..x31 are overwritten with commits held, then a correct branch waits on
+  // a multiply chain and a mispredict waits on the branch's source. Commits
+  // resume only after the mispredict is renamed, so every old tag is freed
+  // after its checkpoint, and the head moves before the recovery.
+  function automatic void put_free_window();
+    put_knob(KNOB_COMMIT, COMMIT_HOLD);
+    for (int g = 0; g < 8; g++) begin
+      put_group(fill(4 * g), fill(4 * g + 1), fill(4 * g + 2), fill(4 * g + 3));
+    end
+    for (int g = 0; g < 3; g++) begin
+      put_group(mul(1, 1, 2), mul(1, 1, 2), mul(1, 1, 2), mul(1, 1, 2));
+    end
+    put_group(branch(1, 1'b0), mul(3, 1, 2), mul(3, 3, 2), no_op());
+    put_knob(KNOB_COMMIT_HOLD, 8);
+    put_group(branch(3, 1'b1), no_op(), no_op(), no_op());
+    put_drain();
+  endfunction
+
+  // Stamp cases: for each bank the committed map is moved into the bank, first
+  // at its lowest free registers and then, after the bank runs empty with
+  // commits held, at its highest. Each map is held through recoveries at every
+  // position, then freed after a checkpoint and restored.
+  task automatic run_stamp_cases();
+    commit_mode       = COMMIT_FULL;
+    commit_after_hold = COMMIT_FULL;
+    front_stop        = 1'b0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int round = 0; round < 2; round++) begin
+        put_bank_groups(31, int'(model.bank_start), bank);
+        put_drain();
+        wait_script();
+        check_drained(4);
+        if (round == 1) begin
+          put_knob(KNOB_COMMIT, COMMIT_HOLD);
+          put_bank_groups(model.bank_free(bank), int'(model.bank_start), bank);
+          put_knob(KNOB_COMMIT, COMMIT_FULL);
+          put_drain();
+          wait_script();
+          check_drained(4);
+        end
+        put_branch_stream(72, 12);
+        put_drain();
+        wait_script();
+        check_drained(4);
+        put_free_window();
+        wait_script();
+        check_drained(ARCH_REGS);
+      end
+    end
+
+    $display("stamp cases: registers freed by their stamp at a restore %0d, held through restores 32 apart %0d",
+             $countones(model.cover_stamp_restored), $countones(model.cover_held_restored));
+    $display("stamp cases: recoveries %0d", model.cover_recoveries);
+    if ($countones(model.cover_stamp_restored) < 240 || $countones(model.cover_held_restored) < 224) begin
+      fail("coverage: fewer than 240 registers freed by their stamp, or 224 held through restores");
+    end
+  endtask
+
+  // One reuse case. A multiply chain on x9 holds back a ladder of consumers
+  // (x20..x27), each reading the consumer before it and a producer (x12..x19)
+  // of its own group or of one of the three groups before. Producers have no
+  // waiting sources, so they are released before, at or after their
+  // consumers' dispatch edge, while the consumers wait. Producers thin out
+  // along the ladder, so the queue fills up to its last entry, and released
+  // entries are reused by later ops in any order. Every later consumer
+  // depends on the waiting ones, so a dependency left on a released entry
+  // would sooner or later wait on a new occupant that waits on it.
+  function automatic void put_reuse_case(int length, int mul_percent);
+    lane_op_t [3:0] lanes;
+    int             last;
+    int             producer;
+    int             consumer;
+    int             group_of [8];
+    int             source;
+    int             back;
+    for (int g = 0; g < 2 + length / 6; g++) begin
+      put_group(mul(9, 9, 10), mul(9, 9, 10), mul(9, 9, 10), mul(9, 9, 10));
+    end
+    last     = 9;
+    producer = 0;
+    consumer = 0;
+    for (int i = 0; i < 8; i++) group_of[i] = -10;
+    for (int g = 0; g < length; g++) begin
+      lanes = '0;
+      for (int k = 0; k < LANES; k++) begin
+        if (g < length - 4 && (g == 0 || chance(g < length / 2 ? 60 : 30))) begin
+          lanes[k] = chance(mul_percent) ? mul(12 + producer, 2, -1) : alu(12 + producer, 2, -1);
+          group_of[producer] = g;
+          producer = (producer + 1) % 8;
+        end else begin
+          // A producer two or three groups back is released at about this dispatch edge
+          back   = chance(50) ? 2 + pick(2) : pick(4);
+          source = pick(8);
+          for (int i = 0; i < 8; i++) begin
+            if (group_of[i] == g - back) source = i;
+          end
+          lanes[k] = alu(20 + consumer, last, 12 + source);
+          last     = 20 + consumer;
+          consumer = (consumer + 1) % 8;
+        end
+      end
+      put_group(lanes[0], lanes[1], lanes[2], lanes[3]);
+    end
+    for (int g = 0; g < 3; g++) begin
+      put_group(alu(4, last, -1), alu(5, last, 4), mul(6, last, -1), alu(7, 5, last));
+    end
+  endfunction
+
+  // Queue cases: reuse cases of every shape, with STATUS read while the queue
+  // is nearly full
+  task automatic run_queue_cases();
+    commit_mode = COMMIT_FULL;
+    front_stop  = 1'b0;
+    max_cycles = 150000;
+    for (int n = 0; n < 640; n++) begin
+      put_reuse_case(8 + pick(16), n % 4 * 10);
+      if (n % 8 == 7) begin
+        put_drain();
+        while (!script_done()) check_status_live();
+        check_drained(2);
+      end
+    end
+    $display("queue cases: dec_ready low for the queue in %0d cycles, high at the limit in %0d",
+             cover_ready_short, cover_ready_edge);
+    $display("queue cases: operands still waited for eight cycles after their producer's release: %0d",
+             cover_release_wait);
+    if (cover_ready_short == 0 || cover_ready_edge == 0 || cover_release_wait < 2000) begin
+      fail("coverage: the queue never limited dec_ready, or fewer than 2000 operands waited past a release");
     end
   endtask
 
@@ -2222,7 +2396,9 @@ module rri_tb;
     cover_wait_low         = 0;
     cover_ready_armed      = 0;
     cover_ready_edge       = 0;
+    cover_ready_short      = 0;
     cover_release_dispatch = 0;
+    cover_release_wait     = 0;
     for (int i = 0; i < 5; i++) cover_mul_consumer[i] = 0;
     commit_mode       = COMMIT_FULL;
     commit_hold_left  = 0;
@@ -2269,6 +2445,8 @@ module rri_tb;
       "rename_cases":  run_rename_cases();
       "issue_cases":   run_issue_cases();
       "branch_cases":  run_branch_cases();
+      "stamp_cases":   run_stamp_cases();
+      "queue_cases":   run_queue_cases();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
