@@ -11,3 +11,4 @@ place-193-repair,2026-12-23,detail_place,32,79839,41.2,0.0,-7.5,0.0996,-,11704.7
 synth-iq32-d,2026-12-23,synthesis,32,70837,-426.0,-467.2,-,-,-,9888.9,-
 place-194-raw,2026-12-23,detail_place,32,79039,-207.5,-91.0,-8.4,0.0995,-,11458.4,41.8
 place-194,2026-12-23,detail_place,32,78979,40.6,0.0,-8.4,0.0995,-,11507.6,42.0
+ci-a52f722,2026-12-23,detail_place,32,78979,40.6,0.0,-8.4,0.0995,-,11507.6,42.0

@@ -22,15 +22,16 @@ measurement, with the run that made it. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1111 ps, 33 ps uncertainty, 5% OCV | +40.6 ps worst slack after placement, ideal clocks | place-194 |
+| core_clk setup at SS, 0.63 V, 100 C | 1111 ps, 33 ps uncertainty, 5% OCV | +40.6 ps worst slack after placement, ideal clocks | place-194, repeated by ci-a52f722 |
 | Hold at SS and FF | 8 ps uncertainty | not measured: no clock tree yet | - |
-| Size | about 48,000 cells | 70,837 cells at IQ_DEPTH = 32 | synth-iq32-d |
+| Size | about 48,000 cells | 70,837 cells at IQ_DEPTH = 32, 1.5 times the plan | synth-iq32-d, ci-a52f722 |
 | Queue depth | 32 to 48, nearest the planned size | 32 (73,741 cells at 32, 89,028 at 40) | synth-trial-iq32, -iq40 |
 | Sustained renames a cycle | 4.0 | 4.000 over 2,000 cycles | bench `+test=workload` |
 | Sustained issues a cycle | 4.0 | 4.000 over 2,000 cycles | bench `+test=workload` |
 | Utilization of the L | 46% of the area that macros, halos and the notch leave | 42.0% placed (about 46% expected routed) | place-194 |
 | SLVT share | at most 25% of cells | 13.7% | place-194 |
 | Scan | 12 balanced chains | 12 chains within one flop, lockup latches at clock changes | place-194 |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | CI run of a52f722 |
 | Macro area | 2,689.7 to 2,689.9 um2 | 2,689.8 um2 (8 x 234.08 + 12 x 68.096) | floorplan |
 | Static IR drop | 2% per rail | not measured: no routed database | - |
 | Port budgets, skew at port registers | specification's limits | not measured: no clock tree | - |
@@ -39,8 +40,10 @@ measurement, with the run that made it. Runs are described in `runs/`.
 ## Status
 
 The design is not signed off. The RTL of every unit is written, passes the
-top-level testbench in all ten runs and is proved equal to the placed
-netlist. The flow runs through detailed placement on the L outline, with the
+top-level testbench in all twelve runs and is proved equal to the placed
+netlist. Four mutants still survive (the queue's free-entry sum, a
+second-round bank pick of bank 0, one age-matrix update and the R2 register's
+clock-gate enable) and need better tests. The flow runs through detailed placement on the L outline, with the
 scan chains stitched and timing met at the slow corner with ideal clocks.
 Clock trees, routing, the fast corner, power, IR drop and the decks have not
 run yet, and the ECO for the kit update has not started. The cell count is
