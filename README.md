@@ -43,7 +43,10 @@ The design is not signed off. The RTL of every unit is written, passes the
 top-level testbench in all twelve runs and is proved equal to the placed
 netlist. Four mutants still survive (the queue's free-entry sum, a
 second-round bank pick of bank 0, one age-matrix update and the R2 register's
-clock-gate enable) and need better tests. The flow runs through detailed placement on the L outline, with the
+clock-gate enable) and need better tests. A variant of the issue-pipeline
+model shows that multiplies booking one bank every second cycle can keep
+replaying the oldest ALU op (`model/README.rst`, case C); the rule that would
+prevent it is not yet in the specification or the RTL. The flow runs through detailed placement on the L outline, with the
 scan chains stitched and timing met at the slow corner with ideal clocks.
 Clock trees, routing, the fast corner, power, IR drop and the decks have not
 run yet, and the ECO for the kit update has not started. The cell count is
