@@ -5,7 +5,9 @@
 # Included by the top Makefile, which sets BUILD, STAMPS, RTL_FILES, SDC_FUNC,
 # SS_LIBS, IQ_DEPTH and the stage stamps named below.
 
-THREADS ?= 4
+# The router's results repeat exactly only at one thread count, and every
+# layout stage hashes its command line, so the count is pinned here
+THREADS ?= 8
 
 # -----------------------------------------------------------------------------
 # Layout
@@ -91,6 +93,10 @@ $(BUILD)/equivalence/placed/pass: $(STAMPS)/equivalence-placed.hash
 	$(call equivalence,$(@D),$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
 	@touch $@
 
+$(BUILD)/equivalence/final/pass: $(STAMPS)/equivalence-final.hash
+	$(call equivalence,$(@D),$(FINAL_NETLIST),$(SYNTH_DIR)/stages)
+	@touch $@
+
 # -----------------------------------------------------------------------------
 # Four-state simulation
 # -----------------------------------------------------------------------------
@@ -115,6 +121,44 @@ $(SIM_DIR)/pass: $(STAMPS)/sim.hash
 	  echo "PASS $$words"; \
 	done < <($(BENCH_PLUSARGS)); \
 	test $$index -gt 0
+	@touch $@
+
+# -----------------------------------------------------------------------------
+# Unknown outputs after reset
+# -----------------------------------------------------------------------------
+
+# One four-state run of tb/xcheck from X, on the RTL with the macro models and
+# the kit's clock gate model. XCHECK_RTL lets a changed copy of the RTL run.
+XCHECK_DIR   := $(BUILD)/xcheck
+XCHECK_RTL   ?= $(RTL_FILES)
+XCHECK_FILES := tb/xcheck/xcheck_tb.sv
+
+$(XCHECK_DIR)/pass: $(STAMPS)/xcheck.hash
+	@rm -rf $(XCHECK_DIR)
+	@mkdir -p $(XCHECK_DIR)
+	@poppy sim --threads $(THREADS) --timescale 1ns/1ps --top xcheck_tb \
+	  $(XCHECK_RTL) $(BENCH_MODELS) $(XCHECK_FILES) $(BENCH_PERIOD) > $(XCHECK_DIR)/run.log 2>&1 \
+	  && grep -v '^poppy: ' $(XCHECK_DIR)/run.log | tail -1 | grep -qx 'XCHECK PASS' \
+	  && ! grep -q 'XCHECK FAIL' $(XCHECK_DIR)/run.log \
+	  || { echo "FAIL xcheck ($(XCHECK_DIR)/run.log)"; tail -25 $(XCHECK_DIR)/run.log; exit 1; }
+	@grep '^checked' $(XCHECK_DIR)/run.log
+	@touch $@
+
+# -----------------------------------------------------------------------------
+# Scan shift in four states
+# -----------------------------------------------------------------------------
+
+# The scan testbench again from X, on the cell models and chain header that
+# the scan rule wrote, so that an unknown scan_out fails the compare
+$(SCAN_DIR)/four_state.pass: $(SCAN_DIR)/pass
+	@rm -f $@
+	@poppy sim --threads $(THREADS) --timescale 1ns/1ps --top scan_shift_tb +incdir+$(SCAN_DIR) \
+	  $(SCAN_DIR)/cells.v $(SCAN_DIR)/physical.v $(BENCH_MODELS) $(SCAN_NETLIST) tb/scan/scan_shift_tb.sv \
+	  > $(SCAN_DIR)/four_state.log 2>&1 \
+	  && grep -v '^poppy: ' $(SCAN_DIR)/four_state.log | tail -1 | grep -qx 'SCAN PASS' \
+	  && ! grep -q 'SCAN FAIL' $(SCAN_DIR)/four_state.log \
+	  || { echo "FAIL scan in four states ($(SCAN_DIR)/four_state.log)"; tail -20 $(SCAN_DIR)/four_state.log; exit 1; }
+	@grep -c '^chain .* mismatches 0$$' $(SCAN_DIR)/four_state.log | sed 's/$$/ chains pass in four states/'
 	@touch $@
 
 # -----------------------------------------------------------------------------
