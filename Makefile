@@ -75,8 +75,17 @@ BENCH_PLUSARGS := python3 -c 'import json; [print(words) for words in json.load(
 
 PLACED_DEF     ?= $(BUILD)/layout/3_place.def
 PLACED_NETLIST ?= $(BUILD)/layout/3_place.v
-FINAL_DEF      ?= $(BUILD)/layout/rri.def
-FINAL_GDS      ?= $(BUILD)/layout/rri.gds
+FINAL_DEF      ?= $(BUILD)/layout/final.def
+FINAL_GDS      ?= $(BUILD)/layout/final.gds
+
+# -----------------------------------------------------------------------------
+# Scan netlist
+# -----------------------------------------------------------------------------
+
+# The routed netlist holds the stitched chains with the tree and repair cells
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_DIR     := $(BUILD)/scan
+SCAN_LIBS    := $(filter-out $(MACRO_LIBS),$(SS_LIBS))
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -103,6 +112,7 @@ $(SYNTH_SOURCES): $(SYNTH_NETLIST) ;
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(filter-out $(SDC_SHIFT),$(SDC_FILES)) tools/synth.tcl,$(IQ_DEPTH) $(SS_LIBS) $(SLVT_MAX_PCT)))
 $(eval $(call content_stamp,equivalence-synth,$(SYNTH_NETLIST) $(SYNTH_SOURCES),$(EQ_WALL_S) $(EQ_LIBS)))
 $(eval $(call content_stamp,equivalence-placed,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(SYNTH_SOURCES),$(EQ_WALL_S) $(EQ_LIBS)))
+$(eval $(call content_stamp,equivalence-final,$(FINAL_NETLIST) $(SYNTH_NETLIST) $(SYNTH_SOURCES),$(EQ_WALL_S) $(EQ_LIBS)))
 $(eval $(call content_stamp,bench,$(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES),$(BENCH_TOP)))
 $(eval $(call content_stamp,bench-runs,design.json,$(BENCH_PERIOD)))
 $(eval $(call content_stamp,sim,design.json $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES),$(BENCH_PERIOD)))
@@ -111,13 +121,15 @@ $(eval $(call content_stamp,sim,design.json $(RTL_FILES) $(BENCH_MODELS) $(BENCH
 # Synthesis and equivalence
 # -----------------------------------------------------------------------------
 
-.PHONY: synth equivalence equivalence-placed sim
+.PHONY: synth equivalence equivalence-placed equivalence-final sim
 
 synth: $(SYNTH_NETLIST)
 
 equivalence: $(BUILD)/equivalence/synth/pass
 
 equivalence-placed: $(BUILD)/equivalence/placed/pass
+
+equivalence-final: $(BUILD)/equivalence/final/pass
 
 sim: $(SIM_DIR)/pass
 
@@ -163,6 +175,25 @@ $(BENCH_DIR)/pass: $(BENCH_BIN) $(STAMPS)/bench-runs.hash
 	@touch $@
 
 # -----------------------------------------------------------------------------
+# Scan shift and unknown outputs after reset
+# -----------------------------------------------------------------------------
+
+$(eval $(call content_stamp,scan,$(SCAN_NETLIST) tb/scan/scan_shift.py tb/scan/scan_shift_tb.sv $(BENCH_MODELS),$(SCAN_LIBS)))
+$(eval $(call content_stamp,xcheck,$(XCHECK_RTL) $(BENCH_MODELS) $(XCHECK_FILES),$(BENCH_PERIOD)))
+
+.PHONY: scan xcheck
+
+scan: $(SCAN_DIR)/pass $(SCAN_DIR)/four_state.pass
+
+xcheck: $(XCHECK_DIR)/pass
+
+$(SCAN_DIR)/pass: $(STAMPS)/scan.hash
+	@rm -rf $(SCAN_DIR)
+	@python3 tb/scan/scan_shift.py --netlist $(SCAN_NETLIST) --out $(SCAN_DIR) \
+	  --liberty $(SCAN_LIBS) --models $(BENCH_MODELS) --threads $(THREADS)
+	@touch $@
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
@@ -172,9 +203,21 @@ $(BENCH_DIR)/pass: $(BENCH_BIN) $(STAMPS)/bench-runs.hash
 early: $(PLACED_DEF)
 	signoff run signoff/rri.toml --early $(PLACED_DEF)
 
-# The whole sign-off, outside CI; it takes about an hour
+# The whole sign-off, outside CI: the project's own checks of what the
+# sign-off command does not measure, then the command itself in every mode
+# and corner. Each own check runs even after another failed and leaves one
+# line in $(OWN_DIR)/results.txt.
+OWN_DIR := $(BUILD)/own
+
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	@rm -rf $(OWN_DIR)
+	@mkdir -p $(OWN_DIR)
+	$(call own_check,scan,$(SUBMAKE) scan)
+	$(call own_check,xcheck,$(SUBMAKE) xcheck)
+	$(call own_check,routed,$(SUBMAKE) routed-check)
+	$(call own_check,port-skew,$(SUBMAKE) port-skew)
 	signoff run signoff/rri.toml
+	@! grep -q '^FAIL' $(OWN_DIR)/results.txt
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -183,6 +226,15 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 # Each check runs even after another failed, and leaves one line, PASS or
 # FAIL, in $(CI_DIR)/results.txt.  $(call ci_check,NAME,COMMAND)
 CI_DIR := $(BUILD)/ci
+
+define own_check
+	@echo "-- $(1)"; \
+	if $(2) > $(OWN_DIR)/$(1).log 2>&1; then \
+	  echo "PASS $(1)" | tee -a $(OWN_DIR)/results.txt; \
+	else \
+	  echo "FAIL $(1)" | tee -a $(OWN_DIR)/results.txt; tail -40 $(OWN_DIR)/$(1).log; \
+	fi
+endef
 
 define ci_check
 	@echo "-- $(1)"; \
@@ -200,11 +252,16 @@ ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	$(call ci_check,function,signoff run signoff/rri.toml --only lock$(comma)design$(comma)bench$(comma)mutants)
+	$(call ci_check,xcheck,$(SUBMAKE) xcheck)
 	$(call ci_check,synthesis,$(SUBMAKE) synth)
-	$(call ci_check,placement,$(SUBMAKE) $(PLACED_DEF))
-	$(call ci_check,equivalence,$(SUBMAKE) equivalence-placed)
+	$(call ci_check,layout,$(SUBMAKE) layout)
+	$(call ci_check,equivalence,$(SUBMAKE) equivalence-final)
 	$(call ci_check,early,$(SUBMAKE) early)
 	$(call ci_check,floorplan,$(SUBMAKE) floorplan-check)
+	$(call ci_check,routed,$(SUBMAKE) routed-check)
+	$(call ci_check,port-skew,$(SUBMAKE) port-skew)
+	$(call ci_check,scan,$(SUBMAKE) scan)
+	$(call ci_check,check-tests,$(SUBMAKE) check-tests)
 	@! grep -q '^FAIL' $(CI_DIR)/results.txt
 
 # -----------------------------------------------------------------------------

@@ -86,6 +86,31 @@ proc load_stage {stage} {
   set_dont_use $::dont_use_cells
 }
 
+# From the clock tree on, setup is repaired at SS and hold at FF, 0.77 V, 0 C
+proc read_corner_liberty {flavours} {
+  global platform_dir
+  set lib_dir $platform_dir/lib/NLDM
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach flavour $flavours {
+      set vt [dict get {R RVT L LVT SL SLVT} $flavour]
+      foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                     SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $vt $tag]
+      }
+    }
+    read_liberty -corner $corner $lib_dir/fakeram_32x46.lib
+    read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
+  }
+}
+
+proc load_stage_corners {stage} {
+  global layout_dir
+  read_db $layout_dir/$stage.odb
+  read_corner_liberty [flavours_of_block]
+  set_dont_use $::dont_use_cells
+}
+
 # The scan enable stays free of case analysis, so that the enable tree and
 # the shift paths are timed and repaired with the functional paths. An
 # object that the SDC names and the netlist lacks stops the stage, because
@@ -127,6 +152,7 @@ proc check_constraints {stitched} {
   set faults {}
   set section {}
   set excused 0
+  set unloaded 0
   foreach line [split $report \n] {
     if {[string trim $line] eq ""} continue
     if {[regexp {^Warning: (.*)$} $line -> section]} {
@@ -148,6 +174,8 @@ proc check_constraints {stitched} {
       lappend faults "unconstrained endpoint $name is no pin or port"
     } elseif {[get_property $pin slack_max] ne "INF"} {
       incr excused
+    } elseif {[unloaded_input $name]} {
+      incr unloaded
     } elseif {!$stitched && [regexp {^(.*)/SI$} $name -> inst_name]
               && [[[$block findInst $inst_name] findITerm SI] getNet] eq "NULL"} {
       incr excused
@@ -159,7 +187,19 @@ proc check_constraints {stitched} {
     puts [join [lrange $faults 0 19] \n]
     error "[llength $faults] constraint faults, the first: [lindex $faults 0]"
   }
-  puts "constraints: every endpoint timed ($excused listed by check_setup and timed by an exception or not yet stitched)"
+  puts "constraints: every endpoint timed ($excused listed by check_setup and timed by an exception or not yet stitched,\
+    $unloaded input ports that drive nothing)"
+}
+
+# An input port that no cell reads starts and ends at itself. The register
+# port's write data has such bits, since CTRL holds fewer than 32.
+proc unloaded_input {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+    return 0
+  }
+  set net [$bterm getNet]
+  expr {$net eq "NULL" || [llength [$net getITerms]] == 0}
 }
 
 # Each supply net's shapes form one grid, and every supply pin is on the
@@ -274,4 +314,101 @@ proc report_l_utilization {stage} {
   }
   puts [format "%-14s cells %6d  cell area %9.1f um2  free L %9.1f um2  utilization %5.1f %%" \
     $stage $count $cells $free [expr {100.0 * $cells / $free}]]
+}
+
+# Threshold mix against the SLVT limit
+proc report_threshold_mix {} {
+  set flavours {L 0 R 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}
+        && ![string match DECAP* [$master getName]] && ![string match FILLER* [$master getName]]
+        && [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+      dict incr flavours $flavour
+    }
+  }
+  set standard [tcl::mathop::+ {*}[dict values $flavours]]
+  set shares [dict map {flavour count} $flavours { expr {100.0 * $count / $standard} }]
+  set slvt_share [dict get $shares SL]
+  puts [format "threshold mix   LVT %5.1f %%  RVT %5.1f %%  SLVT %5.1f %%" \
+    [dict get $shares L] [dict get $shares R] $slvt_share]
+  if {$slvt_share > $::slvt_max_share} {
+    error [format "SLVT cells are %.1f %% of the standard cells, over %.1f %%" $slvt_share $::slvt_max_share]
+  }
+}
+
+# Extraction reaches the timer through a SPEF, read for each corner; the kit
+# has one set of extraction rules
+proc extract_for_timing {name} {
+  global layout_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $layout_dir/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $layout_dir/$name.spef
+  }
+}
+
+# Every port that switches must meet a buffer or an inverter of its own
+# before any logic, flop or second load. Ports where the netlist joins logic
+# directly get a dont_touch buffer beside them, so that no repair takes it
+# out again. Clock ports are left to the tree.
+proc buffer_logic_ports {master skip} {
+  set block [ord::get_db_block]
+  set lib_master [[ord::get_db] findMaster $master]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $skip} continue
+    set pins [$net getITerms]
+    if {![llength $pins]} continue
+    set plain 1
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach pin $pins {
+        if {![regexp {^(BUF|INV)} [[[$pin getInst] getMaster] getName]]} {
+          set plain 0
+        }
+      }
+    } else {
+      foreach pin $pins {
+        if {[$pin isOutputSignal] && ![regexp {^(BUF|INV)} [[[$pin getInst] getMaster] getName]]} {
+          set plain 0
+        }
+      }
+      if {[llength [$net getBTerms]] > 1 || [llength $pins] > 1} {
+        set plain 0
+      }
+    }
+    if {$plain} continue
+
+    set name "port_buffer_[string map {[ _ ] {}} [$bterm getName]]"
+    set buffer [odb::dbInst_create $block $lib_master $name]
+    set inner [odb::dbNet_create $block "${name}_net"]
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} {
+        set input $pin
+      } elseif {[$pin isOutputSignal]} {
+        set output $pin
+      }
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $inner
+      }
+      $input connect $net
+      $output connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      $input connect $net
+      $output connect $inner
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+    incr added
+  }
+  global_connect
+  puts "port buffers added: $added"
 }

@@ -39,23 +39,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set enable_net [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]
 puts "scan enable port load pins: [llength [$enable_net getITerms]]"
 
-# Threshold mix against the SLVT limit
-set flavours {L 0 R 0 SL 0}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}
-      && [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
-    dict incr flavours $flavour
-  }
-}
-set standard [tcl::mathop::+ {*}[dict values $flavours]]
-set shares [dict map {flavour count} $flavours { expr {100.0 * $count / $standard} }]
-set slvt_share [dict get $shares SL]
-puts [format "threshold mix   LVT %5.1f %%  RVT %5.1f %%  SLVT %5.1f %%" \
-  [dict get $shares L] [dict get $shares R] $slvt_share]
-if {$slvt_share > $slvt_max_share} {
-  error [format "SLVT cells are %.1f %% of the standard cells, over %.1f %%" $slvt_share $slvt_max_share]
-}
+report_threshold_mix
 
 check_supplies
 check_unique_names

@@ -17,14 +17,21 @@ PNR             ?= openroad -threads $(LAYOUT_THREADS) -no_splash -no_init -exit
 
 PICTURE_RUN     ?= openroad -no_splash -no_init -exit
 PICTURE_PNG     ?= doc/layout.png
-PICTURE_WIDTH   ?= 400
+PICTURE_WIDTH   ?= 800
 
-LAYOUT_STAGES   := floorplan power_grid scan_swap global_place scan_stitch detail_place
+LAYOUT_STAGES   := floorplan power_grid scan_swap global_place scan_stitch detail_place cts \
+                   global_route detail_route eco final
 LAYOUT_COMMON   := $(LAYOUT_FLOW)/common.tcl $(LAYOUT_FLOW)/settings.tcl
+
+# Routed stage that the final views take
+LAYOUT_FINAL_FROM ?= eco
 
 # Results that the rest of the build takes from the layout
 PLACED_DEF      := $(LAYOUT_DIR)/detail_place.def
 PLACED_NETLIST  := $(LAYOUT_DIR)/detail_place.v
+FINAL_DEF       := $(LAYOUT_DIR)/final.def
+FINAL_NETLIST   := $(LAYOUT_DIR)/final.v
+FINAL_GDS       := $(LAYOUT_DIR)/final.gds
 
 # -----------------------------------------------------------------------------
 # Inputs and extra results of each stage
@@ -36,8 +43,14 @@ layout_inputs_scan_swap    := $(LAYOUT_DIR)/power_grid.odb
 layout_inputs_global_place := $(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_SDC_DEPS)
 layout_inputs_scan_stitch  := $(LAYOUT_DIR)/global_place.odb
 layout_inputs_detail_place := $(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_SDC_DEPS)
+layout_inputs_cts          := $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_SDC_DEPS)
+layout_inputs_global_route := $(LAYOUT_DIR)/cts.odb $(LAYOUT_SDC_DEPS)
+layout_inputs_detail_route := $(LAYOUT_DIR)/global_route.odb $(LAYOUT_SDC_DEPS)
+layout_inputs_eco          := $(LAYOUT_DIR)/detail_route.odb $(LAYOUT_SDC_DEPS)
+layout_inputs_final        := $(LAYOUT_DIR)/$(LAYOUT_FINAL_FROM).odb $(LAYOUT_SDC_DEPS)
 
 layout_extra_detail_place  := $(PLACED_NETLIST)
+layout_extra_final         := $(FINAL_NETLIST)
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -52,16 +65,18 @@ $(LAYOUT_DIR)/$(1).inputs: $(LAYOUT_FLOW)/$(1).tcl $(LAYOUT_COMMON) $(layout_inp
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@{ sha256sum $$(filter-out layout-force,$$^); \
 	   echo "router: $$(PNR)"; \
-	   echo "die size: $$(LAYOUT_DIE_SIZE)"; } > $$@.new
+	   echo "die size: $$(LAYOUT_DIE_SIZE)"; \
+	   echo "final from: $$(LAYOUT_FINAL_FROM)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def $(layout_extra_$(1)) &: $(LAYOUT_DIR)/$(1).inputs
 	@echo "layout: $(1) ($(LAYOUT_DIR)/logs/$(1).log)"
 	@LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
 	 LAYOUT_THREADS=$$(LAYOUT_THREADS) LAYOUT_DIE_SIZE=$$(LAYOUT_DIE_SIZE) \
+	 LAYOUT_FINAL_FROM=$(LAYOUT_FINAL_FROM) \
 	 $$(PNR) $(LAYOUT_FLOW)/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 || \
 	 { tail -20 $(LAYOUT_DIR)/logs/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def; exit 1; }
-	@grep -h -E '^$(1) +cells|^worst slack|^tns|^scan flops|^bounding box' $(LAYOUT_DIR)/logs/$(1).log || true
+	@grep -h -E '^$(1) +cells|^worst slack|^tns|^scan flops|^bounding box|^clock tree cells|^router violations|^antenna violations|^eco cells' $(LAYOUT_DIR)/logs/$(1).log || true
 
 .PHONY: layout-$(1)
 layout-$(1): $(LAYOUT_DIR)/$(1).odb
@@ -69,16 +84,38 @@ endef
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-.PHONY: layout layout-force layout-picture floorplan-check layout-clean
+.PHONY: layout layout-force layout-picture floorplan-check routed-check port-skew check-tests layout-clean
 layout-force:
 
-layout: layout-detail_place
+layout: layout-final $(FINAL_GDS)
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+# Standard cells from the kit's GDS of each threshold flavour; the SRAM
+# models have no drawn layout and stay empty cells
+GDS_RUN          ?= $(or $(PYTHON_EXE),python3)
+GDS_LEFS          = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                    $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                    $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS         = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_BLACK_BOXES  := fakeram_32x46|fakeregfile_64x64
+
+$(FINAL_GDS): $(FINAL_DEF) $(LAYOUT_FLOW)/stream_gds.py
+	@echo "layout: gds ($(LAYOUT_DIR)/logs/gds.log)"
+	@rm -f $@
+	@$(GDS_RUN) $(LAYOUT_FLOW)/stream_gds.py --def $< --top rri --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
+	  --black-box '$(GDS_BLACK_BOXES)' --out $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 || \
+	  { grep -v '^Warning: No mapping' $(LAYOUT_DIR)/logs/gds.log | tail -20; rm -f $@; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/logs/gds.log
 
 # -----------------------------------------------------------------------------
 # Picture and floorplan check
 # -----------------------------------------------------------------------------
 
-$(PICTURE_PNG): $(PLACED_DEF) $(LAYOUT_FLOW)/picture.tcl $(LAYOUT_FLOW)/settings.tcl
+$(PICTURE_PNG): $(FINAL_DEF) $(LAYOUT_FLOW)/picture.tcl $(LAYOUT_FLOW)/settings.tcl
 	@mkdir -p $(dir $@) $(LAYOUT_DIR)/logs
 	@rm -f $@
 	@PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
@@ -94,3 +131,34 @@ floorplan-check: $(PLACED_DEF)
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
+
+# -----------------------------------------------------------------------------
+# Routed checks
+# -----------------------------------------------------------------------------
+
+# Floorplan, cell and scan targets on the routed layout
+routed-check: $(FINAL_DEF)
+	python3 $(LAYOUT_FLOW)/check_floorplan.py --stage routed --def $< --settings $(LAYOUT_FLOW)/settings.tcl \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+# Clock arrival at the port registers, at the slow and the fast corner, on
+# the final stage's extracted wires
+PORT_SKEW_STAGE ?= final
+PORT_SKEW_SPEF  ?= $(LAYOUT_DIR)/$(PORT_SKEW_STAGE).spef
+
+port-skew: $(LAYOUT_DIR)/$(PORT_SKEW_STAGE).odb $(LAYOUT_FLOW)/port_skew.tcl
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@for corner in slow fast; do \
+	  log=$(LAYOUT_DIR)/logs/port_skew_$$corner.log; status=0; \
+	  LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	  PORT_SKEW_STAGE=$(PORT_SKEW_STAGE) PORT_SKEW_CORNER=$$corner PORT_SKEW_SPEF=$(PORT_SKEW_SPEF) \
+	    $(PNR) $(LAYOUT_FLOW)/port_skew.tcl > $$log 2>&1 || status=$$?; \
+	  grep -E '^(port skew|parasitics|clock tree|group|[a-z_]+ +(core|reg)_clk|(core|reg)_clk |PASS|FAIL|  [+-])' $$log || true; \
+	  if [ $$status -ne 0 ]; then echo "port skew failed at the $$corner corner ($$log)"; exit 1; fi; \
+	done
+
+# Each layout check on good and broken layouts
+check-tests: $(PLACED_DEF) $(LAYOUT_DIR)/cts.odb
+	PNR="$(PNR)" LAYOUT_SDC=$(LAYOUT_SDC) CHECK_DEF=$(PLACED_DEF) CHECK_PLACED_DIR=$(LAYOUT_DIR) \
+	  CHECK_TREE_DIR=$(LAYOUT_DIR) CHECK_TREE_STAGE=cts CHECK_WORK=$(BUILD)/chk/tests \
+	  python3 $(LAYOUT_FLOW)/tests/test_checks.py

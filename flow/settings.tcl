@@ -97,6 +97,11 @@ set grid_pin_layer M9
 
 set place_density  0.62
 
+# Buffer for ports that the netlist joins to logic directly; the clock ports
+# get the root of their tree instead
+set port_buffer    BUFx4_ASAP7_75t_R
+set clock_ports    {core_clk reg_clk}
+
 # The specification's limit on SLVT cells, in percent of standard cells,
 # which the threshold swaps of setup repair must keep
 set slvt_max_share 25.0
@@ -116,9 +121,52 @@ set lockup_master      DLLx1_ASAP7_75t_R
 set sync_first_stage   *stage1*
 
 # -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+# LVT buffers keep the insertion delay short. Clock wires are estimated on M5,
+# where the tree is routed, rather than with the platform's mean wire. Times
+# are in ps.
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_wire_layer    M5
+set clock_max_skew      30
+set clock_max_slew      60
+set clock_ndr           root_only
+
+# Clock pins of the macros, which join the register tree after it is built
+set macro_clock_pin_names {clk rclk wclk}
+
+# Setup is aimed a little past the clock after the tree, for the routing to
+# come. Hold keeps a few ps over the uncertainty for the extracted wires.
+set setup_margin_cts    10
+set hold_margin         5
+
+# -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
 set min_routing_layer        M2
 set max_routing_layer        M7
 set min_clock_routing_layer  M4
+
+# Share of each layer's tracks that global routing leaves to the detailed
+# router, the platform's value
+set routing_adjustment       0.25
+
+# Setup repair on global routes aims at the clock itself; the extracted wires
+# read a little better than the estimates
+set setup_margin_route       0
+
+# The routed database is repaired on its own extracted wires, with a few ps
+# of hold in hand against sign-off's extraction
+set hold_margin_eco          5
+set setup_margin_eco         0
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+
+# One set per threshold flavour, since rows change implant where the cells do
+set filler_cells   {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -11,7 +11,7 @@ patience = 3
 
 # The final layout, without its suffix; -D layout=PATH judges another
 [vars]
-layout = "build/layout/rri"
+layout = "build/layout/final"
 
 [files]
 synth = "build/synth/rri.v"
@@ -87,8 +87,31 @@ reason = "request fields are loaded with the rising request and read after it is
 # Power
 # -----------------------------------------------------------------------------
 
-# Feed points on the M9 mesh are provisional until the power grid is built.
-# They will be listed here as sources.VDD and sources.VSS, each point
-# [layer, x, y] in um on a strap of its net, outside the notch.
+# Supply bumps stand on a 43.2 um grid in a checkerboard of VDD and VSS,
+# starting at (0, 21.6) um, none over the notch. A bump's 16 um pad covers
+# 16 um of the one M9 strap of its net below it, which is fed at five points
+# 4 um apart. Each row below is one bump.
 [power]
 mode = "func"
+sources.VDD = [
+  ["M9", 9.36, 13.6], ["M9", 9.36, 17.6], ["M9", 9.36, 21.6], ["M9", 9.36, 25.6], ["M9", 9.36, 29.6],
+  ["M9", 9.36, 100.0], ["M9", 9.36, 104.0], ["M9", 9.36, 108.0], ["M9", 9.36, 112.0], ["M9", 9.36, 116.0],
+  ["M9", 52.56, 56.8], ["M9", 52.56, 60.8], ["M9", 52.56, 64.8], ["M9", 52.56, 68.8], ["M9", 52.56, 72.8],
+  ["M9", 52.56, 143.2], ["M9", 52.56, 147.2], ["M9", 52.56, 151.2], ["M9", 52.56, 155.2], ["M9", 52.56, 159.2],
+  ["M9", 95.76, 13.6], ["M9", 95.76, 17.6], ["M9", 95.76, 21.6], ["M9", 95.76, 25.6], ["M9", 95.76, 29.6],
+  ["M9", 95.76, 100.0], ["M9", 95.76, 104.0], ["M9", 95.76, 108.0], ["M9", 95.76, 112.0], ["M9", 95.76, 116.0],
+  ["M9", 138.96, 56.8], ["M9", 138.96, 60.8], ["M9", 138.96, 64.8], ["M9", 138.96, 68.8], ["M9", 138.96, 72.8],
+  ["M9", 182.16, 13.6], ["M9", 182.16, 17.6], ["M9", 182.16, 21.6], ["M9", 182.16, 25.6], ["M9", 182.16, 29.6],
+  ["M9", 182.16, 100.0], ["M9", 182.16, 104.0], ["M9", 182.16, 108.0], ["M9", 182.16, 112.0], ["M9", 182.16, 116.0],
+]
+sources.VSS = [
+  ["M9", 6.16, 56.8], ["M9", 6.16, 60.8], ["M9", 6.16, 64.8], ["M9", 6.16, 68.8], ["M9", 6.16, 72.8],
+  ["M9", 6.16, 143.2], ["M9", 6.16, 147.2], ["M9", 6.16, 151.2], ["M9", 6.16, 155.2], ["M9", 6.16, 159.2],
+  ["M9", 49.36, 13.6], ["M9", 49.36, 17.6], ["M9", 49.36, 21.6], ["M9", 49.36, 25.6], ["M9", 49.36, 29.6],
+  ["M9", 49.36, 100.0], ["M9", 49.36, 104.0], ["M9", 49.36, 108.0], ["M9", 49.36, 112.0], ["M9", 49.36, 116.0],
+  ["M9", 92.56, 56.8], ["M9", 92.56, 60.8], ["M9", 92.56, 64.8], ["M9", 92.56, 68.8], ["M9", 92.56, 72.8],
+  ["M9", 92.56, 143.2], ["M9", 92.56, 147.2], ["M9", 92.56, 151.2], ["M9", 92.56, 155.2], ["M9", 92.56, 159.2],
+  ["M9", 135.76, 13.6], ["M9", 135.76, 17.6], ["M9", 135.76, 21.6], ["M9", 135.76, 25.6], ["M9", 135.76, 29.6],
+  ["M9", 135.76, 100.0], ["M9", 135.76, 104.0], ["M9", 135.76, 108.0], ["M9", 135.76, 112.0], ["M9", 135.76, 116.0],
+  ["M9", 178.96, 56.8], ["M9", 178.96, 60.8], ["M9", 178.96, 64.8], ["M9", 178.96, 68.8], ["M9", 178.96, 72.8],
+]

@@ -1,0 +1,212 @@
+# -----------------------------------------------------------------------------
+# cts.tcl  Clock trees and post-tree repair of rri
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage_corners detail_place
+read_constraints
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# -----------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well ahead of the registers around them. Their clock pins leave the clock
+# net here and join the register tree's nearest leaf once it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $macro_clock_pin_names} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend macro_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "macro clock pins taken off the clock nets: [llength $macro_clock_pins]"
+
+# -----------------------------------------------------------------------------
+# Trees
+# -----------------------------------------------------------------------------
+
+set_wire_rc -clock -layer $clock_wire_layer
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr $clock_ndr
+
+# -----------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# -----------------------------------------------------------------------------
+
+# Leaves are nets that drive flop clock pins and that no clock gate precedes,
+# so they carry the free-running clock at the registers' polarity
+proc ungated_leaves {net_name} {
+  set block [ord::get_db_block]
+  set frontier [list [$block findNet $net_name]]
+  set leaves {}
+  while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      if {[$master isSequential]} {
+        if {[string match {*DFF*} [$master getName]] || [string match {SDF*} [$master getName]]} {
+          incr flops
+        }
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+    if {$flops} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Each macro gets a buffer of its own beside its clock pins, a sibling of the
+# nearest leaf buffer on the same parent net. The macro is then clocked at
+# the depth of the registers around it, and no leaf takes on the long wires
+# to a row of macros.
+set pins_of {}
+foreach entry $macro_clock_pins {
+  lassign $entry iterm net_name
+  dict lappend pins_of [[$iterm getInst] getName] $entry
+}
+
+set leaves_of {}
+dict for {macro_name entries} $pins_of {
+  set net_name [lindex $entries 0 1]
+  if {![dict exists $leaves_of $net_name]} {
+    set leaves {}
+    foreach leaf [ungated_leaves $net_name] {
+      set driver [net_driver $leaf]
+      if {$driver eq "NULL"} continue
+      set inputs [lsearch -all -inline -not [lmap pin [[$driver getInst] getITerms] {
+        expr {[$pin isInputSignal] ? $pin : ""}}] {}]
+      if {[llength $inputs] != 1} continue
+      lassign [[$driver getInst] getLocation] x y
+      lappend leaves [list [$driver getInst] [[lindex $inputs 0] getNet] $x $y]
+    }
+    if {![llength $leaves]} {
+      error "clock net $net_name has no ungated leaf buffer for the macro clock pins"
+    }
+    dict set leaves_of $net_name $leaves
+  }
+
+  set box [[lindex $entries 0 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance inf
+  foreach leaf [dict get $leaves_of $net_name] {
+    lassign $leaf inst parent x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  lassign $best leaf_inst parent
+
+  set name "clkbuf_macro_[string map {. _ [ _ ] _ \\ {}} $macro_name]"
+  set buffer [odb::dbInst_create $block [$leaf_inst getMaster] $name]
+  set clock_net [odb::dbNet_create $block "${name}_clk"]
+  $clock_net setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $parent
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $clock_net
+    }
+  }
+  foreach entry $entries {
+    [lindex $entry 0] connect $clock_net
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "macro clock %s on %s, a sibling of %s %.1f um away" $macro_name $name \
+    [$leaf_inst getName] [to_microns $best_distance]]
+}
+global_connect
+detailed_placement
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Placement repair buffers most ports; the rest, such as inputs that reach a
+# single gate and scan outputs that a functional flop drives, get one here
+buffer_logic_ports $port_buffer $clock_ports
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Port budgets and repair on the built tree
+# -----------------------------------------------------------------------------
+
+# The SDC is read again so that the port budgets count from the registers'
+# mean clock arrival of this tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+check_constraints 1
+
+estimate_parasitics -placement
+report_clock_skew -setup -corner slow -digits 1
+report_clock_skew -hold -corner fast -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_timing -setup -setup_margin $setup_margin_cts
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_l_utilization cts
+report_clock_skew -setup -corner slow -digits 1
+report_clock_skew -hold -corner fast -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -group_path_count 1 -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set clock_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW} && [string match clk* [$inst getName]]} {
+    incr clock_cells
+  }
+}
+puts "clock tree cells: $clock_cells"
+
+check_supplies
+check_unique_names
+
+save_stage cts
