@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# check_floorplan.py  Placed rri against its floorplan and scan targets
+# check_floorplan.py  rri layout against its floorplan, cell and scan targets
 # -----------------------------------------------------------------------------
 
 import argparse
@@ -25,6 +25,10 @@ MAX_SIGNAL_LAYER = "M7"
 MAX_SUPPLY_LAYER = "M9"
 UTILIZATION_TARGET = 46.0
 SCAN_ENABLE_FANOUT = 32
+SLVT_MAX_SHARE = 25.0
+SYNC_FIRST_STAGE = "*stage1*"
+CLOCK_PORTS = ("core_clk", "reg_clk")
+GATED_GROUP_BITS = 8
 
 # Macros stand on a 0.432 um grid, so a shared channel may be that much wider
 GRID_SLACK = 0.432
@@ -34,6 +38,33 @@ GRID_SLACK = 0.432
 # some 3 to 15 % of cell area, so a placed design between 46/1.15 and 46/1.03
 # lands on the target.
 PLACED_BAND = (40.0, 45.0)
+
+# The routed database is held at the target. A placement sized for it reads
+# 46/1.076 = 42.7 %, which the least growth seen (3 %) takes to 44.0 % and a
+# growth of 12 % to 47.9 %. Beyond that the repairs, not the outline, are at
+# fault. One point is 274 um2 of cells on the 194.4 um outline.
+ROUTED_BAND = (44.0, 48.0)
+
+# Register groups of 8 bits or more that the RTL updates bit by bit, through
+# set and clear terms, or loads on every cycle. They have no load enable to
+# gate, so they are the only wide groups that may run on the free clock.
+UNGATED_REGISTERS = [
+    "u_iq.g_row[].g_col[].g_pair.depends",
+    "u_iq.g_row[].g_col[].g_pair.g_upper.older",
+    "u_iq.valid[]",
+    "u_iq.issued[]",
+    "u_iq.spec[]",
+    "u_iq.late_release[]",
+    "u_iq.woken[]",
+    "u_iq.grant_q[]",
+    "u_freelist.free[]",
+    "u_freelist.free_count[]",
+    "u_operand.avail[]",
+    "u_operand.res_q_*[]",
+    "u_operand.d1_*[]",
+    "u_operand.d2_*[]",
+    "u_ckpt.resolved[]",
+]
 
 PORT_SIDES = [
     ("dec_*", "west"),
@@ -58,10 +89,12 @@ ORIENTATIONS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "E": (0, 1, -1, 0), "W":
 class Results:
     def __init__(self):
         self.failed = 0
+        self.count = 0
 
     def item(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}", flush=True)
         self.failed += not passed
+        self.count += 1
 
 
 # -----------------------------------------------------------------------------
@@ -135,8 +168,8 @@ class Design:
 
 
 def sections(text):
-    for match in re.finditer(r"^(COMPONENTS|PINS|SPECIALNETS|NETS) \d+ ;\n(.*?)^END \1", text, re.S | re.M):
-        yield match.group(1), match.group(2)
+    for match in re.finditer(r"^(COMPONENTS|PINS|SPECIALNETS|NETS) (\d+) ;\n(.*?)^END \1", text, re.S | re.M):
+        yield match.group(1), int(match.group(2)), match.group(3)
 
 
 def entries(body):
@@ -172,6 +205,9 @@ def paths(text, width_of, special):
 def read_def(path, width_of):
     text = open(path).read()
     design = Design()
+    for keyword in ("UNITS DISTANCE MICRONS", "DIEAREA", "COMPONENTS", "PINS", "NETS"):
+        if not re.search(rf"^{keyword} ", text, re.M):
+            raise ValueError(f"{path} has no {keyword} statement")
     design.units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
     die = re.search(r"^DIEAREA (.*?);", text, re.M | re.S).group(1)
     design.die = [tuple(map(int, point)) for point in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die)]
@@ -179,8 +215,13 @@ def read_def(path, width_of):
         design.rows.append(tuple(map(int, match.groups())))
     for match in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO \d+ STEP (\d+) LAYER (\S+)", text, re.M):
         design.tracks[match.group(4)][match.group(1)] = (int(match.group(2)), int(match.group(3)))
-    for name, body in sections(text):
-        for entry in entries(body):
+    found = set()
+    for name, declared, body in sections(text):
+        found.add(name)
+        listed = list(entries(body))
+        if len(listed) != declared:
+            raise ValueError(f"{name} declares {declared} entries and holds {len(listed)}")
+        for entry in listed:
             if name == "COMPONENTS":
                 words = entry.split()
                 placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
@@ -213,6 +254,9 @@ def read_def(path, width_of):
                 design.nets[words[0]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
                 if "ROUTED" in routing:
                     design.wires += [(words[0], *wire) for wire in paths("+" + routing, width_of, False)]
+    missing = {"COMPONENTS", "PINS", "NETS"} - found
+    if missing:
+        raise ValueError(f"no END of {', '.join(sorted(missing))}")
     return design
 
 
@@ -246,13 +290,17 @@ def clip(box, limit):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds a placed DEF of rri to its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Holds a placed or routed DEF of rri to its floorplan, cell and "
+                                                 "scan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef-dir", required=True)
-    parser.add_argument("--band", nargs=2, type=float, default=PLACED_BAND, metavar=("LOW", "HIGH"),
-                        help="utilization band in percent; the placed stage's by default")
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed",
+                        help="stage of the DEF, which sets the utilization band")
+    parser.add_argument("--band", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        help="utilization band in percent, in place of the stage's")
     arguments = parser.parse_args()
+    band = arguments.band or (ROUTED_BAND if arguments.stage == "routed" else PLACED_BAND)
     results = Results()
 
     for path in (arguments.def_path, arguments.settings):
@@ -280,13 +328,17 @@ def main():
         return 1
     boxes = instance_boxes(design, masters)
     macros = {name: boxes[name] for name in boxes if masters[design.components[name][0]].kind.startswith("BLOCK")}
-    check_utilization(results, design, masters, boxes, macros, shape, settings, arguments.band)
+    check_utilization(results, design, masters, boxes, macros, shape, settings, band)
     check_keepouts(results, design, masters, boxes, macros, shape)
     check_pins(results, design, macros, shape)
     check_macros(results, design, masters, macros, shape, settings, grid)
-    check_scan(results, design, masters)
+    netlist = Netlist(design, masters)
+    check_thresholds(results, design, masters)
+    check_gating(results, netlist)
+    check_scan(results, design, netlist)
     check_layers(results, design, layers)
-    print(f"{'FAIL' if results.failed else 'PASS'}: {results.failed} of the floorplan and scan items failed")
+    print(f"{'FAIL' if results.failed else 'PASS'}: {results.failed} of {results.count} items failed "
+          f"on the {arguments.stage} DEF")
     return 1 if results.failed else 0
 
 
@@ -313,9 +365,11 @@ def read_settings(path):
 def check_settings(results, settings, layers):
     wanted = {"notch_width_share": NOTCH_WIDTH_SHARE, "notch_height_share": NOTCH_HEIGHT_SHARE,
               "macro_halo": MACRO_HALO, "pin_channel": PIN_CHANNEL, "scan_chains": SCAN_CHAINS,
-              "utilization_target": UTILIZATION_TARGET}
+              "utilization_target": UTILIZATION_TARGET, "slvt_max_share": SLVT_MAX_SHARE}
     wrong = [f"{name} is {settings.get(name)}, not {value:g}" for name, value in wanted.items()
              if not isinstance(settings.get(name), float) or abs(settings[name] - value) > 1e-6]
+    if settings.get("sync_first_stage") != SYNC_FIRST_STAGE:
+        wrong.append(f"sync_first_stage is {settings.get('sync_first_stage')}, not {SYNC_FIRST_STAGE}")
     top = settings.get("max_routing_layer")
     if top not in layers:
         wrong.append(f"max_routing_layer {top} is no routing layer")
@@ -548,49 +602,151 @@ def check_macros(results, design, masters, macros, shape, settings, grid):
 
 
 # -----------------------------------------------------------------------------
+# Connectivity
+# -----------------------------------------------------------------------------
+
+class Netlist:
+    def __init__(self, design, masters):
+        self.masters = masters
+        self.instances = {name: master for name, (master, _) in design.components.items()}
+        self.loads = collections.defaultdict(list)  # net: [(instance, pin)]
+        self.driver = {}  # net: (instance, pin) or ("PIN", port)
+        self.net_of = {}  # (instance, pin): net
+        for net, connections in design.nets.items():
+            for instance, pin in connections:
+                if instance == "PIN":
+                    if design.pins.get(pin, {}).get("direction") == "INPUT":
+                        self.driver[net] = ("PIN", pin)
+                    else:
+                        self.loads[net].append(("PIN", pin))
+                    continue
+                self.net_of[(instance, pin)] = net
+                if masters[self.instances[instance]].pins.get(pin, "") == "OUTPUT":
+                    self.driver[net] = (instance, pin)
+                else:
+                    self.loads[net].append((instance, pin))
+
+    def pins_of(self, instance, direction):
+        return [pin for pin, kind in self.masters[self.instances[instance]].pins.items() if kind == direction]
+
+    def clock_of(self, instance, pin="CLK"):
+        """(source, inversions, gates) of a clock pin, the source being a port or the cell that stops the walk."""
+        net = self.net_of.get((instance, pin))
+        inversions = gates = 0
+        for _ in range(256):
+            if net is None or net not in self.driver:
+                return "undriven", inversions, gates
+            source, source_pin = self.driver[net]
+            if source == "PIN":
+                return source_pin, inversions, gates
+            master = self.instances[source]
+            inputs = self.pins_of(source, "INPUT")
+            if master.startswith("ICG"):
+                gates += 1
+                net = self.net_of.get((source, "CLK"))
+            elif len(inputs) == 1 and len(self.pins_of(source, "OUTPUT")) == 1:
+                inversions += "INV" in master
+                net = self.net_of.get((source, inputs[0]))
+            else:
+                return master, inversions, gates
+        return "looped", inversions, gates
+
+
+def is_flop(master):
+    return re.match(r"(SDF|DFF|ASYNC_DFF)", master) is not None
+
+
+# -----------------------------------------------------------------------------
+# Threshold mix
+# -----------------------------------------------------------------------------
+
+def check_thresholds(results, design, masters):
+    counts = collections.Counter()
+    unknown, banned = [], []
+    for name, (master, _) in design.components.items():
+        if not is_cell(masters[master]) or master.startswith(("DECAP", "FILLER")):
+            continue
+        flavour = re.search(r"_ASAP7_75t_(L|R|SL)$", master)
+        if not flavour:
+            unknown.append(master)
+            continue
+        counts[flavour.group(1)] += 1
+        if flavour.group(1) == "SL" and re.match(r"(SDF|DFF|DHL|DLL|ICG)", master):
+            banned.append(name)
+    total = sum(counts.values())
+    shares = {flavour: 100 * counts[flavour] / total if total else 0.0 for flavour in ("L", "R", "SL")}
+    faults = []
+    if unknown:
+        faults.append(f"{len(unknown)} cells of no threshold flavour, as {unknown[0]}")
+    if banned:
+        faults.append(f"{len(banned)} SLVT registers or clock gates, as {banned[0]}")
+    if not total:
+        faults.append("no standard cells")
+    elif shares["SL"] > SLVT_MAX_SHARE:
+        faults.append(f"SLVT {shares['SL']:.1f} % of the cells is over {SLVT_MAX_SHARE:g} %")
+    results.item("threshold mix", not faults,
+                 f"LVT {shares['L']:.1f} %, RVT {shares['R']:.1f} %, SLVT {shares['SL']:.1f} % of {total} cells"
+                 + ("; " + "; ".join(faults) if faults else f", SLVT limit {SLVT_MAX_SHARE:g} %"))
+
+
+# -----------------------------------------------------------------------------
+# Clock gating
+# -----------------------------------------------------------------------------
+
+def register_group(instance):
+    """RTL register of a flop: the name without escapes, indices and the synthesis suffix."""
+    return re.sub(r"\[\d+\]", "[]", re.sub(r"\$.*$", "", instance.replace("\\", "")))
+
+
+# Flops reach a clock port through buffers, inverters and clock gates. The
+# share of those behind a gate is held to the RTL's own: every flop except the
+# registers that have no load enable and the groups under 8 bits.
+def check_gating(results, netlist):
+    flops = sorted(name for name, master in netlist.instances.items() if is_flop(master))
+    groups = collections.defaultdict(list)
+    unclocked, inverted, gated = [], [], set()
+    for flop in flops:
+        source, inversions, gates = netlist.clock_of(flop)
+        if source not in CLOCK_PORTS:
+            unclocked.append(f"{flop} ({source})")
+        if inversions % 2:
+            inverted.append(flop)
+        if gates:
+            gated.add(flop)
+        groups[register_group(flop)].append(flop)
+    listed = [re.compile(re.escape(pattern).replace(r"\*", ".*")) for pattern in UNGATED_REGISTERS]
+    free_running = {group for group in groups if any(pattern.fullmatch(group) for pattern in listed)}
+    narrow = {group for group, members in groups.items() if len(members) < GATED_GROUP_BITS} - free_running
+    allowed = sum(len(groups[group]) for group in free_running | narrow)
+    ungated = sorted((group for group, members in groups.items() if group not in free_running | narrow
+                      and not set(members) <= gated), key=lambda group: -len(groups[group]))
+    share = 100 * len(gated) / len(flops) if flops else 0.0
+    floor = 100 * (len(flops) - allowed) / len(flops) if flops else 100.0
+    faults = []
+    if not flops:
+        faults.append("no flops")
+    if unclocked:
+        faults.append(f"{len(unclocked)} flops without a clock port behind buffers, inverters and gates, "
+                      f"as {unclocked[0]}")
+    if inverted:
+        faults.append(f"{len(inverted)} flops on an inverted clock, as {inverted[0]}")
+    if ungated:
+        faults.append(f"{len(ungated)} register groups of {GATED_GROUP_BITS} bits or more with a load enable "
+                      f"run ungated, as {ungated[0]} ({len(groups[ungated[0]])} bits)")
+    gate_count = sum(1 for master in netlist.instances.values() if master.startswith("ICG"))
+    results.item("clock gating", not faults and share >= floor - 1e-9,
+                 f"{share:.1f} % of {len(flops)} flops behind {gate_count} clock gates, floor {floor:.1f} % "
+                 f"({allowed} flops in registers without a load enable or under {GATED_GROUP_BITS} bits)"
+                 + ("; " + "; ".join(faults) if faults else ""))
+
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 
-def check_scan(results, design, masters):
-    instances = {name: master for name, (master, _) in design.components.items()}
-    loads = collections.defaultdict(list)  # net: [(instance, pin)]
-    driver = {}  # net: (instance, pin) or ("PIN", port)
-    net_of = {}  # (instance, pin): net
-    for net, connections in design.nets.items():
-        for instance, pin in connections:
-            if instance == "PIN":
-                if design.pins.get(pin, {}).get("direction") == "INPUT":
-                    driver[net] = ("PIN", pin)
-                else:
-                    loads[net].append(("PIN", pin))
-                continue
-            net_of[(instance, pin)] = net
-            direction = masters[instances[instance]].pins.get(pin, "")
-            if direction == "OUTPUT":
-                driver[net] = (instance, pin)
-            else:
-                loads[net].append((instance, pin))
-
-    def single_input(instance):
-        master = masters[instances[instance]]
-        inputs = [pin for pin, direction in master.pins.items() if direction == "INPUT"]
-        return inputs[0] if len(inputs) == 1 else None
-
-    def clock_of(instance, pin="CLK"):
-        net = net_of.get((instance, pin))
-        for _ in range(64):
-            if net is None or net not in driver:
-                return "undriven"
-            source, source_pin = driver[net]
-            if source == "PIN":
-                return source_pin
-            if instances[source].startswith("ICG"):
-                net = net_of.get((source, "CLK"))
-            elif single_input(source):
-                net = net_of.get((source, single_input(source)))
-            else:
-                return instances[source]
-        return "looped"
+def check_scan(results, design, netlist):
+    instances, masters = netlist.instances, netlist.masters
+    loads, net_of = netlist.loads, netlist.net_of
 
     def next_on_path(net):
         """Scan input, lockup latch or scan output that a net reaches through buffers."""
@@ -633,22 +789,31 @@ def check_scan(results, design, masters):
                 if pin != port_out:
                     faults.append(f"chain {index} ends on {pin}")
                 break
+
+            # A DLL latch is open while its clock is low, so it must see the
+            # launching flop's clock at the same polarity to hold the bit
+            # through the next high phase
             if pin == "D":
-                latch_clock = clock_of(instance)
+                source, inversions, _ = netlist.clock_of(instance)
+                latch_clock = (source, inversions % 2)
                 if latch_clock != last_clock:
-                    faults.append(f"lockup {instance} is clocked by {latch_clock}, not by the launching {last_clock}")
+                    faults.append(f"lockup {instance} is clocked by {source}"
+                                  f"{' inverted' if inversions % 2 else ''}, not as the launching flop on "
+                                  f"{last_clock and last_clock[0]}")
                 lockups += 1
                 net = net_of.get((instance, "Q"))
                 continue
-            clock = clock_of(instance)
-            if last_clock is not None and clock != last_clock and latch_clock is None:
-                faults.append(f"chain {index} passes from {last_clock} to {clock} at {instance} without a lockup latch")
+            source, inversions, _ = netlist.clock_of(instance)
+            clock = (source, inversions % 2)
+            if last_clock is not None and source != last_clock[0] and latch_clock is None:
+                faults.append(f"chain {index} passes from {last_clock[0]} to {source} at {instance} "
+                              f"without a lockup latch")
             if net_of.get((instance, "SE")) is None:
                 faults.append(f"{instance} has no scan enable")
             chain.append(instance)
             last_clock, latch_clock = clock, None
             net = net_of.get((instance, "QN"))
-        if chain and fnmatch.fnmatchcase(chain[-1], "*stage1*"):
+        if chain and fnmatch.fnmatchcase(chain[-1], SYNC_FIRST_STAGE):
             faults.append(f"chain {index} ends on the synchronizer stage {chain[-1]}")
         chains.append(chain)
     lengths = [len(chain) for chain in chains]
@@ -713,5 +878,10 @@ def check_layers(results, design, layers):
                  f"grid on {' '.join(grid_layers)}")
 
 
+# A crash or an unreadable input fails the run with its reason
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"FAIL  {'inputs':<22} {type(error).__name__}: {error}")
+        sys.exit(1)
