@@ -205,6 +205,7 @@ module rri_tb;
   localparam int KNOB_STALE        = 2;
   localparam int KNOB_MARK         = 3;
   localparam int KNOB_COMMIT_HOLD  = 4;
+  localparam int KNOB_ORDERED      = 5;
 
   typedef struct {
     int             kind;
@@ -240,6 +241,10 @@ module rri_tb;
   logic [4:0]       recent [8];
   int               recent_pos;
   int               mark_serial;
+  bit               ordered_on;
+  bit               ordered [int];
+  int               ordered_last [PORTS];
+  int               cover_ordered;
 
   // Random traffic mix
   int               mix_full_percent;
@@ -506,6 +511,7 @@ module rri_tb;
         next_uid        = next_uid + 1'b1;
         present_lane[k] = serial;
         in_flight.push_back(serial);
+        if (ordered_on) ordered[serial] = 1'b1;
         if (lanes[k].dst_en) begin
           recent[recent_pos] = lanes[k].dst;
           recent_pos         = (recent_pos + 1) % 8;
@@ -609,6 +615,10 @@ module rri_tb;
         stale_mispredict = (value >= 1000);
       end
       KNOB_MARK:         mark_serial       = model.ops.size();
+      KNOB_ORDERED: begin
+        ordered_on = (value != 0);
+        for (int q = 0; q < PORTS; q++) ordered_last[q] = -1;
+      end
       KNOB_COMMIT_HOLD: begin
         if (commit_mode != COMMIT_HOLD) commit_after_hold = commit_mode;
         commit_mode      = COMMIT_HOLD;
@@ -857,14 +867,19 @@ module rri_tb;
                        '{iss2_src1_data, iss2_src2_data}, '{iss3_src1_data, iss3_src2_data}};
   endfunction
 
+  // Edge at which an issued op left the queue
+  function automatic int release_at(int serial);
+    return model.ops[serial].issue_cycle - (model.ops[serial].cls == CLS_MUL ? 2 : 3);
+  endfunction
+
   // One operand of an op on an issue port
   function automatic void check_operand(int p, int serial, int which);
     bit               en;
     logic [TAG_W-1:0] tag;
     logic [DATA_W-1:0] value;
     int               producer;
+    int               other;
     int               r;
-    int               release_edge;
     string            name;
     name     = $sformatf("port %0d uid %0d src%0d", p, model.ops[serial].uid, which + 1);
     en       = (which == 0) ? model.ops[serial].src1_en : model.ops[serial].src2_en;
@@ -910,13 +925,16 @@ module rri_tb;
     end
 
     // Consumers of a multiply around its result cycle, dispatch in the
-    // producer's release cycle, and consumers that were written by the
-    // producer's release edge and still waited eight cycles after it
-    if (producer >= 0 && model.ops[producer].issued) begin
-      release_edge = model.ops[producer].issue_cycle - (model.ops[producer].cls == CLS_MUL ? 2 : 3);
-      if (model.ops[serial].rob_cycle - 1 <= release_edge && cycle - release_edge >= 8) begin
+    // producer's release cycle, and consumers written by the producer's
+    // release edge that their other source held back for five more edges
+    other = (which == 0) ? model.ops[serial].src2_producer : model.ops[serial].src1_producer;
+    if (producer >= 0 && model.ops[producer].issued && other >= 0 && model.ops[other].issued) begin
+      if (model.ops[serial].rob_cycle - 1 <= release_at(producer) &&
+          release_at(other) >= release_at(producer) + 5) begin
         cover_release_wait++;
       end
+    end
+    if (producer >= 0 && model.ops[producer].issued) begin
       if (model.ops[producer].cls == CLS_MUL && cycle - r >= -1 && cycle - r <= 3) begin
         cover_mul_consumer[cycle - r + 1]++;
       end
@@ -1008,6 +1026,17 @@ module rri_tb;
     end
     check_operand(p, serial, 0);
     check_operand(p, serial, 1);
+
+    // Ops marked ordered become ready in age order and never replay, so each
+    // port must issue them oldest first
+    if (ordered.exists(serial)) begin
+      if (serial < ordered_last[p]) begin
+        fail($sformatf("%s issued after the younger uid %0d on the same port", name,
+                       model.ops[ordered_last[p]].uid));
+      end
+      ordered_last[p] = serial;
+      cover_ordered++;
+    end
 
     model.ops[serial].issued      = 1'b1;
     model.ops[serial].issue_cycle = cycle;
@@ -1662,7 +1691,12 @@ module rri_tb;
     window_renamed      = 0;
     window_issued       = 0;
     window_first_bubble = -1;
-    wait_cycles(2002);
+
+    // STATUS is read while four ops leave the queue every cycle
+    fork
+      wait_cycles(2002);
+      repeat (20) check_status_live();
+    join
     front_stop = 1'b1;
     renames    = real'(window_renamed) / real'(window_cycles);
     issues     = real'(window_issued) / real'(window_cycles);
@@ -2042,8 +2076,9 @@ module rri_tb;
 
   // Stamp cases: for each bank the committed map is moved into the bank, first
   // at its lowest free registers and then, after the bank runs empty with
-  // commits held, at its highest. Each map is held through recoveries at every
-  // position, then freed after a checkpoint and restored.
+  // commits held, at its highest. Each map is held through a recovery every
+  // twelve positions over a full wrap, then freed after a checkpoint and
+  // restored.
   task automatic run_stamp_cases();
     commit_mode       = COMMIT_FULL;
     commit_after_hold = COMMIT_FULL;
@@ -2085,8 +2120,8 @@ module rri_tb;
   // of its own group or of one of the three groups before. Producers have no
   // waiting sources, so they are released before, at or after their
   // consumers' dispatch edge, while the consumers wait. Producers thin out
-  // along the ladder, so the queue fills up to its last entry, and released
-  // entries are reused by later ops in any order. Every later consumer
+  // along the ladder, so the queue fills up, and released entries are reused
+  // by later ops in any order. Every later consumer
   // depends on the waiting ones, so a dependency left on a released entry
   // would sooner or later wait on a new occupant that waits on it.
   function automatic void put_reuse_case(int length, int mul_percent);
@@ -2130,12 +2165,40 @@ module rri_tb;
     end
   endfunction
 
-  // Queue cases: reuse cases of every shape, with STATUS read while the queue
-  // is nearly full
+  // One burst case. Ops without destinations wait in the queue behind four
+  // producers, one per lane, whose tags lie in the four banks and which wait
+  // on a multiply chain. Once the producers are granted the waiting ops
+  // issue up to four a cycle with no bank or booking conflict, three single
+  // passes a cycle when lane 3 holds multiplies, while later groups keep the
+  // queue at dec_ready's limit. Pad ops shift the entries that each port
+  // uses, and groups without lane 3 shift the free count against the limit.
+  function automatic void put_burst_case(bit mul_lane, int pads, int groups);
+    put_group(mul(9, 9, 10), mul(9, 9, 10), mul(9, 9, 10), mul(9, 9, 10));
+    put_group(mul(9, 9, 10), mul(9, 9, 10), mul(9, 9, 10), mul(9, 9, 10));
+    for (int g = 0; g < pads; g++) begin
+      put_group(alu(-1, 2, -1), no_op(), no_op(), no_op());
+    end
+    put_group(alu(12, 9, -1), alu(13, 9, -1), alu(14, 9, -1), alu(15, 9, -1));
+    put_knob(KNOB_ORDERED, 1);
+    for (int g = 0; g < groups; g++) begin
+      put_group(alu(-1, 12, -1), alu(-1, 13, -1), alu(-1, 14, -1),
+                chance(25) ? no_op() : mul_lane ? mul(-1, 15, -1) : alu(-1, 15, -1));
+    end
+    put_knob(KNOB_ORDERED, 0);
+    put_drain();
+  endfunction
+
+  // Queue cases: reuse and burst cases of every shape, with STATUS read while
+  // the queue is nearly full
   task automatic run_queue_cases();
     commit_mode = COMMIT_FULL;
     front_stop  = 1'b0;
-    max_cycles = 150000;
+    max_cycles  = 150000;
+    for (int n = 0; n < 64; n++) begin
+      put_burst_case(n % 3 == 2, pick(6), 12 + pick(12));
+      while (!script_done()) check_status_live();
+    end
+    check_drained(2);
     for (int n = 0; n < 640; n++) begin
       put_reuse_case(8 + pick(16), n % 4 * 10);
       if (n % 8 == 7) begin
@@ -2146,14 +2209,16 @@ module rri_tb;
     end
     $display("queue cases: dec_ready low for the queue in %0d cycles, high at the limit in %0d",
              cover_ready_short, cover_ready_edge);
-    $display("queue cases: operands still waited for eight cycles after their producer's release: %0d",
+    $display("queue cases: consumers held past their producer's release by the other source: %0d",
              cover_release_wait);
-    if (cover_ready_short == 0 || cover_ready_edge == 0 || cover_release_wait < 2000) begin
-      fail("coverage: the queue never limited dec_ready, or fewer than 2000 operands waited past a release");
+    $display("queue cases: ops checked for age order on their port: %0d", cover_ordered);
+    if (cover_ready_short == 0 || cover_ready_edge == 0 || cover_release_wait < 6000) begin
+      fail("coverage: the queue never limited dec_ready, or fewer than 6000 consumers held past a release");
     end
   endtask
 
-  // Issue cases: late multiply consumers, port-3 collision, release-cycle dispatch
+  // Issue cases: late multiply consumers, port-3 collision, release-cycle
+  // dispatch, starvation
   task automatic run_issue_cases();
     logic [31:0] data;
     commit_mode = COMMIT_FULL;
@@ -2219,6 +2284,128 @@ module rri_tb;
       fail("coverage: no multiply consumer issued one or two cycles late");
     end
     if (cover_release_dispatch == 0) fail("coverage: no dispatch in a producer's release cycle");
+
+    run_starve_cases();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Forward progress
+  // ---------------------------------------------------------------------------
+
+  // The oldest ready op loses arbitration only to a booking of an earlier
+  // cycle, and for its result cycle that is a multiply granted two cycles
+  // before it. When select grants no younger multiply in the cycle after a
+  // replay, only the multiplies granted with its first two tries can still
+  // book its result cycle. Two replays of two cycles each and four cycles
+  // from select to the pins give the limit.
+  localparam int STARVE_LIMIT = 8;
+
+  // One starvation case. The old op writes the bank of the lane after a
+  // chain of two or three multiplies, on which it waits. Groups then arrive
+  // every second cycle, each with one multiply that writes the same bank and
+  // three ALU ops that take the other banks, none with a source, so only the
+  // multiplies' bookings can meet the old op. The shift moves the
+  // multiplies' grants against the old op's first try.
+  function automatic void put_starve_case(int length, int shift);
+    lane_op_t [3:0] lanes;
+    int             lane;
+    lanes = '0;
+    for (int k = 0; k < length; k++) lanes[k] = mul(9, 9, -1);
+    lanes[length] = alu(21, 9, -1);
+    put_knob(KNOB_MARK, 0);
+    put_group(lanes[0], lanes[1], lanes[2], lanes[3]);
+    put_gap(shift);
+
+    // Lane k of group g takes bank start+g+k while every bank has a register.
+    // The old op holds up commit, so 28 groups keep the front end inside its
+    // window of 120 uids.
+    for (int g = 1; g <= 28; g++) begin
+      lane = (length - g) & 3;
+      for (int k = 0; k < LANES; k++) begin
+        lanes[k] = (k == lane) ? mul(24 + g % 4, -1, -1) : alu(28 + k, -1, -1);
+      end
+      put_group(lanes[0], lanes[1], lanes[2], lanes[3]);
+      put_gap(1);
+    end
+    put_drain();
+  endfunction
+
+  // Starvation cases: the old op must reach its port within STARVE_LIMIT
+  // cycles of becoming ready, whatever the multiplies' phase. The misses are
+  // collected so that every case reports before the run fails.
+  task automatic run_starve_cases();
+    logic [31:0] replays_start;
+    logic [31:0] replays_end;
+    int          old_op;
+    int          producer;
+    int          ready;
+    int          delay;
+    int          worst;
+    int          misses;
+    int          bank;
+    int          offset;
+    string       grants;
+    string       first_miss;
+    commit_mode = COMMIT_FULL;
+    front_stop  = 1'b0;
+    worst       = 0;
+    misses      = 0;
+    for (int length = 2; length <= 3; length++) begin
+      for (int shift = 0; shift < 4; shift++) begin
+        cfg_read(8'h07, replays_start);
+        put_starve_case(length, shift);
+        wait_script();
+        check_drained(2);
+        cfg_read(8'h07, replays_end);
+
+        // The case must hold what it claims before its delay means anything
+        old_op   = mark_serial + length;
+        producer = model.ops[old_op].src1_producer;
+        bank     = int'(model.ops[old_op].dst_tag[7:6]);
+        if (model.ops[old_op].cls != CLS_ALU || model.ops[old_op].port != 0 || producer < 0 ||
+            model.ops[producer].cls != CLS_MUL) begin
+          fail("bench: the starvation case lost its old op or its producer");
+          return;
+        end
+
+        // Dependants of a multiply are selected from three cycles after its
+        // grant, one cycle before it reaches the pins
+        ready  = model.ops[producer].issue_cycle - 1;
+        delay  = model.ops[old_op].issue_cycle - ready;
+        grants = "";
+        for (int serial = mark_serial; serial < model.ops.size(); serial++) begin
+          if (serial < old_op && model.ops[serial].issue_cycle - 4 >= ready) begin
+            fail($sformatf("bench: uid %0d, older than the old op, was granted after it was ready",
+                           model.ops[serial].uid));
+          end
+          if (serial > old_op && model.ops[serial].cls == CLS_MUL) begin
+            if (int'(model.ops[serial].dst_tag[7:6]) != bank) begin
+              fail($sformatf("bench: multiply uid %0d writes bank %0d, not the old op's bank %0d",
+                             model.ops[serial].uid, model.ops[serial].dst_tag[7:6], bank));
+            end
+            offset = model.ops[serial].issue_cycle - 4 - ready;
+            if (offset >= -2 && offset < delay - 4) grants = $sformatf("%s %0d", grants, offset);
+          end
+        end
+        $display("starve cases: chain %0d shift %0d, uid %0d on port 0 %0d cycles after ready, bank %0d multiplies granted at%s, REPLAYS rose by %0d",
+                 length, shift, model.ops[old_op].uid, delay, bank, grants,
+                 replays_end - replays_start);
+        if (delay > worst) worst = delay;
+        if (delay > STARVE_LIMIT) begin
+          if (misses == 0) begin
+            first_miss = $sformatf("chain %0d shift %0d, uid %0d %0d cycles", length, shift,
+                                   model.ops[old_op].uid, delay);
+          end
+          misses++;
+        end
+      end
+    end
+
+    if (misses != 0) begin
+      fail($sformatf("the oldest ready op waited more than %0d cycles for its port in %0d of 8 cases (first: %s)",
+                     STARVE_LIMIT, misses, first_miss));
+    end
+    if (worst <= 4) fail("coverage: no multiply booking ever replayed the old op");
   endtask
 
   // Branch cases: slots after a mispredict, full queue, stale mispredicts, waiting groups
@@ -2391,6 +2578,8 @@ module rri_tb;
     front_stop             = 1'b1;
     recent_pos             = 0;
     mark_serial            = -1;
+    ordered_on             = 1'b0;
+    cover_ordered          = 0;
     cover_withdrawn        = 0;
     cover_discarded_take   = 0;
     cover_wait_low         = 0;
@@ -2447,6 +2636,7 @@ module rri_tb;
       "branch_cases":  run_branch_cases();
       "stamp_cases":   run_stamp_cases();
       "queue_cases":   run_queue_cases();
+      "starve_cases":  run_starve_cases();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
