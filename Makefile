@@ -151,7 +151,7 @@ $(BENCH_BIN): $(STAMPS)/bench.hash
 	@rm -rf $(BENCH_DIR)
 	@mkdir -p $(BENCH_DIR)
 	@test -n "$(BENCH_FILES)" || { echo "design.json names no testbench file"; exit 1; }
-	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	@verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
 	  --x-initial unique --x-assign unique --output-split-cfuncs 1000 --output-groups $(THREADS) \
 	  -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
 	  --timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \

@@ -497,10 +497,21 @@ is live any more.
 
 The reorder buffer frees the old tag of each committed op with a destination,
 up to four a cycle. The ``rob_free`` inputs are registered at edge n and applied
-in cycle n+1, where they set their free bits at edge n+1. The free count of
-each bank is the population count of the registered vector and is exact in
-each cycle. The total over the four banks feeds only the STATUS register and
-is registered (section 8).
+in cycle n+1, where they set their free bits at edge n+1.
+
+Each bank keeps its free count in a register, which its allocations decrease
+and its commit frees increase at each edge. A recovery cycle adds the frees
+only, because its allocations are dropped. The count of a restored vector is
+not known in time, so the counters are stale in the two cycles after a
+restore edge and are loaded again from the population count of the vector,
+registered one cycle late, plus the frees of those two cycles. The quiet
+window keeps R1 empty in both cycles (section 5.3), so no allocation needs the
+counts there, and ``dec_ready`` then takes its register condition from
+whether each bank holds at least two, three or four free registers, which the
+pick tree gives. The register condition of section 4.5 is therefore exact in
+every cycle. The total over the four banks feeds only the STATUS register and
+is the sum of the registered population counts, so it shows the cycle before
+(section 8).
 
 A checkpointed free vector alone leaks registers. A register that a commit frees
 after a checkpoint is taken, and that a wrong-path op then allocates, is
@@ -607,17 +618,21 @@ entries. An entry written at an edge is younger than every entry valid before
 it, the lanes of one group are ordered by lane, and a replayed entry keeps its
 age.
 
-``iq_free_count`` is the registered count of invalid entries. Entries released
-at an edge are counted at that edge, but entries flushed at an edge are
-counted one edge later, which keeps the recovery compare out of the count. The
-count is exact in every cycle other than the one after a flush.
+``iq_free_count`` is the registered count of invalid entries. It is kept by
+an up/down counter, which takes the writes and releases of each edge. Entries
+released at an edge are counted at that edge, but entries flushed at an edge
+are counted one edge later from a registered flush vector, which keeps the
+recovery compare out of the count. The count is exact in every cycle other
+than the one after a flush.
 
 6.3 Select and wakeup
 ---------------------
 
 Entry i is ready when, for every j, ``dep[i][j]`` is clear or ``woken[j]`` is
 set. In cycle S each port grants the oldest entry that is valid, not issued,
-ready and bound to that port. A granted entry sets its issued bit at edge S.
+ready and bound to that port, and not held by the multiply rule below. A
+granted entry sets its issued bit at edge S. The granted op's payload and spec
+bit are registered at edge S beside the grant, for use in cycle A.
 
 A granted ALU or branch op in entry j sets ``woken[j]`` at edge S, so its
 dependants, rows written at that edge included, can be selected in S+1.
@@ -661,7 +676,35 @@ writes in a recovery cycle, so only a release can meet a written row. A
 consumer therefore never waits on the next occupant of an entry that has
 left.
 
-6.5 Flush
+6.5 Forward progress
+--------------------
+
+The oldest op in the queue is always ready and wins every port and bank copy
+that it asks for, but a booking of an earlier cycle can still make it lose.
+Only a multiply books a result cycle that a later op can need: a multiply
+that passes arbitration in cycle A-2 holds the result cycle of an ALU or
+branch op arbitrated in A, for the same bank or result port. Multiplies that
+write one bank and are granted every second cycle could thus replay the
+oldest op indefinitely. To avoid this, select applies the rule below.
+
+In the cycle after edge A at which entry j is replayed or cancelled, no
+multiply younger than j is granted on any port. The rule holds for every
+replay and cancellation, whatever its cause, and a multiply older than j is
+not held.
+
+The rule bounds the wait of the oldest op. Let op X be the oldest valid entry
+of the queue and not issued in cycle c. X is granted in c and arbitrated in
+c+1. If it is replayed, it is granted in c+2 and arbitrated in c+3, where it
+can lose only to a multiply that passed in c+1, granted in c. If it is
+replayed again, it is granted in c+4 and arbitrated in c+5. The only booking
+that it can meet there is that of a multiply granted in c+2, which the rule
+holds back after the replay at edge c+1. X therefore passes arbitration in
+cycle c+5 at the latest, after at most two replays. A multiply that is the
+oldest entry is never held and passes at its first arbitration. Ops that are
+not the oldest have no bound of their own, but each of them becomes the
+oldest in turn.
+
+6.6 Flush
 ---------
 
 A recovery to c in cycle X invalidates at edge X the entries for which
@@ -1067,9 +1110,9 @@ listed below.
        ``FIGURE renames_per_cycle`` and ``FIGURE issues_per_cycle`` over a
        steady window of 2,000 cycles, where the specification's limit is 4.0
        for both, and fails at the first cycle of the window with fewer than
-       four renames or issues. REPLAYS must read 0 afterwards. The
-       sign-off command's power check takes its switching activity from
-       this run on the final netlist.
+       four renames or issues. STATUS is read during the window, and
+       REPLAYS must read 0 afterwards. The sign-off command's power check
+       takes its switching activity from this run on the final netlist.
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random traffic in six phases with branches, recoveries, replays, bank
        conflicts, commit holds and late results and resolutions of flushed
@@ -1106,6 +1149,14 @@ listed below.
        dependencies with multiplies. It fails when no multiply consumer issues
        one cycle late or none two cycles late, when REPLAYS reads 0 after the
        port-3 cases, or when no consumer is dispatched in a release cycle.
+       The run ends with the starvation cases, which ``+test=starve_cases``
+       runs alone. In each, an ALU op waits on a chain of two or three
+       multiplies and becomes the oldest entry while groups arrive every
+       second cycle, each with a multiply that writes the ALU op's bank. The
+       eight cases shift the multiplies' grants by 0 to 3 cycles against the
+       ALU op's first grant. The run fails when the ALU op reaches port 0
+       more than 8 cycles after it becomes ready (two replays and the four
+       cycles from select to the pins), or when no case replays it.
    * - ``+test=branch_cases``
      - One mispredict and then 40 branches, 32 branches live with a recovery
        to the oldest and to a younger slot, late mispredicts of flushed
@@ -1115,12 +1166,30 @@ listed below.
        32 live, when no late mispredict of a flushed branch arrives, when no
        waiting group is withdrawn, or when fewer than 33 branches resolve
        while the held op waits or none of them mispredicts.
+   * - ``+test=stamp_cases``
+     - For each bank, the committed map is moved into the bank, first at its
+       lowest free registers and then, after the bank runs empty with commits
+       held, at its highest. Each map is held through a branch stream with a
+       recovery every twelve positions over more than a full wrap, then its
+       registers are freed after a checkpoint that is later restored. It
+       fails when fewer than 240 registers are freed by their stamp at a
+       restore or fewer than 224 are held through restores 32 positions
+       apart.
+   * - ``+test=queue_cases``
+     - Burst cases, in which ops without destinations issue up to four a
+       cycle in age order on each port while later groups hold the queue at
+       the dec_ready limit, and reuse cases, in which a multiply chain holds
+       back a ladder of consumers while their producers are released around
+       the consumers' dispatch edge and the entries are reused. STATUS is
+       read throughout. It fails when an op issues after a younger one on
+       its port, when the queue never holds dec_ready low or never lets it
+       rise at the limit, or when fewer than 6,000 consumers are held past
+       their producer's release by their other source.
 
-The testbench also holds the cases ``+test=stamp_cases`` and
-``+test=queue_cases``, which are not in the list of runs. A scan shift
-simulation that passes a pattern through each chain, and a short four-state
-simulation that checks that no control output is unknown after reset, are
-still to be added. What each run and model found is recorded in runs/.
+A scan shift simulation that passes a pattern through each chain, and a short
+four-state simulation that checks that no control output is unknown after
+reset, are still to be added. What each run and model found is recorded in
+runs/.
 
 13 Kit update
 =============

@@ -82,9 +82,11 @@ var
   woken     : array [EntryT] of array [EntryT] of boolean;
   older     : array [EntryT] of array [EntryT] of boolean;
 
-  -- arbitration stage and delayed multiply release
+  -- arbitration stage, delayed multiply release, and the entries replayed or
+  -- cancelled at the last edge
   arb       : array [PortT] of EntryRefT;
   release   : array [PortT] of EntryRefT;
+  returned  : array [EntryT] of boolean;
 
   -- stage k holds the op that passed arbitration k cycles ago
   pipe      : array [PortT] of array [StageT] of StageOpT;
@@ -218,6 +220,7 @@ end;
 procedure Cycle(kind: 0..3; pair: PairT; bank: BankT);
 var
   ready      : array [EntryT] of boolean;
+  hold       : array [EntryT] of boolean;
   grant      : array [PortT] of EntryRefT;
   pass       : array [PortT] of boolean;
   take_part  : array [PortT] of boolean;
@@ -259,11 +262,21 @@ begin
     if q[i].valid then ready[i] := Ready(i); end;
   end;
 
+  -- no multiply younger than an op replayed or cancelled at the last edge
+  for i : EntryT do
+    hold[i] := false;
+    if q[i].valid & q[i].op.mul then
+      hold[i] := exists j : EntryT do returned[j] & j != i & older[j][i] end;
+    end;
+    cover "a multiply held back after a replay"
+      hold[i] & !q[i].issued & ready[i];
+  end;
+
   for pp : PortT do
     undefine grant[pp];
     grant[pp].valid := false;
     for i : EntryT do
-      if q[i].valid & !q[i].issued & ready[i] & q[i].port = pp then
+      if q[i].valid & !q[i].issued & ready[i] & !hold[i] & q[i].port = pp then
         if !grant[pp].valid then
           grant[pp].valid := true;
           grant[pp].entry := i;
@@ -616,6 +629,8 @@ begin
   -- Arbitration stage and multiply release for the next cycle
   -- ---------------------------------------------------------------------------
 
+  for i : EntryT do returned[i] := revoke[i]; end;
+
   for pp : PortT do
     undefine release[pp];
     release[pp].valid := false;
@@ -682,6 +697,7 @@ begin
       undefine older[i][j];
     end;
   end;
+  for i : EntryT do returned[i] := false; end;
   for p : PortT do
     undefine arb[p];
     arb[p].valid := false;

@@ -82,15 +82,21 @@ module rri_freelist
   typedef struct packed {
     logic               has1;
     logic               has2;
+    logic               has3;
+    logic               has4;
     logic [INDEX_W-1:0] first;
     logic [INDEX_W-1:0] second;
   } pick_t;
 
-  // Lowest and second-lowest free index of two halves, low half first
+  // Lowest and second-lowest free index of two halves, low half first, and
+  // whether they hold at least one to four free registers
   function automatic pick_t pick_merge(input pick_t low,
                                        input pick_t high);
     pick_merge.has1   = low.has1 | high.has1;
     pick_merge.has2   = low.has2 | high.has2 | (low.has1 & high.has1);
+    pick_merge.has3   = low.has3 | high.has3 | (low.has2 & high.has1) | (low.has1 & high.has2);
+    pick_merge.has4   = low.has4 | high.has4 | (low.has3 & high.has1) | (low.has2 & high.has2) |
+                        (low.has1 & high.has3);
     pick_merge.first  = low.has1 ? low.first : high.first;
     pick_merge.second = low.has2 ? low.second : (low.has1 ? high.first : high.second);
   endfunction
@@ -140,6 +146,8 @@ module rri_freelist
   // of the free vector's loop
   logic [PHYS_REGS-1:0] alloc_mask;
   logic [PHYS_REGS-1:0] row_alloc_mask;
+  logic [BANKS-1:0]     bank_take_first;
+  logic [BANKS-1:0]     bank_take_second;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_alloc_bank
     logic [LANES-1:0]     takers;
@@ -164,6 +172,9 @@ module rri_freelist
     assign row_second    = |(row_takers & (row_takers - LANES'(1)));
     assign first_onehot  = decode_index(pick_first[bank]);
     assign second_onehot = decode_index(pick_second[bank]);
+
+    assign bank_take_first[bank]  = take_first;
+    assign bank_take_second[bank] = take_second;
 
     assign alloc_mask[bank*BANK_REGS +: BANK_REGS]     = (first_onehot & {BANK_REGS{take_first}}) | (second_onehot & {BANK_REGS{take_second}});
     assign row_alloc_mask[bank*BANK_REGS +: BANK_REGS] = (first_onehot & {BANK_REGS{row_first}}) | (second_onehot & {BANK_REGS{row_second}});
@@ -259,6 +270,9 @@ module rri_freelist
   // Picks and counts per bank
   // ---------------------------------------------------------------------------
 
+  logic [BANKS-1:0][3:0] tree_has;
+  logic [BANKS-1:0][6:0] tree_count;
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     for (genvar level = 0; level <= INDEX_W; level++) begin : g_level
       localparam int NODES = BANK_REGS >> level;
@@ -270,6 +284,8 @@ module rri_freelist
         if (level == 0) begin : g_leaf
           assign pick[node].has1   = free[bank*BANK_REGS + node];
           assign pick[node].has2   = 1'b0;
+          assign pick[node].has3   = 1'b0;
+          assign pick[node].has4   = 1'b0;
           assign pick[node].first  = INDEX_W'(node);
           assign pick[node].second = INDEX_W'(node);
           assign count[node]       = free[bank*BANK_REGS + node];
@@ -282,15 +298,111 @@ module rri_freelist
 
     assign pick_first[bank]  = g_level[INDEX_W].pick[0].first;
     assign pick_second[bank] = g_level[INDEX_W].pick[0].second;
-    assign bank_has1[bank]   = g_level[INDEX_W].pick[0].has1;
-    assign bank_has2[bank]   = g_level[INDEX_W].pick[0].has2;
-    assign bank_count[bank]  = g_level[INDEX_W].count[0];
+    assign tree_has[bank]    = {g_level[INDEX_W].pick[0].has4, g_level[INDEX_W].pick[0].has3,
+                                g_level[INDEX_W].pick[0].has2, g_level[INDEX_W].pick[0].has1};
+    assign tree_count[bank]  = g_level[INDEX_W].count[0];
   end
 
-  // The total only feeds the status register, so it is registered and reads
-  // one cycle late, which keeps the sum off the path into the read mux
+  // ---------------------------------------------------------------------------
+  // Bank counters
+  // ---------------------------------------------------------------------------
+
+  // The counts for rename come from registers. The population count of the
+  // vector only loads pop_q, which gives the status total one cycle late as
+  // before and resumes the counters after a restore.
+  localparam logic [6:0] RESET_COUNT = 7'(BANK_REGS - ARCH_REGS / BANKS);
+
+  logic [BANKS-1:0][6:0] count_q;
+  logic [BANKS-1:0][6:0] pop_q;
+  logic [BANKS-1:0][2:0] commit_count;
+  logic [BANKS-1:0][2:0] commit_count_q;
+  logic                  restored;
+  logic                  resumed;
+  logic                  count_stale;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      commit_count[bank] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        commit_count[bank] = commit_count[bank] +
+                             3'(commit_valid[lane] & (commit_tag[lane][TAG_W-1:INDEX_W] == 2'(bank)));
+      end
+    end
+  end
+
+  // A restore loads a vector whose count is not known in time, so the
+  // counters are stale in the two cycles after it. pop_q holds the restored
+  // count in the second one, and the frees of both cycles are added to it.
+  // The quiet window keeps R1 empty in both cycles, so nothing is allocated.
   always_ff @(posedge clk) begin
-    free_count <= (9'(bank_count[0]) + 9'(bank_count[1])) + (9'(bank_count[2]) + 9'(bank_count[3]));
+    if (rst) begin
+      restored       <= 1'b0;
+      resumed        <= 1'b0;
+      commit_count_q <= '0;
+    end else begin
+      restored       <= restore;
+      resumed        <= restored & ~restore;
+      commit_count_q <= commit_count;
+    end
+  end
+
+  assign count_stale = restored | resumed;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_counter
+    logic [6:0] base;
+
+    assign base = count_q[bank] + 7'(commit_count[bank]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count_q[bank] <= RESET_COUNT;
+      end else if (resumed & ~restore) begin
+        count_q[bank] <= pop_q[bank] + 7'(commit_count_q[bank]) + 7'(commit_count[bank]);
+      end else if (recover | restore | restored) begin
+        count_q[bank] <= base;
+      end else if (bank_take_second[bank]) begin
+        count_q[bank] <= base - 7'd2;
+      end else if (bank_take_first[bank]) begin
+        count_q[bank] <= base - 7'd1;
+      end else begin
+        count_q[bank] <= base;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pop_q[bank] <= tree_count[bank];
+    end
+
+    // With R1 empty, dec_ready only asks whether a bank holds two, three or
+    // four, which the pick tree gives in the stale cycles
+    always_comb begin
+      if (count_stale) begin
+        bank_count[bank] = tree_has[bank][3] ? 7'd4 :
+                           tree_has[bank][2] ? 7'd3 :
+                           tree_has[bank][1] ? 7'd2 : 7'(tree_has[bank][0]);
+      end else begin
+        bank_count[bank] = count_q[bank];
+      end
+    end
+
+    // Wrong in the stale cycles, where R1 is empty
+    assign bank_has1[bank] = count_q[bank] != 7'd0;
+    assign bank_has2[bank] = count_q[bank] >= 7'd2;
+  end
+
+  assign free_count = (9'(pop_q[0]) + 9'(pop_q[1])) + (9'(pop_q[2]) + 9'(pop_q[3]));
+
+  // ---------------------------------------------------------------------------
+  // Counter checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!count_stale || !(|alloc_valid));
+      for (int bank = 0; bank < BANKS; bank++) begin
+        assert (count_stale || count_q[bank] == tree_count[bank]);
+      end
+    end
   end
 
 endmodule

@@ -156,7 +156,29 @@ module rri_iq
     end
   end
 
-  assign request = valid & ~issued & ready;
+  // In the cycle after a replay or cancellation, no multiply younger than the
+  // returned op is granted. A multiply granted then would book the result
+  // cycle that the returned op needs at its next arbitration, and a run of
+  // them could hold the oldest op back for good.
+  logic [IQ_DEPTH-1:0]                returned_q;
+  logic [IQ_DEPTH-1:0]                mul_hold;
+
+  always_comb begin
+    for (int i = 0; i < IQ_DEPTH; i++) begin
+      mul_hold[i] = 1'b0;
+      for (int j = 0; j < IQ_DEPTH; j++) begin
+        if (j < i) begin
+          mul_hold[i] = mul_hold[i] | (returned_q[j] & age[j][i]);
+        end
+        else if (j > i) begin
+          mul_hold[i] = mul_hold[i] | (returned_q[j] & ~age[i][j]);
+        end
+      end
+      mul_hold[i] = mul_hold[i] & (payload[i].cls == CLS_MUL);
+    end
+  end
+
+  assign request = valid & ~issued & ready & ~mul_hold;
 
   // Oldest request on each port
   always_comb begin
@@ -189,10 +211,14 @@ module rri_iq
   // ---------------------------------------------------------------------------
 
   logic [PORTS-1:0][IQ_DEPTH-1:0]     grant_q;
-  logic [PORTS-1:0][PAYLOAD_W-1:0]    op_read;
+  iq_payload_t [PORTS-1:0]            select_op;
+  iq_payload_t [PORTS-1:0]            granted_op;
+  logic [PORTS-1:0]                   select_spec;
+  logic [PORTS-1:0]                   granted_spec;
+  logic [PORTS-1:0][OPC_W-1:0]        granted_opcode;
+  logic [PORTS-1:0][IMM_W-1:0]        granted_imm;
   logic [PORTS-1:0]                   granted_live;
   logic [PORTS-1:0]                   granted_ready;
-  logic [PORTS-1:0]                   granted_spec;
   logic [PORTS-1:0]                   granted_flush;
   logic [PORTS-1:0]                   granted_mul;
   logic [PORTS-1:0]                   pass;
@@ -200,24 +226,77 @@ module rri_iq
   logic [PORTS-1:0]                   pass_mul;
   logic [PORTS-1:0]                   back;
 
-  // Payload read
+  // The granted payload is read at select and registered beside grant_q, so
+  // that arbitration and the release logic start at flops. An entry keeps its
+  // payload while valid, and a flushed grant is never presented. Opcode and
+  // immediate only travel on, so they are still read in A.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      op_read[p] = '0;
+      select_op[p]      = '0;
+      select_spec[p]    = |(grant_port[p] & spec_now);
+      granted_opcode[p] = '0;
+      granted_imm[p]    = '0;
       for (int i = 0; i < IQ_DEPTH; i++) begin
-        op_read[p] = op_read[p] | (payload[i] & {PAYLOAD_W{grant_q[p][i]}});
+        select_op[p]      = select_op[p] | (payload[i] & {PAYLOAD_W{grant_port[p][i]}});
+        granted_opcode[p] = granted_opcode[p] | (payload[i].opcode & {OPC_W{grant_q[p][i]}});
+        granted_imm[p]    = granted_imm[p] | (payload[i].imm & {IMM_W{grant_q[p][i]}});
       end
-      arb_op[p] = op_read[p];
     end
   end
 
-  // Pass, replay or cancel per port. The flush test takes the position read
-  // with the payload, so recover_pos meets one compare per port.
+  for (genvar p = 0; p < PORTS; p++) begin : g_granted
+    logic [UID_W-1:0]  uid;
+    logic [CLS_W-1:0]  cls;
+    logic              src1_en;
+    logic [TAG_W-1:0]  src1_tag;
+    logic              src2_en;
+    logic [TAG_W-1:0]  src2_tag;
+    logic              dst_en;
+    logic [TAG_W-1:0]  dst_tag;
+    logic [POS_W-1:0]  pos;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        granted_spec[p] <= 1'b0;
+      end
+      else begin
+        granted_spec[p] <= select_spec[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      uid      <= select_op[p].uid;
+      cls      <= select_op[p].cls;
+      src1_en  <= select_op[p].src1_en;
+      src1_tag <= select_op[p].src1_tag;
+      src2_en  <= select_op[p].src2_en;
+      src2_tag <= select_op[p].src2_tag;
+      dst_en   <= select_op[p].dst_en;
+      dst_tag  <= select_op[p].dst_tag;
+      pos      <= select_op[p].pos;
+    end
+
+    assign granted_op[p].uid      = uid;
+    assign granted_op[p].opcode   = granted_opcode[p];
+    assign granted_op[p].cls      = cls;
+    assign granted_op[p].imm      = granted_imm[p];
+    assign granted_op[p].src1_en  = src1_en;
+    assign granted_op[p].src1_tag = src1_tag;
+    assign granted_op[p].src2_en  = src2_en;
+    assign granted_op[p].src2_tag = src2_tag;
+    assign granted_op[p].dst_en   = dst_en;
+    assign granted_op[p].dst_tag  = dst_tag;
+    assign granted_op[p].pos      = pos;
+  end
+
+  assign arb_op = granted_op;
+
+  // Pass, replay or cancel per port. The flush test takes the registered
+  // position, so recover_pos meets one compare per port.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       granted_live[p]  = |(grant_q[p] & valid);
       granted_ready[p] = |(grant_q[p] & ready);
-      granted_spec[p]  = |(grant_q[p] & spec);
       granted_flush[p] = recover & flush_test(granted_spec[p], arb_op[p].pos, recover_pos, head);
       granted_mul[p]   = arb_op[p].cls == CLS_MUL;
       arb_spec[p]      = spec_next(granted_spec[p], arb_op[p].pos, head_adv, head);
@@ -268,11 +347,13 @@ module rri_iq
       valid        <= '0;
       late_release <= '0;
       grant_q      <= '0;
+      returned_q   <= '0;
     end
     else begin
       valid        <= write | (valid & ~leave);
       late_release <= release_late;
       grant_q      <= grant_port;
+      returned_q   <= revoke;
     end
   end
 
@@ -347,35 +428,51 @@ module rri_iq
   // Free count
   // ---------------------------------------------------------------------------
 
-  logic [IQ_DEPTH-1:0]                free_now;
+  // An up/down counter. Entries flushed at an edge are counted as free one
+  // edge later, from a registered vector, which keeps the recovery compare
+  // out of the count. dec_ready is held low in that cycle by the mispredict
+  // that caused the recovery.
+  logic [IQ_DEPTH-1:0]                flushed_q;
+  logic [2:0]                         late_count_q;
+  logic [COUNT_W-1:0]                 flushed_count;
   logic [COUNT_W-1:0]                 free_base;
   logic [PORTS:0][COUNT_W-1:0]        free_sum;
   logic [COUNT_W-1:0]                 free_next;
   logic [2:0]                         write_count;
+  logic [2:0]                         late_count;
   logic [2:0]                         pass_low;
   logic [2:0]                         pass_high;
   logic [PORTS:0]                     pass_exact;
 
-  // Entries flushed at an edge are counted as free one edge later. This
-  // keeps the recovery compare out of the count, and dec_ready is held low
-  // in that cycle by the mispredict that caused the recovery.
-  assign free_now = ~valid | late_release;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flushed_q    <= '0;
+      late_count_q <= '0;
+    end
+    else begin
+      flushed_q    <= valid & flush & ~late_release;
+      late_count_q <= late_count;
+    end
+  end
 
   always_comb begin
-    free_base = '0;
+    flushed_count = '0;
     for (int i = 0; i < IQ_DEPTH; i++) begin
-      free_base = free_base + COUNT_W'(free_now[i]);
+      flushed_count = flushed_count + COUNT_W'(flushed_q[i]);
     end
     write_count  = '0;
     replay_count = '0;
+    late_count   = '0;
     for (int k = 0; k < LANES; k++) begin
       write_count = write_count + 3'(wr_valid[k]);
     end
     for (int p = 0; p < PORTS; p++) begin
       replay_count = replay_count + 3'(back[p]);
+      late_count   = late_count + 3'(pass_mul[p]);
     end
+    free_base = iq_free_count + flushed_count + COUNT_W'(late_count_q) - COUNT_W'(write_count);
     for (int n = 0; n <= PORTS; n++) begin
-      free_sum[n] = free_base - COUNT_W'(write_count) + COUNT_W'(n);
+      free_sum[n] = free_base + COUNT_W'(n);
     end
   end
 
@@ -406,6 +503,22 @@ module rri_iq
     end
     else begin
       iq_free_count <= free_next;
+    end
+  end
+
+  // The counter against the entries, apart from those flushed at the last edge
+  logic [COUNT_W-1:0] free_check;
+
+  always_comb begin
+    free_check = '0;
+    for (int i = 0; i < IQ_DEPTH; i++) begin
+      free_check = free_check + COUNT_W'(!valid[i] && !flushed_q[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (iq_free_count == free_check);
     end
   end
 

@@ -45,8 +45,10 @@ netlist. Four mutants still survive (the queue's free-entry sum, a
 second-round bank pick of bank 0, one age-matrix update and the R2 register's
 clock-gate enable) and need better tests. A variant of the issue-pipeline
 model shows that multiplies booking one bank every second cycle can keep
-replaying the oldest ALU op (`model/README.rst`, case C); the rule that would
-prevent it is not yet in the specification or the RTL. The flow runs through detailed placement on the L outline, with the
+replaying the oldest ALU op (`model/README.rst`, case C). The specification
+and the RTL now hold back younger multiplies in the cycle after a replay,
+which bounds the oldest op to two replays; the testbench has no case for it
+yet. The flow runs through detailed placement on the L outline, with the
 scan chains stitched and timing met at the slow corner with ideal clocks.
 Clock trees, routing, the fast corner, power, IR drop and the decks have not
 run yet, and the ECO for the kit update has not started. The cell count is
