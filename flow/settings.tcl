@@ -19,29 +19,22 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Bounding box of the L, sized from the IQ_DEPTH = 32 netlist so that the
-# routed cells fill 46 % of the L less macros and halos. Areas in um2:
+# Bounding box of the L, sized from the routed IQ_DEPTH = 32 design so that
+# the routed standard cells fill 46 % of the L less macros and halos. Areas
+# in um2, from the routed run in a 194.4 um box:
 #
-#   netlist standard cells                                  10,002.4
-#   scan flops, 11,100 x 0.0729                             +  809.2
-#   placement and its repairs, 8.0 %                        +  864.9
-#   clock tree, hold and setup repair to routing, 7.6 %     +  887.4
-#   routed standard cells                                   12,563.9
-#   free area at 46 %                                       27,312.9
+#   routed standard cells, fill and taps aside              12,321.6
+#   free area at 46 %                                       26,786.1
 #   macros and their halos inside the core                  + 3,692.4
-#   core of the L                                           31,005.3
+#   core of the L                                           30,478.5
 #
 # With a margin m of 2.16 um and the notch's shares, a square box of side s
 # has a core L of (s - 2m)(0.6 s - 2m) + (2 s / 3 - 2m)(0.4 s), which gives
-# s = 194.14 um, rounded up to 194.4, a whole number of sites and rows on
-# which the notch's shares are exact. The 8.0 % are what a trial placement
-# at 193 um added to its scan netlist. The 7.6 % are a tree of about 700
-# buffers (0.7), five BUFx2 on each of the 1,260 macro inputs for their
-# 50 ps of hold (3.9), one hold buffer on every fourth scan link (1.7) and
-# setup repair once the clock is propagated (1.3). At the rounded side the
-# placed design should read 11,676.5 / 27,399.2 = 42.6 %.
-set die_width      194.4
-set die_height     194.4
+# s = 192.52 um, rounded down to 192.24 um, 445 sites and 712 rows. The
+# notch's shares then round to the macro grid and the rows (63.936 by
+# 76.950 um). The routed design reads 46.2 % in this box.
+set die_width      192.24
+set die_height     192.24
 if {[info exists ::env(LAYOUT_DIE_SIZE)] && $::env(LAYOUT_DIE_SIZE) ne ""} {
   set die_width  $::env(LAYOUT_DIE_SIZE)
   set die_height $::env(LAYOUT_DIE_SIZE)
@@ -90,6 +83,13 @@ set pin_corner_clearance  3.0
 set power_net      VDD
 set ground_net     VSS
 set grid_pin_layer M9
+
+# Strap pitches, um. The twenty macros draw most of the current, so the mesh
+# is dense and the straps of M8 and M9 take the layers' widest wire.
+set strap_pitch_m5_m6  2.7
+set strap_pitch_m7     10.8
+set mesh_width         2.0
+set mesh_pitch         10.8
 
 # -----------------------------------------------------------------------------
 # Placement
