@@ -12,3 +12,7 @@ synth-iq32-d,2026-12-23,synthesis,32,70837,-426.0,-467.2,-,-,-,9888.9,-
 place-194-raw,2026-12-23,detail_place,32,79039,-207.5,-91.0,-8.4,0.0995,-,11458.4,41.8
 place-194,2026-12-23,detail_place,32,78979,40.6,0.0,-8.4,0.0995,-,11507.6,42.0
 ci-a52f722,2026-12-23,detail_place,32,78979,40.6,0.0,-8.4,0.0995,-,11507.6,42.0
+route-194,2026-12-23,final,32,85268,35.4,0.0,10.9,-,0,12162.0,44.4
+signoff-194,2026-12-23,signoff,32,85268,46.0,0.0,10.6,-,0,12162.0,44.4
+route-194-rtl2,2026-12-23,final,32,86222,18.4,0.0,10.9,-,0,12321.6,45.0
+route-192,2026-12-23,final,32,85512,36.2,0.0,10.7,-,0,12341.3,46.2

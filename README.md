@@ -9,11 +9,12 @@ in an issue queue with dependency and age matrices, reads operands from eight
 ports. It is one flat level, `rri`, on ASAP7 at 900 MHz in an L-shaped outline
 whose north-east notch belongs to the execution cluster's multiplier.
 
-![Placed layout of rri, run place-194](doc/layout.png)
+![Routed layout of rri, run route-192](doc/layout.png)
 
-The picture is the placement density of run place-194 over the 194.4 um L:
-the notch at the north-east, the register-file bank pairs south and west of
-its inside corner, and the checkpoint macros at the south-west.
+The picture is run route-192 in the 192.24 um L: the placement density with
+the routed clock trees over it, the notch at the north-east, the
+register-file bank pairs south and west of its inside corner, and the
+checkpoint macros at the south-west.
 
 ## Targets and measured results
 
@@ -22,60 +23,68 @@ measurement, with the run that made it. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1111 ps, 33 ps uncertainty, 5% OCV | +40.6 ps worst slack after placement, ideal clocks | place-194, repeated by ci-a52f722 |
-| Hold at SS and FF | 8 ps uncertainty | not measured: no clock tree yet | - |
-| Size | about 48,000 cells | 70,837 cells at IQ_DEPTH = 32, 1.5 times the plan | synth-iq32-d, ci-a52f722 |
-| Queue depth | 32 to 48, nearest the planned size | 32 (73,741 cells at 32, 89,028 at 40) | synth-trial-iq32, -iq40 |
-| Sustained renames a cycle | 4.0 | 4.000 over 2,000 cycles | bench `+test=workload` |
-| Sustained issues a cycle | 4.0 | 4.000 over 2,000 cycles | bench `+test=workload` |
-| Utilization of the L | 46% of the area that macros, halos and the notch leave | 42.0% placed (about 46% expected routed) | place-194 |
-| SLVT share | at most 25% of cells | 13.7% | place-194 |
-| Scan | 12 balanced chains | 12 chains within one flop, lockup latches at clock changes | place-194 |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | CI run of a52f722 |
-| Macro area | 2,689.7 to 2,689.9 um2 | 2,689.8 um2 (8 x 234.08 + 12 x 68.096) | floorplan |
-| Static IR drop | 2% per rail | not measured: no routed database | - |
-| Port budgets, skew at port registers | specification's limits | not measured: no clock tree | - |
-| DRC, LVS, antennas | no error beyond a stock block's | not run | - |
+| core_clk setup at SS, 0.63 V, 100 C | 1111 ps, 33 ps uncertainty, 5% OCV | +46.0 ps by the sign-off command; +36.2 ps by the flow's extraction on route-192 | signoff-194, route-192 |
+| Hold at FF | 8 ps uncertainty | +10.6 ps by the sign-off command | signoff-194 |
+| Size | about 48,000 cells | 71,236 cells at IQ_DEPTH = 32, 1.5 times the plan | synthesis of commit 4382049 |
+| Queue depth | 32 to 48, nearest the planned size | 32 | synth-trial-iq32, -iq40 |
+| Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | bench `+test=workload` |
+| Utilization of the L | 46% | 46.2% routed in the 192.24 um box | route-192 |
+| SLVT share | at most 25% of cells | 13.4% | route-194 |
+| Scan | 12 balanced chains | 12 chains of 925, 2 lockup latches; shift simulation passes | signoff-194 |
+| Skew at port registers | 5% of the period or 30 ps | 15.2 ps | signoff-194 |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 before the RTL change | signoff run --only mutants |
+| Coverage | 90% of lines and branches | 100% and 100% before the RTL change | signoff run --only coverage |
+| Static IR drop | 2% per rail | 3.3% VDD, 2.9% VSS (miss) | grid trials, runs/signoff-194.rst |
+| DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | signoff-194 |
+
+The design is one flat level, so no timing across a hierarchy applies.
 
 ## Status
 
-The design is not signed off. The RTL of every unit is written, passes the
-top-level testbench in all twelve runs and is proved equal to the placed
-netlist. Four mutants still survive (the queue's free-entry sum, a
-second-round bank pick of bank 0, one age-matrix update and the R2 register's
-clock-gate enable) and need better tests. A variant of the issue-pipeline
-model shows that multiplies booking one bank every second cycle can keep
-replaying the oldest ALU op (`model/README.rst`, case C). The specification
-and the RTL now hold back younger multiplies in the cycle after a replay,
-which bounds the oldest op to two replays; the testbench has no case for it
-yet. The flow runs through detailed placement on the L outline, with the
-scan chains stitched and timing met at the slow corner with ideal clocks.
-Clock trees, routing, the fast corner, power, IR drop and the decks have not
-run yet, and the ECO for the kit update has not started. The cell count is
-about 1.5 times the plan even at the smallest queue depth; the record
-`runs/synth-trials.rst` shows where the cells go. Open items stand in
-`signoff/pending`.
+The design is not signed off, and RTL freeze is not declared. The layout
+runs from the synthesized netlist to a merged GDS in about two minutes, and
+the first whole sign-off (signoff-194) passed timing, clocks, electrical
+rules, routing, DRC, LVS, equivalence and the structure checks. What it
+failed is recorded in `runs/signoff-194.rst` and was mended except for these
+items, which stand in `signoff/pending`:
+
+- Static IR drop is 3.3% on VDD and 2.9% on VSS at the checkpoint macros,
+  over the 2% limit, after the supply mesh was made denser.
+- On the 192.24 um layout the workload fails in gate simulation right after
+  reset, although that netlist is proved equal to the RTL. The cause is not
+  found, so power, IR drop and the gate simulations of that layout have no
+  figure, and no whole sign-off has run on it.
+- The cell count is 1.5 times the plan.
+- Mutants and coverage were last measured before the RTL change; a new
+  free-list survivor was seen in a trial of that change.
+
+The select rule against multiply starvation (specification section 6.5) is
+in the RTL and its testbench cases pass within the 8-cycle bound. The ECO for
+the kit update has not started.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what a
 fresh machine lacks. It runs the sign-off command's function checks (lock,
-design, bench and mutants), synthesis, the layout stages through detailed
-placement, the equivalence check of the placed netlist against the RTL, the
-sign-off command's early run on the placed DEF, and the floorplan and scan
-check (`flow/check_floorplan.py`).
+design, bench and mutants), the four-state X check, synthesis, the layout to
+GDS, the equivalence check of the final netlist against the RTL, the
+sign-off command's early run, the placed and routed floorplan checks
+(`flow/check_floorplan.py`), the port register skew (`flow/port_skew.tcl`),
+the scan shift simulation (`tb/scan/`) and the tests that break each own
+check (`flow/tests/`).
 
 Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist and reports in `build/synth/` |
-| `make layout` | one database and DEF a stage in `build/layout/` |
+| `make layout` | one database and DEF a stage in `build/layout/`, and `final.gds` |
 | `make bench` | every testbench run in Verilator |
 | `make equivalence` | synthesized netlist against the RTL |
 | `make early` | sign-off early run on the placed DEF |
 | `make model` | the two Murphi models (`model/`), outside CI |
-| `make signoff` | the whole sign-off, outside CI |
+| `make signoff` | the own checks, then the whole sign-off in both modes, outside CI (about 35 minutes) |
+| `make scan`, `make xcheck`, `make port-skew`, `make routed-check` | the own sign-off checks one by one |
 
 The project needs these installed tools:
 
