@@ -12,9 +12,9 @@ Turtledove-RRI floorplan and power grid
 
 The partition has an L-shaped outline. The execution cluster's multiplier takes
 a notch cut from the north-east corner, a third of the width by two fifths of
-the height. The bounding box is 194.4 x 194.4 um. It is sized in section 2
-from the cell area of the netlist at IQ_DEPTH = 32, with the growth from that
-netlist to the routed design, and is provisional until RTL freeze.
+the height. The bounding box is 192.24 x 192.24 um. It is sized in section 2
+from the routed cell area of run route-194-rtl2, and is provisional until RTL
+freeze.
 
 With the origin at the south-west corner, the outline has the vertices listed
 below.
@@ -30,25 +30,26 @@ below.
      - 0
      - 0
    * - South-east
-     - 194.4
+     - 192.24
      - 0
    * - East edge at the notch
-     - 194.4
-     - 116.64
+     - 192.24
+     - 115.29
    * - Inside corner
-     - 129.6
-     - 116.64
+     - 128.304
+     - 115.29
    * - North edge at the notch
-     - 129.6
-     - 194.4
+     - 128.304
+     - 192.24
    * - North-west
      - 0
-     - 194.4
+     - 192.24
 
-The notch spans x from 129.6 to 194.4 um and y from 116.64 to 194.4 um. It holds
-no cell, pin, wire or grid metal of the partition. The side is a whole number
-of sites (0.054 um), rows (0.270 um) and macro steps (0.432 um), so the notch's
-shares are exact.
+The notch spans x from 128.304 to 192.24 um and y from 115.29 to 192.24 um
+(63.936 x 76.95 um). It holds no cell, pin, wire or grid metal of the
+partition. The side is a whole number of sites (0.054 um), rows (0.270 um) and
+macro steps (0.432 um). The notch's corner is snapped to the macro steps and
+rows, so its shares are 0.3326 and 0.4003 of the box.
 
 2 Area
 ======
@@ -154,8 +155,15 @@ and read 42.0% after placement.
 For a square bounding box of side s (um), the core of the L is
 (s - 4.32)(0.6 s - 4.32) + (2 s / 3 - 4.32)(0.4 s) = 0.8667 s² - 8.64 s + 18.66.
 A routed cell area A (um²) is held at 46% when this equals A / 0.46 + 3,692.39.
-With A = 12,563.9 um² this gives s = 194.14 um, which is rounded up to 194.4 um,
-the next side on which sites, rows and the notch's shares all come out whole.
+With A = 12,563.9 um² this gives s = 194.14 um, which was rounded up to 194.4
+um for the first layout. The table above is that sizing.
+
+Run route-194-rtl2 routed the RTL of commit 4382049 in the 194.4 um box with
+A = 12,321.6 um² of routed standard cells (44.9%). With that A the formula
+gives s = 192.52 um, rounded down to 192.24 um (445 sites and 712 rows). Run
+route-192 routed the same netlist in that box and reads 46.2%, with a free
+area of 26,701.7 um². The L's bounding box is 192.24 x 192.24 um, its area
+36,955.2 - 4,919.9 = 32,035.3 um².
 
 3 Macro placement
 =================
@@ -300,29 +308,31 @@ stripe.
      - Standard-cell rails on the row edges
    * - M5
      - Vertical
-     - 0.12 um, 5.4 um
+     - 0.12 um, 2.7 um
      - Straps across the rows and across every macro's M4 supply pins, with
        at least one VDD and one VSS strap over each macro
    * - M6
      - Horizontal
-     - 0.288 um, 5.4 um
+     - 0.288 um, 2.7 um
      - Straps joining the M5 straps
    * - M7
      - Vertical
-     - 0.544 um, 21.6 um
+     - 0.544 um, 10.8 um
      - Sparse straps joining M6 to M8
    * - M8
      - Horizontal
-     - 1.6 um, 21.6 um
+     - 2.0 um, 10.8 um
      - Main mesh
    * - M9
      - Vertical
-     - 1.6 um, 21.6 um
+     - 2.0 um, 10.8 um
      - Main mesh, carrying the partition's supply pins and feed points
 
 M6 and M8 both run horizontally, so they meet only through M7. The M7 straps
-take about 5% of the layer (1.088 um in every 21.6 um) and leave the rest to
-signals. Signals are routed on M1 to M7 only, so the specification's limit of
+take about 10% of the layer (1.088 um in every 10.8 um) and leave the rest to
+signals. The mesh was made this dense after the first IR analysis (runs
+signoff-194), because the twenty macros draw most of the current. M8 and M9
+straps take the layers' widest wire (2.0 um). Signals are routed on M1 to M7 only, so the specification's limit of
 no signal above M7 holds. The grid stops at the edges of the notch.
 
 6.2 Power and IR drop
@@ -334,25 +344,13 @@ cells are taken at the power of the sustained workload's activity, which is
 measured on the routed design. The static drop on each rail (VDD and VSS) is at
 most 2% of the supply, which is 14 mV at the typical 0.70 V.
 
-The grid is fed at points on the M9 mesh, not at every strap. The feed points
-are listed below. They are provisional, and the power-grid script states their
-locations.
+The grid is fed at points on the M9 mesh, not at every strap. Supply bumps
+stand on a 21.6 um grid in a checkerboard of VDD and VSS, in rows from y =
+10.8 um, none over the notch. Each bump is fed at three points 4 um apart on
+the M9 strap of its net under its pad. The sign-off configuration lists every
+point (36 bumps of each net).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 12 36 36
-
-   * - Net
-     - Layer
-     - Locations
-     - Status
-   * - VDD
-     - M9
-     - On VDD stripes of the mesh, outside the notch, as stated by the
-       power-grid script
-     - Provisional, not yet stated
-   * - VSS
-     - M9
-     - On VSS stripes of the mesh, outside the notch, as stated by the
-       power-grid script
-     - Provisional, not yet stated
+Note that the sign-off command adds these macro powers to the macros' own
+Liberty power, so it counts 106.6 mW for the macros where this section states
+36 mW. The last measured drop, 3.3% on VDD and 2.9% on VSS at the checkpoint
+macros, is over the limit (runs signoff-194, section 3).
