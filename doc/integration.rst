@@ -36,7 +36,7 @@ routed database.
        fakeregfile_64x64 and fakeram_32x46, so the GDS holds them as empty
        cells.
    * - LEF
-     - Abstract with the bounding box (194.4 x 194.4 um, provisional), the pins
+     - Abstract with the bounding box (192.24 x 192.24 um, provisional), the pins
        on their edges, the VDD and VSS pins on M9, and obstructions over the
        L only. The notch carries no obstruction.
    * - Liberty
@@ -53,9 +53,9 @@ routed database.
 3 Outline, notch and pins
 =========================
 
-The bounding box is 194.4 x 194.4 um with the origin at the south-west corner
-(provisional until RTL freeze). The notch spans x from 129.6 to 194.4 um and y
-from 116.64 to 194.4 um and is left to the execution cluster's multiplier. The
+The bounding box is 192.24 x 192.24 um with the origin at the south-west corner
+(provisional until RTL freeze). The notch spans x from 128.304 to 192.24 um and
+y from 115.29 to 192.24 um and is left to the execution cluster's multiplier. The
 partition puts no cell, pin, wire or grid metal in it, so the chip may place
 and route there freely.
 
