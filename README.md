@@ -32,7 +32,7 @@ measurement, with the run that made it. Runs are described in `runs/`.
 | SLVT share | at most 25% of cells | 13.4% | route-194 |
 | Scan | 12 balanced chains | 12 chains of 925, 2 lockup latches; shift simulation passes | signoff-194 |
 | Skew at port registers | 5% of the period or 30 ps | 15.2 ps | signoff-194 |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 before the RTL change | signoff run --only mutants |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | CI function check of commit 6974bf4 |
 | Coverage | 90% of lines and branches | 100% and 100% before the RTL change | signoff run --only coverage |
 | Static IR drop | 2% per rail | 3.3% VDD, 2.9% VSS (miss) | grid trials, runs/signoff-194.rst |
 | DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | signoff-194 |
@@ -55,8 +55,11 @@ items, which stand in `signoff/pending`:
   found, so power, IR drop and the gate simulations of that layout have no
   figure, and no whole sign-off has run on it.
 - The cell count is 1.5 times the plan.
-- Mutants and coverage were last measured before the RTL change; a new
-  free-list survivor was seen in a trial of that change.
+- Three mutants survive: a free-list pick term (`rri_freelist.sv:97`, new
+  with the RTL change), a rename bookkeeping bit argued unreachable within
+  the contract, and the R2 register's clock-gate enable. The first needs a
+  better test. Coverage was last measured before the RTL change (100% of
+  lines and branches).
 
 The select rule against multiply starvation (specification section 6.5) is
 in the RTL and its testbench cases pass within the 8-cycle bound. The ECO for
