@@ -396,10 +396,8 @@ module rri_freelist
   // Counter checks
   // ---------------------------------------------------------------------------
 
-  // The checks wait for known counters, so that a simulation from an unknown
-  // start is not judged before its first reset
   always_ff @(posedge clk) begin
-    if (!rst && !$isunknown({count_stale, count_q})) begin
+    if (!rst) begin
       assert (!count_stale || !(|alloc_valid));
       for (int bank = 0; bank < BANKS; bank++) begin
         assert (count_stale || count_q[bank] == tree_count[bank]);

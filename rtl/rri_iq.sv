@@ -517,7 +517,7 @@ module rri_iq
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && !$isunknown(iq_free_count)) begin
+    if (!rst) begin
       assert (iq_free_count == free_check);
     end
   end

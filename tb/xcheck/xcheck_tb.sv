@@ -181,7 +181,9 @@ module xcheck_tb;
     cfg_addr       = '0;
     cfg_wdata      = '0;
 
-    // Pins high over an unknown state, so that the reset pulse itself must clear it
+    // Pins high over an unknown state, so that the reset pulse itself must clear it.
+    // The design's assertions judge a reset design, so they wait until the pulse ends.
+    $assertoff(0, u_dut);
     core_rst_n = 1'b1;
     reg_rst_n  = 1'b1;
     #(RESET_LOW + 0.25ns);
@@ -193,6 +195,7 @@ module xcheck_tb;
     core_rst_n = 1'b0;
     reg_rst_n  = 1'b0;
     #(RESET_LOW);
+    $asserton(0, u_dut);
     core_rst_n = 1'b1;
     reg_rst_n  = 1'b1;
 
