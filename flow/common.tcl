@@ -244,6 +244,18 @@ proc check_unique_names {} {
   if {[llength $shared]} {
     error "[llength $shared] instances share their name with a net, the first: [lindex $shared 0]"
   }
+
+  # A netlist writer joins a net that carries a port's name to that port
+  set stray {}
+  foreach bterm [$block getBTerms] {
+    set named [$block findNet [$bterm getName]]
+    if {$named ne "NULL" && $named ne [$bterm getNet]} {
+      lappend stray [$bterm getName]
+    }
+  }
+  if {[llength $stray]} {
+    error "[llength $stray] inner nets carry a port's name, the first: [lindex $stray 0]"
+  }
 }
 
 # -----------------------------------------------------------------------------
@@ -390,18 +402,17 @@ proc buffer_logic_ports {master skip} {
         set output $pin
       }
     }
+    # The port keeps its net, so that no inner net carries a port's name
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $inner
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      foreach pin $pins {
-        $pin disconnect
-        $pin connect $inner
-      }
       $input connect $net
       $output connect $inner
     } else {
-      $bterm disconnect
-      $bterm connect $inner
-      $input connect $net
-      $output connect $inner
+      $input connect $inner
+      $output connect $net
     }
     set box [$bterm getBBox]
     $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
