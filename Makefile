@@ -215,6 +215,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(call own_check,scan,$(SUBMAKE) scan)
 	$(call own_check,xcheck,$(SUBMAKE) xcheck)
 	$(call own_check,routed,$(SUBMAKE) routed-check)
+	$(call own_check,bump-map,$(SUBMAKE) bump-check)
 	$(call own_check,port-skew,$(SUBMAKE) port-skew)
 	signoff run signoff/rri.toml
 	@! grep -q '^FAIL' $(OWN_DIR)/results.txt
@@ -259,6 +260,7 @@ ci:
 	$(call ci_check,early,$(SUBMAKE) early)
 	$(call ci_check,floorplan,$(SUBMAKE) floorplan-check)
 	$(call ci_check,routed,$(SUBMAKE) routed-check)
+	$(call ci_check,bump-map,$(SUBMAKE) bump-check)
 	$(call ci_check,port-skew,$(SUBMAKE) port-skew)
 	$(call ci_check,scan,$(SUBMAKE) scan)
 	$(call ci_check,check-tests,$(SUBMAKE) check-tests)

@@ -84,7 +84,7 @@ endef
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-.PHONY: layout layout-force layout-picture floorplan-check routed-check port-skew check-tests layout-clean
+.PHONY: layout layout-force layout-picture floorplan-check routed-check bump-check port-skew check-tests layout-clean
 layout-force:
 
 layout: layout-final $(FINAL_GDS)
@@ -140,6 +140,12 @@ layout-clean:
 routed-check: $(FINAL_DEF)
 	python3 $(LAYOUT_FLOW)/check_floorplan.py --stage routed --def $< --settings $(LAYOUT_FLOW)/settings.tcl \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+# The sign-off's supply feed points against the bump map of this outline and
+# grid
+bump-check: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/power_grid.odb signoff/rri.toml
+	python3 $(LAYOUT_FLOW)/bump_map.py $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/logs/power_grid.log \
+	  --check signoff/rri.toml
 
 # Clock arrival at the port registers, at the slow and the fast corner, on
 # the final stage's extracted wires

@@ -381,6 +381,52 @@ class PortSkewTests(unittest.TestCase):
         self.assertIn("clock nets have no parasitics", output)
 
 
+# -----------------------------------------------------------------------------
+# Supply bump map
+# -----------------------------------------------------------------------------
+
+class BumpMapTests(unittest.TestCase):
+    floorplan = os.path.join(PLACED_DIR, "floorplan.def")
+    grid_log = os.path.join(PLACED_DIR, "logs", "power_grid.log")
+    config = os.path.join(ROOT, "signoff", "rri.toml")
+
+    @classmethod
+    def setUpClass(cls):
+        os.makedirs(WORK, exist_ok=True)
+        with open(cls.config) as file:
+            cls.text = file.read()
+
+    def bump_check(self, config, grid_log=None):
+        command = [sys.executable, os.path.join(ROOT, "flow", "bump_map.py"), self.floorplan,
+                   grid_log or self.grid_log, "--check", config]
+        run = subprocess.run(command, capture_output=True, text=True, timeout=300)
+        print("\n" + (run.stdout + run.stderr).strip().splitlines()[-1])
+        return run.returncode, run.stdout + run.stderr
+
+    def test_committed_map_passes(self):
+        status, output = self.bump_check(self.config)
+        self.assertEqual(status, 0, output)
+        self.assertIn("PASS bump map", output)
+
+    def test_moved_feed_point_fails(self):
+        moved, count = re.subn(r'\["M9", ([\d.]+), 10\.8\]', r'["M9", \1, 11.8]', self.text, count=1)
+        self.assertEqual(count, 1)
+        status, output = self.bump_check(write("moved_bump.toml", moved))
+        self.assertNotEqual(status, 0, output)
+        self.assertIn("FAIL bump map", output)
+
+    def test_missing_sources_fail(self):
+        stripped = re.sub(r"(?ms)^sources\.VSS = \[.*?^\]\n", "", self.text)
+        status, output = self.bump_check(write("no_vss.toml", stripped))
+        self.assertNotEqual(status, 0, output)
+        self.assertIn("FAIL bump map VSS", output)
+
+    def test_grid_log_without_straps_fails(self):
+        status, output = self.bump_check(self.config, write("empty_grid.log", "no straps\n"))
+        self.assertNotEqual(status, 0, output)
+        self.assertIn("no VDD M9 strap line", output)
+
+
 if __name__ == "__main__":
     result = unittest.main(verbosity=2, exit=False).result
     failed = len(result.failures) + len(result.errors) + len(result.unexpectedSuccesses)
