@@ -1175,6 +1175,21 @@ listed below.
        fails when fewer than 240 registers are freed by their stamp at a
        restore or fewer than 224 are held through restores 32 positions
        apart.
+   * - ``+test=freelist_cases``
+     - Free counts brought back by a restore. For each bank in turn the
+       committed map is moved to the bank's 31 highest registers. With
+       commits held, groups then bring that bank to 3 free registers and the
+       other banks to 1, to 3 or 2, and to at least 8. A mispredicted branch
+       takes its checkpoint in that state and a wrong-path group allocates
+       after it. The restore brings the counts back in the two cycles in
+       which the bank counters are stale, where the register condition holds
+       by one register (1, 3, 3) or misses by one (1, 2, 3). Only the
+       partition and the cluster are bound to 128 uids, so in this run the
+       ops that wait for their commit may span up to 248 uids. It fails when
+       a round's counts after the restore differ from its targets, when no
+       stale cycle has a bank at 1, 2 or 3 free, when no stale cycle is
+       decided by a bank at 3 or by a bank at 2, or when no right-path group
+       is taken in a stale cycle.
    * - ``+test=queue_cases``
      - Burst cases, in which ops without destinations issue up to four a
        cycle in age order on each port while later groups hold the queue at

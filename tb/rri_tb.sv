@@ -238,6 +238,7 @@ module rri_tb;
   bit               workload_mode;
   bit               random_on;
   bit               front_stop;
+  bit               wide_window;
   logic [4:0]       recent [8];
   int               recent_pos;
   int               mark_serial;
@@ -319,6 +320,17 @@ module rri_tb;
   int               cover_mul_consumer [5];
   int               cover_release_dispatch;
   int               cover_release_wait;
+
+  // Bank counts in the two cycles after a restore edge
+  int                   restore_age;
+  int                   stale_cycles;
+  int                   stale_counts [BANKS];
+  logic [PHYS_REGS-1:0] stale_free;
+  int                   cover_stale_bank [4];
+  int                   cover_stale_margin;
+  int                   cover_stale_short;
+  int                   cover_stale_take;
+  int                   shape_sizes [$];
 
   // Workload window
   int               window_start;
@@ -526,10 +538,21 @@ module rri_tb;
     presenting = 1'b1;
   endfunction
 
+  // The partition and the cluster must hold uids within 128 of each other.
+  // With wide_window set, ops that have left both only wait for their commit,
+  // and the reorder buffer may hold up to 248 uids.
   function automatic bit window_room();
     logic [UID_W-1:0] span;
+    int               oldest;
     if (in_flight.size() == 0) return 1'b1;
-    span = next_uid - model.ops[in_flight[0]].uid;
+    oldest = 0;
+    if (wide_window) begin
+      span = next_uid - model.ops[in_flight[0]].uid;
+      if (int'(span) + LANES > 248) return 1'b0;
+      while (oldest < in_flight.size() && complete(in_flight[oldest])) oldest++;
+      if (oldest == in_flight.size()) return 1'b1;
+    end
+    span = next_uid - model.ops[in_flight[oldest]].uid;
     return int'(span) + LANES <= 120;
   endfunction
 
@@ -1232,6 +1255,66 @@ module rri_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Bank counts after a restore
+  // ---------------------------------------------------------------------------
+
+  // Register condition of dec_ready on free counts after the group in R1
+  function automatic bit regs_allow(int counts [BANKS]);
+    bit all_two;
+    int spare;
+    all_two = 1'b1;
+    spare   = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (counts[b] < 2) all_two = 1'b0;
+      spare += (counts[b] >= 4) ? 2 : ((counts[b] == 3) ? 1 : 0);
+    end
+    return all_two || spare >= 4;
+  endfunction
+
+  // R1 is empty in the two cycles after a restore edge, so the register
+  // condition there rests on the restored counts alone. A cycle counts as a
+  // margin when one bank at 3 carries the condition, and as short when one
+  // bank at 2 misses it.
+  function automatic void sample_stale(bit taken);
+    int counts [BANKS];
+    int changed [BANKS];
+    bit allowed;
+    bit margin;
+    bit short_by_one;
+    bit [3:0] seen;
+    restore_age = model.restore_q ? 0 : restore_age + 1;
+    if (restore_age != 1 && restore_age != 2) return;
+    stale_cycles++;
+    stale_free = model.free;
+    if (taken) cover_stale_take++;
+    seen = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      counts[b]       = model.bank_free(b);
+      stale_counts[b] = counts[b];
+      if (counts[b] >= 1 && counts[b] <= 3) seen[counts[b]] = 1'b1;
+    end
+    for (int c = 1; c <= 3; c++) begin
+      if (seen[c]) cover_stale_bank[c]++;
+    end
+    allowed      = regs_allow(counts);
+    margin       = 1'b0;
+    short_by_one = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      changed = counts;
+      if (allowed && counts[b] == 3) begin
+        changed[b] = 2;
+        if (!regs_allow(changed)) margin = 1'b1;
+      end
+      if (!allowed && counts[b] == 2) begin
+        changed[b] = 3;
+        if (regs_allow(changed)) short_by_one = 1'b1;
+      end
+    end
+    if (margin) cover_stale_margin++;
+    if (short_by_one) cover_stale_short++;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // One core cycle (runs at the falling edge, inside the cycle)
   // ---------------------------------------------------------------------------
 
@@ -1348,6 +1431,7 @@ module rri_tb;
         if (take_lane[k] >= 0)     history_lanes[cycle]++;
       end
       history_ready[cycle] = int'(dec_ready);
+      sample_stale(take);
       model.clock_edge(cycle, take, take_lane, rob_free_valid, free_tags, br_valid,
                        br_mispredict, br_slot);
       total_renamed    += model.renamed_now;
@@ -2115,6 +2199,220 @@ module rri_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Free-list counts after a restore
+  // ---------------------------------------------------------------------------
+
+  // Group sizes that bring each bank to its target with commits held. Every
+  // group takes one register from each bank of its run, which starts at the
+  // rotating start, so a bank must keep one register for each later group
+  // that starts there. A target of -1 keeps at least floor_free. The
+  // register condition is checked before each group as if it came alone.
+  function automatic bit shape_try(int free_now [BANKS], int start, int target [BANKS],
+                                   int floor_free, int groups);
+    int counts [BANKS];
+    int later [BANKS];
+    bit allowed [BANKS];
+    int first;
+    int rest;
+    int offset;
+    int size;
+    int bank;
+    counts = free_now;
+    shape_sizes.delete();
+    for (int g = 0; g < groups; g++) begin
+      if (!regs_allow(counts)) return 1'b0;
+      first = (start + g) % BANKS;
+      rest  = groups - g - 1;
+      for (int b = 0; b < BANKS; b++) begin
+        offset     = (b - first - 1 + 2 * BANKS) % BANKS;
+        later[b]   = (rest > offset) ? (rest - offset + BANKS - 1) / BANKS : 0;
+        allowed[b] = (target[b] < 0) ? (counts[b] - 1 >= floor_free + later[b])
+                                     : (counts[b] - target[b] > later[b]);
+      end
+      if (!allowed[first]) return 1'b0;
+
+      // A bank without a target is passed only on the way to one with
+      size = 1;
+      while (size < BANKS) begin
+        bank = (first + size) % BANKS;
+        if (target[bank] >= 0 && allowed[bank]) begin
+          size++;
+        end else if (target[bank] < 0 && allowed[bank] && size + 1 < BANKS &&
+                     target[(bank + 1) % BANKS] >= 0 && allowed[(bank + 1) % BANKS]) begin
+          size += 2;
+        end else begin
+          break;
+        end
+      end
+      for (int i = 0; i < size; i++) counts[(first + i) % BANKS]--;
+      shape_sizes.push_back(size);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (target[b] >= 0 && counts[b] != target[b]) return 1'b0;
+      if (target[b] < 0 && counts[b] < floor_free) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Fewest groups that reach the targets; with branch_inside the last group
+  // leaves a lane for the branch
+  function automatic bit shape_plan(int free_now [BANKS], int start, int target [BANKS],
+                                    int floor_free, bit branch_inside);
+    for (int groups = 1; groups <= 240; groups++) begin
+      if (shape_try(free_now, start, target, floor_free, groups) &&
+          (!branch_inside || shape_sizes[groups-1] < LANES)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Free-list cases. For each bank in turn the committed map is moved to the
+  // bank's 31 highest registers, so that its last free registers lie in the
+  // middle of the bank. With commits held, groups bring this bank to 3 free
+  // and the others to 1, to 3 or 2, and to at least 8. A mispredicted branch
+  // takes its checkpoint there, a wrong-path group allocates after it, and the
+  // restore brings the counts back in the two cycles in which the bank
+  // counters are stale. At 1, 3, 3 the register condition holds by one
+  // register, and at 1, 2, 3 it fails by one.
+  task automatic run_freelist_cases();
+    int             others [3];
+    int             free_now [BANKS];
+    int             target [BANKS];
+    int             home;
+    int             count;
+    int             last;
+    int             wrong;
+    int             base;
+    int             stale_base;
+    int             waited;
+    bit             short_case;
+    bit             found;
+    bit             branch_inside;
+    bit             missed;
+    lane_op_t [3:0] lanes;
+    commit_mode        = COMMIT_FULL;
+    commit_after_hold  = COMMIT_FULL;
+    front_stop         = 1'b0;
+    wide_window        = 1'b1;
+    mix_branch_percent = 0;
+    put_drain();
+    wait_script();
+    check_drained(4);
+
+    for (int round = 0; round < 2 * BANKS; round++) begin
+      home       = round / 2;
+      short_case = (round % 2 == 1);
+
+      // Committed map into the next bank, then to the top of the home bank
+      put_bank_groups(ARCH_REGS - 1, int'(model.bank_start), (home + 1) % BANKS);
+      put_drain();
+      wait_script();
+      check_drained(4);
+      commit_mode = COMMIT_HOLD;
+      put_bank_groups(model.bank_free(home), int'(model.bank_start), home);
+      wait_script();
+      commit_mode = COMMIT_FULL;
+      put_drain();
+      wait_script();
+      check_drained(4);
+
+      // Targets, in the first order of the other banks that a plan reaches
+      count = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        free_now[b] = model.bank_free(b);
+        if (b != home) begin
+          others[count] = b;
+          count++;
+        end
+      end
+      found = 1'b0;
+      for (int one = 0; one < 3 && !found; one++) begin
+        for (int low = 0; low < 3 && !found; low++) begin
+          if (low != one) begin
+            target[home]                  = 3;
+            target[others[one]]           = 1;
+            target[others[low]]           = short_case ? 2 : 3;
+            target[others[3 - one - low]] = -1;
+            found = shape_plan(free_now, int'(model.bank_start), target, 8, short_case);
+          end
+        end
+      end
+      if (!found) begin
+        fail($sformatf("bench: no group plan from free counts %0d %0d %0d %0d", free_now[0],
+                       free_now[1], free_now[2], free_now[3]));
+        end_run();
+      end
+
+      // Groups with commits held, the branch after the last allocation
+      commit_mode   = COMMIT_HOLD;
+      base          = total_recoveries;
+      stale_base    = stale_cycles;
+      last          = shape_sizes.size() - 1;
+      branch_inside = shape_sizes[last] < LANES;
+      wrong         = put_wrong(fill(0), fill(1), fill(2), fill(3));
+      for (int g = 0; g <= last; g++) begin
+        lanes = '0;
+        for (int lane = 0; lane < shape_sizes[g]; lane++) begin
+          lanes[lane] = alu(pick(ARCH_REGS), pick(ARCH_REGS), -1);
+        end
+        if (g == last && branch_inside) begin
+          lanes[shape_sizes[g]] = branch(-1, 1'b1);
+          put_group_wrong(lanes[0], lanes[1], lanes[2], lanes[3], wrong, 1);
+        end else begin
+          put_group(lanes[0], lanes[1], lanes[2], lanes[3]);
+        end
+      end
+      if (!branch_inside) put_group_wrong(branch(-1, 1'b1), no_op(), no_op(), no_op(), wrong, 1);
+
+      // Right path, renamed after the restore
+      put_group(fill(4), fill(5), fill(6), fill(7));
+      put_group(alu(8, 4, 5), alu(9, 6, 7), alu(10, 8, -1), alu(11, 9, 10));
+
+      // Commits resume once the stale cycles are over
+      waited = 0;
+      while (total_recoveries == base) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 5000) begin
+          fail($sformatf("bench: no recovery in free-list round %0d", round));
+          end_run();
+        end
+      end
+      wait_cycles(8);
+      missed = (stale_cycles != stale_base + 2);
+      for (int b = 0; b < BANKS; b++) begin
+        if (target[b] >= 0 && stale_counts[b] != target[b]) missed = 1'b1;
+        if (target[b] < 0 && stale_counts[b] < 8) missed = 1'b1;
+      end
+      $display("freelist round %0d: bank %0d home, %0d groups, free %0d %0d %0d %0d after the restore (targets %0d %0d %0d %0d), bank %0d free vector %016x",
+               round, home, last + 1, stale_counts[0], stale_counts[1], stale_counts[2],
+               stale_counts[3], target[0], target[1], target[2], target[3], home,
+               stale_free[home*BANK_REGS +: BANK_REGS]);
+      if (missed) begin
+        fail($sformatf("coverage: free-list round %0d missed its counts after the restore (%0d stale cycles)",
+                       round, stale_cycles - stale_base));
+      end
+      commit_mode = COMMIT_FULL;
+      put_drain();
+      wait_script();
+      check_drained(4);
+    end
+    wide_window = 1'b0;
+    set_mix_default();
+    check_drained(ARCH_REGS);
+
+    $display("freelist cases: stale cycles %0d, with a bank at 1 free %0d, at 2 %0d, at 3 %0d",
+             stale_cycles, cover_stale_bank[1], cover_stale_bank[2], cover_stale_bank[3]);
+    $display("freelist cases: stale cycles decided by a bank at 3 %0d, by a bank at 2 %0d, groups taken in them %0d",
+             cover_stale_margin, cover_stale_short, cover_stale_take);
+    if (cover_stale_bank[1] == 0 || cover_stale_bank[2] == 0 || cover_stale_bank[3] == 0 ||
+        cover_stale_margin == 0 || cover_stale_short == 0 || cover_stale_take == 0) begin
+      fail("coverage: no stale cycle with a bank at 1, 2 or 3 free, none decided by one, or no group taken in one");
+    end
+  endtask
+
   // One reuse case. A multiply chain on x9 holds back a ladder of consumers
   // (x20..x27), each reading the consumer before it and a producer (x12..x19)
   // of its own group or of one of the three groups before. Producers have no
@@ -2588,6 +2886,14 @@ module rri_tb;
     cover_ready_short      = 0;
     cover_release_dispatch = 0;
     cover_release_wait     = 0;
+    wide_window            = 1'b0;
+    restore_age            = 100;
+    stale_cycles           = 0;
+    cover_stale_margin     = 0;
+    cover_stale_short      = 0;
+    cover_stale_take       = 0;
+    for (int i = 0; i < 4; i++) cover_stale_bank[i] = 0;
+    for (int b = 0; b < BANKS; b++) stale_counts[b] = 0;
     for (int i = 0; i < 5; i++) cover_mul_consumer[i] = 0;
     commit_mode       = COMMIT_FULL;
     commit_hold_left  = 0;
@@ -2625,19 +2931,20 @@ module rri_tb;
     check_after_reset();
 
     case (test_name)
-      "workload":      run_workload();
-      "random":        run_random();
-      "regport":       run_regport();
-      "reset_core":    run_reset_core();
-      "reset_reg":     run_reset_reg();
-      "reset_min":     run_reset_min();
-      "rename_cases":  run_rename_cases();
-      "issue_cases":   run_issue_cases();
-      "branch_cases":  run_branch_cases();
-      "stamp_cases":   run_stamp_cases();
-      "queue_cases":   run_queue_cases();
-      "starve_cases":  run_starve_cases();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "workload":       run_workload();
+      "random":         run_random();
+      "regport":        run_regport();
+      "reset_core":     run_reset_core();
+      "reset_reg":      run_reset_reg();
+      "reset_min":      run_reset_min();
+      "rename_cases":   run_rename_cases();
+      "issue_cases":    run_issue_cases();
+      "branch_cases":   run_branch_cases();
+      "stamp_cases":    run_stamp_cases();
+      "freelist_cases": run_freelist_cases();
+      "queue_cases":    run_queue_cases();
+      "starve_cases":   run_starve_cases();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
   end
