@@ -167,12 +167,13 @@ module rri_ckpt
 
   for (genvar macro = 0; macro < CKPT_MACROS; macro++) begin : g_macro
     rri_sram_ckpt u_sram (
-      .clk   (clk),
-      .ce    (macro_ce),
-      .we    (macro_we),
-      .addr  (macro_addr),
-      .wdata (macro_wdata[macro*CKPT_BITS +: CKPT_BITS]),
-      .rdata (macro_rdata[macro*CKPT_BITS +: CKPT_BITS])
+      .clk     (clk),
+      .test_en (test_en),
+      .ce      (macro_ce),
+      .we      (macro_we),
+      .addr    (macro_addr),
+      .wdata   (macro_wdata[macro*CKPT_BITS +: CKPT_BITS]),
+      .rdata   (macro_rdata[macro*CKPT_BITS +: CKPT_BITS])
     );
   end
 

@@ -346,6 +346,7 @@ module rri_regfile
     for (genvar c = 0; c < 2; c++) begin : g_copy
       rri_sram_rf u_macro (
         .clk     (clk),
+        .test_en (test_en),
         .rd_en   (macro_ren[2*b+c]),
         .rd_addr (macro_raddr[2*b+c]),
         .rd_data (rd_data[2*b+c]),
