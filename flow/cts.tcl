@@ -15,7 +15,10 @@ set block [ord::get_db_block]
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well ahead of the registers around them. Their clock pins leave the clock
-# net here and join the register tree's nearest leaf once it is built.
+# net here and join the register tree's nearest leaf once it is built. A
+# macro clock that runs through a gate of its own leaves with that gate, so
+# the gate's clock pin is taken off instead. Each entry: the pin to connect
+# again, its clock net, and the macro clock pin that places it.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -23,8 +26,17 @@ foreach inst [$block getInsts] {
     if {[[$iterm getMTerm] getName] ni $macro_clock_pin_names} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    lappend macro_clock_pins [list $iterm [$net getName]]
-    $iterm disconnect
+    set sink $iterm
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set gate [$driver getInst]
+      if {[string match ICG* [[$gate getMaster] getName]] && [llength [$net getITerms]] == 2} {
+        set sink [$gate findITerm CLK]
+        set net [$sink getNet]
+      }
+    }
+    lappend macro_clock_pins [list $sink [$net getName] $iterm]
+    $sink disconnect
   }
 }
 puts "macro clock pins taken off the clock nets: [llength $macro_clock_pins]"
@@ -87,15 +99,18 @@ proc net_driver {net} {
 # Each macro gets a buffer of its own beside its clock pins, a sibling of the
 # nearest leaf buffer on the same parent net. The macro is then clocked at
 # the depth of the registers around it, and no leaf takes on the long wires
-# to a row of macros.
+# to a row of macros. A macro's own clock gate takes the buffer's place.
 set pins_of {}
 foreach entry $macro_clock_pins {
-  lassign $entry iterm net_name
-  dict lappend pins_of [[$iterm getInst] getName] $entry
+  lassign $entry sink net_name anchor
+  set inst [$sink getInst]
+  set owner [expr {[[$inst getMaster] isBlock] ? "macro [$inst getName]" : "gate [$inst getName]"}]
+  dict lappend pins_of $owner $entry
 }
 
 set leaves_of {}
-dict for {macro_name entries} $pins_of {
+dict for {owner entries} $pins_of {
+  lassign $owner kind owner_name
   set net_name [lindex $entries 0 1]
   if {![dict exists $leaves_of $net_name]} {
     set leaves {}
@@ -114,7 +129,7 @@ dict for {macro_name entries} $pins_of {
     dict set leaves_of $net_name $leaves
   }
 
-  set box [[lindex $entries 0 0] getBBox]
+  set box [[lindex $entries 0 2] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
@@ -129,24 +144,30 @@ dict for {macro_name entries} $pins_of {
   }
   lassign $best leaf_inst parent
 
-  set name "clkbuf_macro_[string map {. _ [ _ ] _ \\ {}} $macro_name]"
-  set buffer [odb::dbInst_create $block [$leaf_inst getMaster] $name]
-  set clock_net [odb::dbNet_create $block "${name}_clk"]
-  $clock_net setSigType CLOCK
-  foreach pin [$buffer getITerms] {
-    if {[$pin isInputSignal]} {
-      $pin connect $parent
-    } elseif {[$pin isOutputSignal]} {
-      $pin connect $clock_net
+  if {$kind eq "gate"} {
+    set cell [$block findInst $owner_name]
+    $cell swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+    [lindex $entries 0 0] connect $parent
+  } else {
+    set name "clkbuf_macro_[string map {. _ [ _ ] _ \\ {}} $owner_name]"
+    set cell [odb::dbInst_create $block [$leaf_inst getMaster] $name]
+    set clock_net [odb::dbNet_create $block "${name}_clk"]
+    $clock_net setSigType CLOCK
+    foreach pin [$cell getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $parent
+      } elseif {[$pin isOutputSignal]} {
+        $pin connect $clock_net
+      }
+    }
+    foreach entry $entries {
+      [lindex $entry 0] connect $clock_net
     }
   }
-  foreach entry $entries {
-    [lindex $entry 0] connect $clock_net
-  }
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "macro clock %s on %s, a sibling of %s %.1f um away" $macro_name $name \
-    [$leaf_inst getName] [to_microns $best_distance]]
+  $cell setLocation $pin_x $pin_y
+  $cell setPlacementStatus PLACED
+  puts [format "macro clock %s of %s, a sibling of %s %.1f um away" [[lindex $entries 0 2] getName] \
+    [$cell getName] [$leaf_inst getName] [to_microns $best_distance]]
 }
 global_connect
 detailed_placement

@@ -134,8 +134,11 @@ set clock_max_skew      30
 set clock_max_slew      60
 set clock_ndr           root_only
 
-# Clock pins of the macros, which join the register tree after it is built
+# Clock pins of the macros, which join the register tree after it is built.
+# A macro's own clock gate drives its 25 fF clock pin, which the synthesized
+# x1 gate does in 80 ps at a 150 ps slew at FF.
 set macro_clock_pin_names {clk rclk wclk}
+set macro_clock_gate      ICGx4_ASAP7_75t_L
 
 # Setup is aimed a little past the clock after the tree, for the routing to
 # come. Hold keeps a few ps over the uncertainty for the extracted wires.
