@@ -62,7 +62,6 @@
       "+test=issue_cases",
       "+test=branch_cases",
       "+test=stamp_cases",
-      "+test=freelist_cases",
       "+test=queue_cases"
     ],
     "timescale": "1ns/1ps"

@@ -131,7 +131,8 @@ rest of its logic is counted elsewhere.
 -----------------------
 
 Macros, clock gates and synchronizers sit behind wrappers. ``rri_sram_rf``
-holds one fakeregfile_64x64, ``rri_sram_ckpt`` one fakeram_32x46,
+holds one fakeregfile_64x64 with a clock gate on each of its clock pins,
+``rri_sram_ckpt`` one fakeram_32x46 with a clock gate on its clock pin,
 ``rri_clock_gate`` the kit cell ICGx1_ASAP7_75t_R and ``rri_sync`` two flops
 in series (parameter ``WIDTH``, default 1). The project models both macros
 itself with the pins of their LEF views, because the kit's models do not match
@@ -960,7 +961,9 @@ unit (16,335) hardly change with the depth and together hold 28,543 cells. The
 queue grows by about 1,900 cells an entry from 32 to 40 entries and by about
 1,500 from 40 to 48. After later reductions of the RTL, the netlist placed in
 run place-194 (run synth-iq32-d) has 70,837 cells, still 48% above the plan.
-The per-unit counts of section 1.1 are those of synth-trial-iq32, the last run
+The frozen RTL, with the select rule of section 6.5, the registered free
+counts and the macro clock gates, synthesizes to 72,055 cells (run
+route-192g). The per-unit counts of section 1.1 are those of synth-trial-iq32, the last run
 recorded by unit.
 
 11 Timing budgets
@@ -1141,7 +1144,9 @@ listed below.
      - Dependency chains across groups at full rate, commit frees in recovery,
        restore, row-build and row-write cycles, and bank pressure that empties
        a bank. It fails when no free falls in one of those cycles, when no
-       second-round pick occurs or when no empty bank is skipped.
+       second-round pick occurs or when no empty bank is skipped. The run
+       ends with the free-count cases, which ``+test=freelist_cases`` also
+       runs alone.
    * - ``+test=issue_cases``
      - Consumers of a multiply dispatched 0 to 10 cycles after it, a multiply
        and ALU ops that meet on ``res3_``, consumers dispatched in their
@@ -1175,7 +1180,7 @@ listed below.
        fails when fewer than 240 registers are freed by their stamp at a
        restore or fewer than 224 are held through restores 32 positions
        apart.
-   * - ``+test=freelist_cases``
+   * - ``+test=freelist_cases`` (the end of ``rename_cases``)
      - Free counts brought back by a restore. For each bank in turn the
        committed map is moved to the bank's 31 highest registers. With
        commits held, groups then bring that bank to 3 free registers and the

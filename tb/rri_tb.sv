@@ -2937,7 +2937,10 @@ module rri_tb;
       "reset_core":     run_reset_core();
       "reset_reg":      run_reset_reg();
       "reset_min":      run_reset_min();
-      "rename_cases":   run_rename_cases();
+      "rename_cases":   begin
+                          run_rename_cases();
+                          run_freelist_cases();
+                        end
       "issue_cases":    run_issue_cases();
       "branch_cases":   run_branch_cases();
       "stamp_cases":    run_stamp_cases();
