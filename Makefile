@@ -206,7 +206,8 @@ early: $(PLACED_DEF)
 # The whole sign-off, outside CI: the project's own checks of what the
 # sign-off command does not measure, then the command itself in every mode
 # and corner. Each own check runs even after another failed and leaves one
-# line in $(OWN_DIR)/results.txt.
+# line in $(OWN_DIR)/results.txt. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 OWN_DIR := $(BUILD)/own
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
@@ -217,7 +218,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(call own_check,routed,$(SUBMAKE) routed-check)
 	$(call own_check,bump-map,$(SUBMAKE) bump-check)
 	$(call own_check,port-skew,$(SUBMAKE) port-skew)
-	signoff run signoff/rri.toml
+	signoff run signoff/rri.toml $(SIGNOFF_FLAGS)
 	@! grep -q '^FAIL' $(OWN_DIR)/results.txt
 
 # -----------------------------------------------------------------------------
