@@ -22,8 +22,9 @@ The partition has two clocks, each with its own tree. They are listed below.
    * - ``core_clk``
      - 1111 ps, 10 ns
      - Every core-domain register, every clock gate of the core domain, and
-       the clock pins of all 20 macros (``rclk`` and ``wclk`` of the eight
-       register file macros, ``clk`` of the twelve checkpoint macros)
+       through a gate of their own the clock pins of all 20 macros (``rclk``
+       and ``wclk`` of the eight register file macros, ``clk`` of the twelve
+       checkpoint macros)
    * - ``reg_clk``
      - 10 ns, 10 ns
      - The ``cfg`` input registers, the acknowledge synchronizer, the
@@ -32,7 +33,9 @@ The partition has two clocks, each with its own tree. They are listed below.
        of the input and read-data registers
 
 The macros are sinks of the same core_clk tree as the registers, balanced with
-them, with no separate tree and no offset. Their read and write paths are then
+them, with no separate tree and no offset. Each macro clock pin is driven by
+its own clock gate, which the layout sizes to ICGx4_ASAP7_75t_L and places
+beside the pin as a sibling of the nearest ungated leaf buffer. Their read and write paths are then
 ordinary one-cycle paths. The port registers of each interface are balanced
 about their mean arrival, because the port budgets count from it. Clock slew at
 every clock pin is at most 60 ps at the typical corner. The reg_clk tree is
@@ -49,6 +52,13 @@ meet the gate's setup at its own clock pin, which the clock reaches before the
 registers behind it, so the enable logic has less than a full cycle. The gates
 are therefore placed beside the registers they feed. The kit update bans SLVT
 clock gates, and the gate is an RVT cell.
+
+Every macro port has a gate of its own, opened by the port's enable: ``ce`` of
+a checkpoint macro, and the read and the write enable of a register file
+macro. The macro's Liberty view charges each clock edge at its clock pin
+(2.69 pJ a cycle a pin), whether or not the port is enabled, so an idle port
+must not see the clock. The macro acts on exactly the edges that the gate
+passes, so the function is unchanged.
 
 3 Clock-domain crossings
 ========================
