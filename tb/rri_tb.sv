@@ -2938,8 +2938,8 @@ module rri_tb;
       "reset_reg":      run_reset_reg();
       "reset_min":      run_reset_min();
       "rename_cases":   begin
-                          run_rename_cases();
                           run_freelist_cases();
+                          run_rename_cases();
                         end
       "issue_cases":    run_issue_cases();
       "branch_cases":   run_branch_cases();
