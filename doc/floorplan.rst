@@ -13,8 +13,8 @@ Turtledove-RRI floorplan and power grid
 The partition has an L-shaped outline. The execution cluster's multiplier takes
 a notch cut from the north-east corner, a third of the width by two fifths of
 the height. The bounding box is 192.24 x 192.24 um. It is sized in section 2
-from the routed cell area of run route-194-rtl2, and is provisional until RTL
-freeze.
+from the routed cell area of run route-194-rtl2, and is frozen with the RTL
+at commit fcb4679 (46.9% routed in run route-192g).
 
 With the origin at the south-west corner, the outline has the vertices listed
 below.
@@ -348,9 +348,13 @@ The grid is fed at points on the M9 mesh, not at every strap. Supply bumps
 stand on a 21.6 um grid in a checkerboard of VDD and VSS, in rows from y =
 10.8 um, none over the notch. Each bump is fed at three points 4 um apart on
 the M9 strap of its net under its pad. The sign-off configuration lists every
-point (36 bumps of each net).
+point (35 VDD and 34 VSS bumps), as ``flow/bump_map.py`` derives them from the
+floorplan and the grid.
 
 Note that the sign-off command adds these macro powers to the macros' own
-Liberty power, so it counts 106.6 mW for the macros where this section states
-36 mW. The last measured drop, 3.3% on VDD and 2.9% on VSS at the checkpoint
-macros, is over the limit (runs signoff-194, section 3).
+Liberty power, which charges every clock edge at a macro clock pin. Every
+macro port is therefore clocked through its own gate, opened only by the
+port's enable. With the gates, the sign-off counts 54.7 mW for the macros and
+73.8 mW in all, and the drop is 1.17% (8.2 mV), within the limit (run
+signoff-192g). Without them it counted 106 mW for the macros and read 2.62%
+on VDD and 2.08% on VSS at the checkpoint macros (run signoff-pir).

@@ -36,7 +36,7 @@ routed database.
        fakeregfile_64x64 and fakeram_32x46, so the GDS holds them as empty
        cells.
    * - LEF
-     - Abstract with the bounding box (192.24 x 192.24 um, provisional), the pins
+     - Abstract with the bounding box (192.24 x 192.24 um), the pins
        on their edges, the VDD and VSS pins on M9, and obstructions over the
        L only. The notch carries no obstruction.
    * - Liberty
@@ -53,8 +53,8 @@ routed database.
 3 Outline, notch and pins
 =========================
 
-The bounding box is 192.24 x 192.24 um with the origin at the south-west corner
-(provisional until RTL freeze). The notch spans x from 128.304 to 192.24 um and
+The bounding box is 192.24 x 192.24 um with the origin at the south-west corner,
+frozen with the RTL. The notch spans x from 128.304 to 192.24 um and
 y from 115.29 to 192.24 um and is left to the execution cluster's multiplier. The
 partition puts no cell, pin, wire or grid metal in it, so the chip may place
 and route there freely.
@@ -90,11 +90,12 @@ Signals inside the partition use M1 to M7, where they share M7 with the
 sparse straps, and M8 and M9 are taken by the mesh. The chip routes no signal
 over the partition.
 
-The chip connects to the mesh at the M9 feed points, whose locations are
-provisional until the power-grid script states them. For IR analysis the
+The chip connects to the mesh at the M9 feed points of a 21.6 um bump
+checkerboard, listed in the sign-off configuration. For IR analysis the
 macros draw 36 mW (3 mW for each fakeregfile_64x64 and 1 mW for each
-fakeram_32x46). The power of the standard cells is measured at the activity of
-the sustained workload and is not yet known.
+fakeram_32x46). At the activity of the sustained workload the sign-off reads
+73.8 mW in all, 54.7 mW of it in the macros because it adds the macros'
+Liberty power, and a drop of 1.17% (run signoff-192g).
 
 The partition holds its static drop to 2% of the supply on each rail, 14 mV at
 0.70 V, counted from its M9 feed points. The drop in the chip's grid and
@@ -109,8 +110,9 @@ asynchronous in func mode. The partition is timed with 33 ps of setup and 8 ps
 of hold uncertainty and a 5% on-chip variation derate. The jitter of the chip's
 clocks at the clock pins must fit within that uncertainty. The port budgets count
 from the mean clock arrival at the port registers, and the insertion delay to
-those registers is in the Liberty models (provisional until the clock tree is
-built).
+those registers is in the Liberty models. On the built tree of run route-192g
+it is 237 to 277 ps at SS and 137 to 163 ps at FF at the core_clk port
+registers.
 
 Both resets are active low and asynchronous at the pin, and each is
 synchronized inside. Each must be held low for at least 40 ns with both clocks
@@ -126,8 +128,8 @@ The partition has 12 scan chains, chain k from ``scan_in[k]`` to
 ``scan_en`` is 1, which also opens every clock gate, and both ``core_clk`` and
 ``reg_clk`` must be driven at 100 MHz from one source, in phase, because the
 chains pass between the two clocks through lockup latches. The shift budgets are
-4 ns in and out. In func mode ``scan_en`` must be held at 0. The chain lengths
-are provisional until the chains are stitched.
+4 ns in and out. In func mode ``scan_en`` must be held at 0. The stitched
+chains hold 950 or 951 flops each, with 4 lockup latches (run route-192g).
 
 7 Obligations of the execution cluster
 ======================================

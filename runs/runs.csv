@@ -16,3 +16,6 @@ route-194,2026-12-23,final,32,85268,35.4,0.0,10.9,-,0,12162.0,44.4
 signoff-194,2026-12-23,signoff,32,85268,46.0,0.0,10.6,-,0,12162.0,44.4
 route-194-rtl2,2026-12-23,final,32,86222,18.4,0.0,10.9,-,0,12321.6,45.0
 route-192,2026-12-23,final,32,85512,36.2,0.0,10.7,-,0,12341.3,46.2
+route-192p,2026-12-23,final,32,85478,22.3,0.0,10.7,-,0,12254.7,45.9
+route-192g,2026-12-23,final,32,87611,35.2,0.0,10.2,-,0,12535.1,46.9
+signoff-192g,2026-12-23,signoff,32,87611,67.8,0.0,9.5,-,0,12535.1,46.9

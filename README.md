@@ -9,9 +9,9 @@ in an issue queue with dependency and age matrices, reads operands from eight
 ports. It is one flat level, `rri`, on ASAP7 at 900 MHz in an L-shaped outline
 whose north-east notch belongs to the execution cluster's multiplier.
 
-![Routed layout of rri, run route-192](doc/layout.png)
+![Routed layout of rri, run route-192g](doc/layout.png)
 
-The picture is run route-192 in the 192.24 um L: the placement density with
+The picture is run route-192g in the 192.24 um L: the placement density with
 the routed clock trees over it, the notch at the north-east, the
 register-file bank pairs south and west of its inside corner, and the
 checkpoint macros at the south-west.
@@ -23,47 +23,59 @@ measurement, with the run that made it. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1111 ps, 33 ps uncertainty, 5% OCV | +46.0 ps by the sign-off command; +36.2 ps by the flow's extraction on route-192 | signoff-194, route-192 |
-| Hold at FF | 8 ps uncertainty | +10.6 ps by the sign-off command | signoff-194 |
-| Size | about 48,000 cells | 71,236 cells at IQ_DEPTH = 32, 1.5 times the plan | synthesis of commit 4382049 |
+| core_clk setup at SS, 0.63 V, 100 C | 1111 ps, 33 ps uncertainty, 5% OCV | +67.8 ps by the sign-off command; +35.2 ps by the flow's extraction | signoff-192g, route-192g |
+| Hold at FF | 8 ps uncertainty | +9.5 ps by the sign-off command | signoff-192g |
+| Size | about 48,000 cells | 72,055 cells at IQ_DEPTH = 32, 1.5 times the plan | synthesis of commit fcb4679 |
 | Queue depth | 32 to 48, nearest the planned size | 32 | synth-trial-iq32, -iq40 |
-| Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | bench `+test=workload` |
-| Utilization of the L | 46% | 46.2% routed in the 192.24 um box | route-192 |
-| SLVT share | at most 25% of cells | 13.4% | route-194 |
-| Scan | 12 balanced chains | 12 chains of 925, 2 lockup latches; shift simulation passes | signoff-194 |
-| Skew at port registers | 5% of the period or 30 ps | 15.2 ps | signoff-194 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | CI function check of commit 6974bf4 |
-| Coverage | 90% of lines and branches | 100% and 100% before the RTL change | signoff run --only coverage |
-| Static IR drop | 2% per rail | 3.3% VDD, 2.9% VSS (miss) | grid trials, runs/signoff-194.rst |
-| DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | signoff-194 |
+| Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | bench `+test=workload`, signoff-192g |
+| Utilization of the L | 46% | 46.9% routed in the 192.24 um box (band 44 to 48%) | route-192g |
+| SLVT share | at most 25% of cells | 11.3% | route-192g |
+| Scan | 12 balanced chains | 12 chains of 950 and 951 flops, 4 lockup latches; shift simulation passes in two and four states | signoff-192g |
+| Skew at port registers | 5% of the period or 30 ps | 29.9 ps worst off the mean (issue ports, SS); 29.8 ps by the sign-off command | signoff-192g |
+| Clock gating | the RTL's enables | 68.0% of 11,404 flops behind 150 gates, and every macro port | route-192g |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | signoff-192g |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff-192g |
+| Static IR drop | 2% per rail | 1.17% (8.2 mV) at 73.8 mW | signoff-192g |
+| DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | signoff-192g |
 
 The design is one flat level, so no timing across a hierarchy applies.
 
 ## Status
 
-The design is not signed off, and RTL freeze is not declared. The layout
-runs from the synthesized netlist to a merged GDS in about two minutes, and
-the first whole sign-off (signoff-194) passed timing, clocks, electrical
-rules, routing, DRC, LVS, equivalence and the structure checks. What it
-failed is recorded in `runs/signoff-194.rst` and was mended except for these
-items, which stand in `signoff/pending`:
+RTL freeze is declared at commit fcb4679. After it, an RTL change needs a
+reason from a report, a review or a failing test. The outline that the 46%
+utilization gives is that of route-192g: a bounding box of 192.24 x 192.24 um
+(36,956.2 um2) with a north-east notch of 63.936 x 76.95 um, so an L of
+32,036.3 um2 (`runs/signoff-192.rst`, section 5).
 
-- Static IR drop is 3.3% on VDD and 2.9% on VSS at the checkpoint macros,
-  over the 2% limit, after the supply mesh was made denser.
-- On the 192.24 um layout the workload fails in gate simulation right after
-  reset, although that netlist is proved equal to the RTL. The cause is not
-  found, so power, IR drop and the gate simulations of that layout have no
-  figure, and no whole sign-off has run on it.
+The last whole sign-off before the record (signoff-192g) passed 27 checks
+and failed one, the number of bench runs, which the testbench has since
+mended. The last RTL changes and their reasons are these:
+
+- Registered free counts for `dec_ready`, an up/down queue free count and a
+  registered select payload, from the placement timing of run place-194.
+- The select rule against multiply starvation (specification section 6.5),
+  from the starvation cases of `+test=issue_cases` in signoff-194.
+- A clock gate on every macro port, opened by the port's enable, from the IR
+  drop of 2.62% in run signoff-pir. The macros' Liberty views charge their
+  clock pins on every cycle, so power fell from 125.3 to 73.8 mW.
+
+Weaknesses and items not done, stated plainly:
+
 - The cell count is 1.5 times the plan.
-- Three mutants survive: a free-list pick term (`rri_freelist.sv:97`, new
-  with the RTL change), a rename bookkeeping bit argued unreachable within
-  the contract, and the R2 register's clock-gate enable. The first needs a
-  better test. Coverage was last measured before the RTL change (100% of
-  lines and branches).
-
-The select rule against multiply starvation (specification section 6.5) is
-in the RTL and its testbench cases pass within the 8-cycle bound. The ECO for
-the kit update has not started.
+- One control mutant survives: the R2 register's clock-gate enable stuck at
+  1 (`rri_rename.sv:363`), which changes no value at the pins.
+- `+test=freelist_cases` (the start of `+test=rename_cases`) reads the
+  interface's 128-uid bound as binding only the uids that the partition and
+  the execution cluster hold, so completed ops that wait for commit span up
+  to 248 uids in it. Under the narrower reading its states lie outside the
+  contract.
+- The router's own check reports 548 markers between the notch ports and the
+  notch obstruction; the sign-off routing check passes with 0.
+- Power and IR drop count each macro at its Liberty power plus the limits'
+  macro power (the sign-off's rule), above the plan's 3 mW and 1 mW a macro,
+  so both figures are on the high side.
+- The ECO for the kit update has not started.
 
 ## Building and testing
 
@@ -72,7 +84,8 @@ fresh machine lacks. It runs the sign-off command's function checks (lock,
 design, bench and mutants), the four-state X check, synthesis, the layout to
 GDS, the equivalence check of the final netlist against the RTL, the
 sign-off command's early run, the placed and routed floorplan checks
-(`flow/check_floorplan.py`), the port register skew (`flow/port_skew.tcl`),
+(`flow/check_floorplan.py`), the bump map (`flow/bump_map.py`), the port
+register skew (`flow/port_skew.tcl`),
 the scan shift simulation (`tb/scan/`) and the tests that break each own
 check (`flow/tests/`).
 
@@ -86,8 +99,8 @@ Other targets:
 | `make equivalence` | synthesized netlist against the RTL |
 | `make early` | sign-off early run on the placed DEF |
 | `make model` | the two Murphi models (`model/`), outside CI |
-| `make signoff` | the own checks, then the whole sign-off in both modes, outside CI (about 35 minutes) |
-| `make scan`, `make xcheck`, `make port-skew`, `make routed-check` | the own sign-off checks one by one |
+| `make signoff` | the own checks, then the whole sign-off in both modes, outside CI (about 50 minutes); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make scan`, `make xcheck`, `make port-skew`, `make routed-check`, `make bump-check` | the own sign-off checks one by one |
 
 The project needs these installed tools:
 
