@@ -19,3 +19,4 @@ route-192,2026-12-23,final,32,85512,36.2,0.0,10.7,-,0,12341.3,46.2
 route-192p,2026-12-23,final,32,85478,22.3,0.0,10.7,-,0,12254.7,45.9
 route-192g,2026-12-23,final,32,87611,35.2,0.0,10.2,-,0,12535.1,46.9
 signoff-192g,2026-12-23,signoff,32,87611,67.8,0.0,9.5,-,0,12535.1,46.9
+signoff-192r,2026-12-23,signoff,32,87611,67.8,0.0,9.5,-,0,12535.1,46.9

@@ -168,5 +168,23 @@ gives is the one of route-192g, listed below.
 6 Recorded run
 ==============
 
-Run signoff-192r is described in ``runs/runs.csv`` and its figures are in
-``runs/signoff.csv``.
+Run signoff-192r repeated the whole sign-off at commit 90e7111, after the
+free-count cases were moved into ``rename_cases``, with ``--record``. The
+layout was that of route-192g. It took 47 minutes and ended as below.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed        100 % lines, 100 % branches
+   PASS  mutants      2 of 2 items passed        100 %, control 95 %
+   PASS  gatesim      24 of 24 items passed
+   PASS  slack        36 of 36 items passed      setup +67.8 ps, hold +9.5 ps
+   PASS  power        4 of 4 items passed        73.8 mW
+   PASS  ir           2 of 2 items passed        1.17 %, 8.2 mV
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rri: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+The own checks (scan, X check, routed floorplan, bump map, port register
+skew) passed in the same run. Its figures are those of signoff-192g, apart
+from the bench and mutation runs, whose counts changed with the testbench.

@@ -23,20 +23,20 @@ measurement, with the run that made it. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1111 ps, 33 ps uncertainty, 5% OCV | +67.8 ps by the sign-off command; +35.2 ps by the flow's extraction | signoff-192g, route-192g |
-| Hold at FF | 8 ps uncertainty | +9.5 ps by the sign-off command | signoff-192g |
+| core_clk setup at SS, 0.63 V, 100 C | 1111 ps, 33 ps uncertainty, 5% OCV | +67.8 ps by the sign-off command; +35.2 ps by the flow's extraction | signoff-192r, route-192g |
+| Hold at FF | 8 ps uncertainty | +9.5 ps by the sign-off command | signoff-192r |
 | Size | about 48,000 cells | 72,055 cells at IQ_DEPTH = 32, 1.5 times the plan | synthesis of commit fcb4679 |
 | Queue depth | 32 to 48, nearest the planned size | 32 | synth-trial-iq32, -iq40 |
-| Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | bench `+test=workload`, signoff-192g |
+| Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | bench `+test=workload`, signoff-192r |
 | Utilization of the L | 46% | 46.9% routed in the 192.24 um box (band 44 to 48%) | route-192g |
 | SLVT share | at most 25% of cells | 11.3% | route-192g |
-| Scan | 12 balanced chains | 12 chains of 950 and 951 flops, 4 lockup latches; shift simulation passes in two and four states | signoff-192g |
-| Skew at port registers | 5% of the period or 30 ps | 29.9 ps worst off the mean (issue ports, SS); 29.8 ps by the sign-off command | signoff-192g |
+| Scan | 12 balanced chains | 12 chains of 950 and 951 flops, 4 lockup latches; shift simulation passes in two and four states | signoff-192r |
+| Skew at port registers | 5% of the period or 30 ps | 29.9 ps worst off the mean (issue ports, SS); 29.8 ps by the sign-off command | signoff-192r |
 | Clock gating | the RTL's enables | 68.0% of 11,404 flops behind 150 gates, and every macro port | route-192g |
-| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | signoff-192g |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff-192g |
-| Static IR drop | 2% per rail | 1.17% (8.2 mV) at 73.8 mW | signoff-192g |
-| DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | signoff-192g |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | signoff-192r |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff-192r |
+| Static IR drop | 2% per rail | 1.17% (8.2 mV) at 73.8 mW | signoff-192r |
+| DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | signoff-192r |
 
 The design is one flat level, so no timing across a hierarchy applies.
 
@@ -48,9 +48,12 @@ utilization gives is that of route-192g: a bounding box of 192.24 x 192.24 um
 (36,956.2 um2) with a north-east notch of 63.936 x 76.95 um, so an L of
 32,036.3 um2 (`runs/signoff-192.rst`, section 5).
 
-The last whole sign-off before the record (signoff-192g) passed 27 checks
-and failed one, the number of bench runs, which the testbench has since
-mended. The last RTL changes and their reasons are these:
+The whole sign-off of run signoff-192r, one `make signoff` at commit 90e7111
+on the frozen RTL, ended in SIGNOFF PASS in both modes and every corner: 28
+checks passed and 6 had nothing to judge (frozen, antenna, rebuilt, levels,
+faults, and record, whose figures it wrote to `runs/signoff.csv`). The own
+checks passed too, and `signoff/pending` is empty. The last RTL changes and
+their reasons are these:
 
 - Registered free counts for `dec_ready`, an up/down queue free count and a
   registered select payload, from the placement timing of run place-194.
@@ -64,7 +67,9 @@ Weaknesses and items not done, stated plainly:
 
 - The cell count is 1.5 times the plan.
 - One control mutant survives: the R2 register's clock-gate enable stuck at
-  1 (`rri_rename.sv:363`), which changes no value at the pins.
+  1 (`rri_rename.sv:363`). It is argued, not proved, to change no value at
+  the pins, because the register's contents are read only while its valid
+  bits are set, so a bench can only see it as clock activity.
 - `+test=freelist_cases` (the start of `+test=rename_cases`) reads the
   interface's 128-uid bound as binding only the uids that the partition and
   the execution cluster hold, so completed ops that wait for commit span up
