@@ -5,7 +5,8 @@
 kind  = "block"
 kit   = "asap7"
 
-# Size-check ceiling. The planned size is about 48,000 cells, set by IQ_DEPTH.
+# Size-check reference: twice the first estimate of about 48,000 cells. The
+# trial syntheses corrected the planned size to about 72,000 at IQ_DEPTH 32.
 cells = 96000
 
 [limits]
@@ -115,3 +116,10 @@ min    = 4.0
 [[goal]]
 figure = "bench_issues_per_cycle"
 min    = 4.0
+
+# Outline fixed at RTL freeze: a bounding box of 192.24 x 192.24 um with a
+# north-east notch of 63.936 x 76.95 um (an L of 32,036.3 um2)
+[[goal]]
+figure = "die_area_um2"
+min    = 36956.0
+max    = 36956.5
