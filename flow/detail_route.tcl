@@ -16,8 +16,6 @@ detailed_route -output_drc $layout_dir/detail_route_drc.rpt -verbose 1 \
 # Results
 # -----------------------------------------------------------------------------
 
-# The router's own markers include the notch ports' spacing to the notch,
-# which the router counts as an obstruction
 drt::check_drc -output_file $layout_dir/detail_route_check.rpt
 set channel [open $layout_dir/detail_route_check.rpt]
 set violations [regexp -all -line {^violation type} [read $channel]]

@@ -29,16 +29,21 @@ odb::dbDoubleProperty_create $block notch_corner_x $corner_x
 odb::dbDoubleProperty_create $block notch_corner_y $corner_y
 source $platform_dir/openRoad/make_tracks.tcl
 
-# The global router grids the bounding box, so the notch is closed on every
-# layer as well. The blockage stands 0.1 um off the notch's faces, which
-# keeps it clear of the pins there.
+# The rectilinear die blocks the notch on every layer right up to its
+# faces. On the layer of the notch pins that blockage touches each pin, which
+# the detailed router reports as a short and an end-of-line spacing fault at
+# every pin. On that layer the notch is blocked 0.1 um above the south face
+# instead, more than the 0.04 um end-to-end spacing, and the routed check
+# still finds no wire in the notch.
 set tech [ord::get_db_tech]
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer [to_dbu [expr {$corner_x + 0.1}]] [to_dbu [expr {$corner_y + 0.1}]] \
-      [to_dbu $width] [to_dbu $height]
+set face_layer [$tech findLayer $pin_layer_vertical]
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $face_layer} {
+    odb::dbObstruction_destroy $obstruction
   }
 }
+odb::dbObstruction_create $block $face_layer [to_dbu $corner_x] [to_dbu [expr {$corner_y + 0.1}]] \
+  [to_dbu $width] [to_dbu $height]
 
 # -----------------------------------------------------------------------------
 # Macros
