@@ -183,6 +183,103 @@ buffer_logic_ports $port_buffer $clock_ports
 detailed_placement
 
 # -----------------------------------------------------------------------------
+# Port registers near the mean arrival
+# -----------------------------------------------------------------------------
+
+# The tree builder may hang a port register on a deep branch, such as a lone
+# flop behind a chain of leaf buffers, 30 ps after the mean that the port
+# budgets count from. Such a register moves to a free-running leaf nearby
+# whose registers arrive nearest the mean. A register behind a clock gate
+# stays, since its leaf carries the gated clock.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set clock_port_names {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    lappend clock_port_names [get_property $port full_name]
+  }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  set name [get_property $port full_name]
+  if {$name ni $clock_port_names && $name ne $scan_enable_port} {
+    lappend data_inputs $port
+  }
+}
+set port_registers {}
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+                     [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  dict set port_registers [get_property $cell full_name] 1
+}
+
+proc clock_pin_arrival {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+set moved 0
+foreach clock [all_clocks] {
+  set clock_name [get_property $clock name]
+  set arrival {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst_name [file dirname [get_property $pin full_name]]
+    if {[[[$block findInst $inst_name] getMaster] isBlock]} continue
+    dict set arrival $inst_name [clock_pin_arrival $pin]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+
+  set port_net_name [[[$block findBTerm [get_property [get_property $clock sources] full_name]] getNet] getName]
+  set leaf_of {}
+  foreach leaf [ungated_leaves $port_net_name] {
+    set times {}
+    foreach iterm [$leaf getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[$iterm isInputSignal] && [dict exists $arrival $name]} {
+        lappend times [dict get $arrival $name]
+      }
+    }
+    set driver [net_driver $leaf]
+    if {![llength $times] || $driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] x y
+    dict set leaf_of [$leaf getName] [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $x $y]
+  }
+
+  set radius [to_dbu $port_register_radius]
+  dict for {inst_name time} $arrival {
+    if {![dict exists $port_registers $inst_name]} continue
+    set off [expr {$time - $mean}]
+    if {abs($off) <= $port_register_skew} continue
+    set inst [$block findInst $inst_name]
+    set clock_pin [$inst findITerm CLK]
+    set net_name [[$clock_pin getNet] getName]
+    if {![dict exists $leaf_of $net_name]} {
+      puts [format "port register %s %+.1f ps off the %s mean stays behind its clock gate" $inst_name $off $clock_name]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_off $off
+    dict for {leaf_name leaf} $leaf_of {
+      lassign $leaf leaf_time leaf_x leaf_y
+      if {$leaf_name eq $net_name || abs($leaf_x - $x) + abs($leaf_y - $y) > $radius} continue
+      if {abs($leaf_time - $mean) < abs($best_off)} {
+        set best $leaf_name
+        set best_off [expr {$leaf_time - $mean}]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "port register %s %+.1f ps off the %s mean has no nearer leaf" $inst_name $off $clock_name]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet $best]
+    incr moved
+    puts [format "port register %s moves from %s (%+.1f ps) to %s (%+.1f ps)" $inst_name $net_name $off $best $best_off]
+  }
+}
+puts "port registers moved to another leaf: $moved"
+
+# -----------------------------------------------------------------------------
 # Port budgets and repair on the built tree
 # -----------------------------------------------------------------------------
 

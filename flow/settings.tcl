@@ -140,6 +140,14 @@ set clock_ndr           root_only
 set macro_clock_pin_names {clk rclk wclk}
 set macro_clock_gate      ICGx4_ASAP7_75t_L
 
+# Port budgets count from the mean clock arrival, and the specification
+# holds port registers within 30 ps of it. A port register further off than
+# this moves to a free-running leaf within the radius (um) whose registers
+# arrive nearest the mean, which keeps room for the kit update's heavier
+# clock wires.
+set port_register_skew    12
+set port_register_radius  30
+
 # Setup is aimed a little past the clock after the tree, for the routing to
 # come. Hold keeps a few ps over the uncertainty for the extracted wires.
 set setup_margin_cts    10
