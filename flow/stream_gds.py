@@ -76,7 +76,10 @@ def main():
     if errors:
         return 1
 
-    merged.write(arguments.out)
+    # Without time stamps the same layout always gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(arguments.out, options)
     print(f"wrote {arguments.out}: {merged.cells()} cells, {vias} via cells, black boxes: {', '.join(boxes) or 'none'}")
     return 0
 
