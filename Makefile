@@ -106,6 +106,12 @@ FORCE:
 
 include tools/tools.mk
 
+# Routed picture, the updated kit, and the kit-update ECO with its results
+include flow/picture.mk
+include eco/kit.mk
+include eco/eco.mk
+include eco/results.mk
+
 # Files that the synthesis recipe copies beside its netlist
 $(SYNTH_SOURCES): $(SYNTH_NETLIST) ;
 
@@ -205,9 +211,9 @@ early: $(PLACED_DEF)
 
 # The whole sign-off, outside CI: the project's own checks of what the
 # sign-off command does not measure, then the command itself in every mode
-# and corner. Each own check runs even after another failed and leaves one
-# line in $(OWN_DIR)/results.txt. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# and corner, and then the same for the kit-update ECO. Each own check runs
+# even after another failed and leaves one line in $(OWN_DIR)/results.txt.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 OWN_DIR := $(BUILD)/own
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
@@ -218,8 +224,10 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(call own_check,routed,$(SUBMAKE) routed-check)
 	$(call own_check,bump-map,$(SUBMAKE) bump-check)
 	$(call own_check,port-skew,$(SUBMAKE) port-skew)
-	signoff run signoff/rri.toml $(SIGNOFF_FLAGS)
-	@! grep -q '^FAIL' $(OWN_DIR)/results.txt
+	@status=0; \
+	signoff run signoff/rri.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SUBMAKE) eco-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
+	! grep -q '^FAIL' $(OWN_DIR)/results.txt && test $$status -eq 0
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -265,6 +273,7 @@ ci:
 	$(call ci_check,port-skew,$(SUBMAKE) port-skew)
 	$(call ci_check,scan,$(SUBMAKE) scan)
 	$(call ci_check,check-tests,$(SUBMAKE) check-tests)
+	$(call ci_check,eco-tests,$(SUBMAKE) kit-tests eco-results-tests)
 	@! grep -q '^FAIL' $(CI_DIR)/results.txt
 
 # -----------------------------------------------------------------------------
