@@ -38,7 +38,9 @@ proc read_banned_cells {} {
 # -----------------------------------------------------------------------------
 
 # These replace the frozen flow's procedures of the same name, which read the
-# installed kit
+# installed kit. The installed Liberty stays at hand for the functions of
+# banned cells, which the updated one no longer holds.
+rename read_corner_liberty read_installed_liberty
 proc read_corner_liberty {flavours} {
   global platform_dir kit_dir kit_corners kit_lib_groups
   define_corners {*}[dict keys $kit_corners]

@@ -4,7 +4,11 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
-load_eco_stage $::env(ECO_START)
+# The swaps need the banned cells' functions and no timing, so this stage
+# reads the installed Liberty, whose other cells the updated kit keeps as
+# they are
+read_db $::env(ECO_START)
+read_installed_liberty [flavours_of_block]
 set block [ord::get_db_block]
 set banned [read_banned_cells]
 set start [instance_states]
