@@ -16,6 +16,10 @@ THREADS ?= 8
 # Runs one layout Tcl script: $(PNR) flow/STAGE.tcl
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 
+# Hand-off views, written beside other jobs with fewer threads
+VIEWS_THREADS ?= 4
+VIEWS_PNR     := laypnr -threads $(VIEWS_THREADS) -no_splash -exit
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
