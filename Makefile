@@ -4,7 +4,7 @@
 
 SHELL         := /bin/bash
 .SHELLFLAGS   := -eu -o pipefail -c
-.DEFAULT_GOAL := synth
+.DEFAULT_GOAL := views
 .DELETE_ON_ERROR:
 
 # -----------------------------------------------------------------------------
@@ -111,6 +111,7 @@ include flow/picture.mk
 include eco/kit.mk
 include eco/eco.mk
 include eco/results.mk
+include flow/views.mk
 
 # Files that the synthesis recipe copies beside its netlist
 $(SYNTH_SOURCES): $(SYNTH_NETLIST) ;
@@ -224,6 +225,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(call own_check,routed,$(SUBMAKE) routed-check)
 	$(call own_check,bump-map,$(SUBMAKE) bump-check)
 	$(call own_check,port-skew,$(SUBMAKE) port-skew)
+	$(call own_check,views,$(SUBMAKE) views-tests)
 	@status=0; \
 	signoff run signoff/rri.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SUBMAKE) eco-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
