@@ -112,6 +112,7 @@ include eco/kit.mk
 include eco/eco.mk
 include eco/results.mk
 include flow/views.mk
+include tb/gates/gates.mk
 
 # Files that the synthesis recipe copies beside its netlist
 $(SYNTH_SOURCES): $(SYNTH_NETLIST) ;
@@ -226,6 +227,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(call own_check,bump-map,$(SUBMAKE) bump-check)
 	$(call own_check,port-skew,$(SUBMAKE) port-skew)
 	$(call own_check,views,$(SUBMAKE) views-tests)
+	$(call own_check,gate,$(SUBMAKE) gate-check)
 	@status=0; \
 	signoff run signoff/rri.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SUBMAKE) eco-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
@@ -265,6 +267,7 @@ ci:
 	@mkdir -p $(CI_DIR)
 	$(call ci_check,function,signoff run signoff/rri.toml --only lock$(comma)design$(comma)bench$(comma)mutants)
 	$(call ci_check,xcheck,$(SUBMAKE) xcheck)
+	$(call ci_check,gate,$(SUBMAKE) gate-check)
 	$(call ci_check,synthesis,$(SUBMAKE) synth)
 	$(call ci_check,layout,$(SUBMAKE) layout)
 	$(call ci_check,equivalence,$(SUBMAKE) equivalence-final)

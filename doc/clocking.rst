@@ -53,6 +53,14 @@ registers behind it, so the enable logic has less than a full cycle. The gates
 are therefore placed beside the registers they feed. The kit update bans SLVT
 clock gates, and the gate is an RVT cell.
 
+A gate is open in exactly the cycles in which its register group loads. The
+rename pipeline's R2 register loads the group that R1 holds, so its gate is
+open in every cycle in which R1 holds a group, recovery cycles included
+(specification section 3.1), and closed otherwise. A gate that opens in more
+cycles changes no value at the pins, only the clock activity, so the
+testbench at the pins cannot see it. ``make gate-check`` holds the R2 gate to
+this rule from outside the testbench.
+
 Every macro port has a gate of its own, opened by the port's enable: ``ce`` of
 a checkpoint macro, and the read and the write enable of a register file
 macro. The macro's Liberty view charges each clock edge at its clock pin
