@@ -496,6 +496,14 @@ is live any more.
 5.4 Free list and stamps
 ------------------------
 
+Each bank's free list holds one bit for each of its 64 registers. The 128-uid
+window of the interface binds only the ops that the partition and the
+execution cluster still hold. A completed op that waits for its commit keeps
+its old tag until the reorder buffer frees it, and such ops may span more
+than 128 uids, so a bank's free list can run dry. ``dec_ready`` is then low
+until commits free registers in that bank (section 4.5). These states are
+inside the contract, and ``+test=freelist_cases`` drives them.
+
 The reorder buffer frees the old tag of each committed op with a destination,
 up to four a cycle. The ``rob_free`` inputs are registered at edge n and applied
 in cycle n+1, where they set their free bits at edge n+1.
