@@ -182,3 +182,71 @@ rename pipeline. In each case a mispredict is on the branch port in cycle t.
        withdraw or replace a waiting group from t+1.
      - ``+test=branch_cases`` with wrong-path groups waiting at decode across
        a mispredict, and ``+test=random``
+
+3 Review of the first sign-off
+==============================
+
+The first recorded sign-off (run signoff-192r) and its layout were read
+again before the kit-update ECO. The findings are listed below with the fix
+and the run or test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 15
+     - The router's own check reported 548 markers at the notch pins while
+       the sign-off's routing check read none. Real faults could hide among
+       them.
+     - Medium
+     - The die's own notch blockage touched every pin end on M5. The
+       floorplan blocks that layer 0.1 um above the face instead.
+     - route-192n (0 markers), ``make routed-check`` (notch free)
+   * - 16
+     - A port register sat 29.9 ps off the mean against the 30 ps limit, and
+       the kit update makes clock wires heavier.
+     - Medium
+     - A lone register behind a chain of leaf buffers. The tree step now
+       moves a free-running port register more than 12 ps off the mean to a
+       leaf nearer the mean.
+     - ``make port-skew`` on route-192n (18.6 ps) and eco-1 (19.9 ps),
+       signoff-192n (17.3 ps)
+   * - 17
+     - The R2 gate enable stuck at 1 survives the mutation check and was only
+       argued equivalent.
+     - Low
+     - It changes only clock activity, and the sign-off's bench may not reach
+       inside the design, so the rule is checked outside it. The mutant still
+       counts as a survivor in the sign-off's figure.
+     - ``make gate-check`` (passes on the RTL, fails on the mutant)
+   * - 18
+     - The free-count cases read the 128-uid window as binding only held
+       ops, which the specification did not say.
+     - Low
+     - The specification now says so where the free lists are sized
+       (section 5.4).
+     - ``+test=freelist_cases``
+   * - 19
+     - The size row gave no account of the 72,035 cells against the first
+       estimate.
+     - Low
+     - The README gives the first estimate, the corrected size and the units
+       that account for the difference.
+     - synthesis at RTL freeze
+   * - 20
+     - The picture showed no routing, so pins and the free notch could not be
+       seen.
+     - Low
+     - A routed picture with enlarged pin markers opens the README.
+     - ``make layout-picture-routed`` on route-192n
+   * - 21
+     - The GDS of a rebuilt layout differed from the first, so a tagged
+       database could not be checked by its sum.
+     - Low
+     - The GDS is written without time stamps.
+     - ``runs/rri-pre-eco.rst`` (three builds, equal sums)

@@ -16,14 +16,16 @@ ASAP7 with an L-shaped outline, 20 SRAM macros and two clocks. Its ports and
 link rules are given in the interface specification, and its function in the
 specification.
 
-Figures marked provisional come from the plan and have not been measured on a
-built layout. They are replaced by the figures of the signed-off database.
+The figures below come from the signed-off database of run route-192n
+(sign-off run signoff-192n), which is tagged ``rri-pre-eco``, and from its
+kit-update ECO (run eco-1).
 
 2 Hand-off views
 ================
 
-The partition is handed over in the views listed below. Each is built from the
-routed database.
+``make`` (the ``views`` target) writes the views listed below for the pre-ECO
+database into ``build/views/pre/`` and for the post-ECO database into
+``build/views/post/``. The post-ECO views are timed with the updated kit.
 
 .. list-table::
    :header-rows: 1
@@ -31,88 +33,161 @@ routed database.
 
    * - View
      - Contents
-   * - GDS
-     - Routed layout of the partition. The kit has only abstract views of
-       fakeregfile_64x64 and fakeram_32x46, so the GDS holds them as empty
-       cells.
-   * - LEF
-     - Abstract with the bounding box (192.24 x 192.24 um), the pins
-       on their edges, the VDD and VSS pins on M9, and obstructions over the
-       L only. The notch carries no obstruction.
-   * - Liberty
-     - One model for each corner, SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
-       FF (0.77 V, 0 C). Arcs through the macros rest on their typical-only
-       views with a 10% derate and are estimates.
-   * - Netlist
-     - Verilog netlist of the routed design, with the scan chains
-   * - SPEF
-     - Parasitics of the routed design. ASAP7 has one set of extraction rules.
-   * - SDC
-     - One file a mode, ``func`` and ``shift``
+   * - ``rri.gds``
+     - Routed layout. The kit has only abstract views of fakeregfile_64x64
+       and fakeram_32x46, so the GDS holds them as empty cells.
+   * - ``rri.lef``
+     - Abstract of the L: the 192.24 x 192.24 um bounding box as a CLASS
+       BLOCK, 1,596 signal pins on their edges and on the notch face, VDD on
+       its 17 and VSS on its 18 M9 straps, and obstructions over the L on M1
+       to M9 that leave each pin open from its edge. The notch carries no
+       obstruction.
+   * - ``rri_SS.lib``, ``rri_TT.lib``, ``rri_FF.lib``
+     - Timing models of SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), each written in a session with that corner alone.
+       Arcs through the macros rest on their typical-only views and are
+       estimates.
+   * - ``rri.v``, ``rri_physical.v``
+     - Netlist without and with taps, fill and supply connections
+   * - ``rri_SS.spef``, ``rri_TT.spef``, ``rri_FF.spef``
+     - Parasitics. ASAP7 has one set of extraction rules, so the three files
+       are equal.
+   * - ``rri_func.sdc``, ``rri_shift.sdc``
+     - Constraints of each mode as read on the database, with the clock
+       reference resolved to a register pin, so no helper script is needed
+
+``make views-tests`` holds the views to each other: LEF pins against the
+netlist's ports, the notch free of obstructions, every model read back with
+its arcs, every routed net in each SPEF, and each SDC read back on the
+database.
 
 3 Outline, notch and pins
 =========================
 
-The bounding box is 192.24 x 192.24 um with the origin at the south-west corner,
-frozen with the RTL. The notch spans x from 128.304 to 192.24 um and
-y from 115.29 to 192.24 um and is left to the execution cluster's multiplier. The
-partition puts no cell, pin, wire or grid metal in it, so the chip may place
-and route there freely.
+The bounding box is 192.24 x 192.24 um with the origin at the south-west
+corner, frozen with the RTL. The notch spans x from 128.304 to 192.24 um and y
+from 115.29 to 192.24 um and is left to the execution cluster's multiplier.
+The partition puts no cell, pin, wire or grid metal in it, so the multiplier
+may place and route there freely. It abuts the partition along the notch's
+west face (x = 128.304 um) and south face (y = 115.29 um).
 
-The pins stand on the edges listed below. Exact positions are provisional until
-the pin placement of the signed-off database, and the floorplan specification
-(section 5) gives their counts and spans.
+The pins stand on the edges listed below. The floorplan specification
+(section 5) gives each interface's span and pitch, and the LEF gives every
+position.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 40 12 14
 
    * - Edge
      - Interfaces
+     - Pins
+     - Layer
    * - West
-     - Decode input, facing the front end
+     - Decode input (``dec_``), facing the front end
+     - 229
+     - M4
    * - North, west of the notch
-     - Reorder-buffer link
+     - Reorder-buffer link (``rob_``)
+     - 160
+     - M5
    * - East, below the notch
      - Issue and result ports 0 to 2, facing the execution cluster
+     - 822
+     - M4
    * - Notch south face
      - Issue and result port 3, facing the multiplier
+     - 274
+     - M5
    * - South
      - Branch port, register port, clocks, resets and scan
+     - 111
+     - M5
 
-4 Power
+The port 3 pins end on the notch's south face, and the multiplier's wires
+meet them there on M5 from the north. Its other M5 shapes must keep the
+end-of-line spacing of 0.04 um from the pin ends.
+
+4 Port budgets
+==============
+
+The port budgets below count from the mean clock arrival at the partition's
+registers, which the timing models carry. The chip must deliver each input
+within its budget after the clock edge at the port registers and capture each
+output no earlier than its budget leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``dec_`` inputs, ``rob_free_`` inputs
+     - core_clk
+     - 445 ps
+     - -
+   * - ``dec_ready``, ``rob_`` outputs
+     - core_clk
+     - -
+     - 500 ps
+   * - ``res*`` inputs
+     - core_clk
+     - 555 ps
+     - -
+   * - ``iss*`` outputs
+     - core_clk
+     - -
+     - 390 ps
+   * - ``br_`` inputs
+     - core_clk
+     - 610 ps
+     - -
+   * - ``cfg_`` inputs and outputs
+     - reg_clk
+     - 4 ns
+     - 4 ns
+
+Inputs are driven by a BUFx4 of the RVT library and outputs see 10 fF. Every
+port register lies within 30 ps of its clock's mean arrival at every corner:
+17.3 ps at sign-off, and 19.9 ps at SS and 13.9 ps at FF with the updated
+kit.
+
+5 Power
 =======
 
 The partition has one supply, VDD and VSS. Standard cells use M1 and M2 rails,
 M5 and M6 straps cross the rows and the macros' supply pins, sparse M7 straps
-join M6 to M8, and M8 and M9 carry the main mesh. The supply pins are on M9.
-Signals inside the partition use M1 to M7, where they share M7 with the
-sparse straps, and M8 and M9 are taken by the mesh. The chip routes no signal
-over the partition.
+join M6 to M8, and M8 and M9 carry the main mesh. The supply pins are the M9
+straps. Signals inside the partition use M1 to M7, where they share M7 with
+the sparse straps, and M8 and M9 are taken by the mesh. The chip routes no
+signal over the partition.
 
-The chip connects to the mesh at the M9 feed points of a 21.6 um bump
-checkerboard, listed in the sign-off configuration. For IR analysis the
-macros draw 36 mW (3 mW for each fakeregfile_64x64 and 1 mW for each
+The chip feeds the mesh at the M9 points of a 21.6 um bump checkerboard, 35
+VDD and 34 VSS bumps with three points each, listed in the sign-off
+configuration and derived by ``flow/bump_map.py``. For IR analysis the macros
+draw 36 mW (3 mW for each fakeregfile_64x64 and 1 mW for each
 fakeram_32x46). At the activity of the sustained workload the sign-off reads
-73.8 mW in all, 54.7 mW of it in the macros because it adds the macros'
-Liberty power, and a drop of 1.17% (run signoff-192g).
+73.6 mW in all, 54.7 mW of it in the macros because it adds the macros'
+Liberty power, and a static drop of 1.17% (8.2 mV).
 
-The partition holds its static drop to 2% of the supply on each rail, 14 mV at
-0.70 V, counted from its M9 feed points. The drop in the chip's grid and
-package between the bumps and those points adds to it, so the chip's IR-drop
-budget must keep the partition's 2% apart from its own share.
+The partition's IR budget is 2% of the supply on each rail, 14 mV at 0.70 V,
+counted from its M9 feed points. The drop in the chip's grid and package
+between the bumps and those points adds to it, so the chip's IR budget must
+keep the partition's 2% apart from its own share.
 
-5 Clocks and resets
+6 Clocks and resets
 ===================
 
 ``core_clk`` runs at 900 MHz (1111 ps) and ``reg_clk`` at 100 MHz. The two are
 asynchronous in func mode. The partition is timed with 33 ps of setup and 8 ps
-of hold uncertainty and a 5% on-chip variation derate. The jitter of the chip's
-clocks at the clock pins must fit within that uncertainty. The port budgets count
-from the mean clock arrival at the port registers, and the insertion delay to
-those registers is in the Liberty models. On the built tree of run route-192g
-it is 237 to 277 ps at SS and 137 to 163 ps at FF at the core_clk port
-registers.
+of hold uncertainty and a 5% on-chip variation derate. The jitter of the
+chip's clocks at the clock pins must fit within that uncertainty. The mean
+insertion delay to the core_clk registers is 248.8 ps at SS, 183.1 ps at TT
+and 148.3 ps at FF, and to the reg_clk registers 62.2 ps, 45.2 ps and 36.2 ps
+(signoff-192n). The timing models carry these delays, so the chip balances
+its tree to the port of each clock, not to the registers.
 
 Both resets are active low and asynchronous at the pin, and each is
 synchronized inside. Each must be held low for at least 40 ns with both clocks
@@ -120,19 +195,49 @@ running, and either may be asserted alone or with the other, in any order.
 What each does alone is given in the specification (section 9). Inside the
 partition each reset pin reaches its synchronizer within 1.0 ns.
 
-6 Scan
+7 Scan
 ======
 
 The partition has 12 scan chains, chain k from ``scan_in[k]`` to
-``scan_out[k]``, with lengths equal to within one flop. In shift mode
-``scan_en`` is 1, which also opens every clock gate, and both ``core_clk`` and
-``reg_clk`` must be driven at 100 MHz from one source, in phase, because the
-chains pass between the two clocks through lockup latches. The shift budgets are
-4 ns in and out. In func mode ``scan_en`` must be held at 0. The stitched
-chains hold 950 or 951 flops each, with 4 lockup latches (run route-192g).
+``scan_out[k]``, with 950 or 951 flops each and 4 lockup latches. In shift
+mode ``scan_en`` is 1, which also opens every clock gate, and both
+``core_clk`` and ``reg_clk`` must be driven at 100 MHz from one source, in
+phase, because the chains pass between the two clocks through lockup latches.
+The shift budgets are 4 ns in and out. In func mode ``scan_en`` must be held
+at 0.
 
-7 Obligations of the execution cluster
-======================================
+8 Timing models
+===============
+
+Each model describes the partition at one corner, with the clock ports, the
+setup and hold of each input against its clock and the clock-to-output of
+each output, including the insertion delay. Use the model of the corner that
+the chip's analysis runs, one corner a session. A session with several
+corners loaded can give the fast corner the slow clock-to-output, which hides
+hold misses. The models leave out the bound of the ``cfg_`` crossing
+(``set_max_delay``) and the hold false paths, so they are tighter than the
+partition's own timing there. The 30 reserved ``cfg_wdata`` bits have no arc
+because they drive nothing.
+
+9 Kit-update ECO and the tagged database
+========================================
+
+The pre-ECO database is tagged ``rri-pre-eco``. ``make layout`` at that
+commit, at the pinned thread count, rebuilds it with the SHA-256 sums of
+``runs/rri-pre-eco.rst``.
+
+The kit update bans every xp33 cell and every SLVT flip-flop and clock gate,
+and raises wire capacitance by 12% on M1 to M3 and 8% on M4 to M7.
+``make kit`` derives it from the installed kit into ``build/kit/``, and
+``make eco`` runs the ECO on the tagged database. The layout uses none of the
+117 banned cells, and it meets every limit with the raised capacitance, so
+the ECO changed no instance: the post-ECO DEF and GDS equal the pre-ECO ones,
+and the change record ``runs/eco-changes.csv`` is empty. Only the timing
+views differ, since they are written with the updated kit. The chip takes
+the post-ECO views for its own analysis under the updated kit.
+
+10 Obligations of the execution cluster
+=======================================
 
 The execution cluster must do the following:
 
@@ -154,8 +259,8 @@ The execution cluster must do the following:
   ignores or absorbs them. A resolution of a discarded branch must not redirect
   the front end.
 
-8 Obligations of the front end and the reorder buffer
-=====================================================
+11 Obligations of the front end and the reorder buffer
+======================================================
 
 The front end must do the following:
 

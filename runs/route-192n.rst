@@ -234,4 +234,4 @@ first. The main figures are listed below against the first recorded run.
      - 100 %, 95 %
 
 The control mutant that survives is still ``rri_rename.sv:363``, the R2
-register's clock-gate enable stuck at 1 (section 4 of the README).
+register's clock-gate enable stuck at 1, listed in the README with what was tried.

@@ -1,0 +1,165 @@
+..
+   ----------------------------------------------------------------------------
+   eco-kit.rst  Kit-update ECO on the routed database
+   ----------------------------------------------------------------------------
+
+===================================
+Kit-update ECO on the routed database
+===================================
+
+1 Runs
+======
+
+The runs of this record are listed below. Every layout-tool run used eight
+threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it ran
+   * - kit-1
+     - ``make kit`` at commit 2e089b9: the updated kit in ``build/kit/`` from
+       the installed one, by ``eco/kit_update.py``.
+   * - eco-planted
+     - The swap stage (``eco/swap.tcl``) on a scratch copy of the pre-ECO
+       database in which 64 cells had been changed to banned cells, to
+       exercise the swaps that the real database does not need.
+   * - eco-1
+     - ``make eco`` and ``make eco-checks`` at commit 29fa388 and the swap
+       stage of the next commit, from the pre-ECO database of route-192n
+       (tag ``rri-pre-eco``, ``runs/rri-pre-eco.rst``).
+
+2 Updated kit
+=============
+
+The script finds the banned cells by query over the 45 Liberty files that
+the flow reads (five groups, three flavours, three corners). A cell is banned
+when its name holds ``xp33``, or when an SLVT library gives it an ``ff``
+group or the ``clock_gating_integrated_cell`` attribute. Latches stay. The
+same 117 cells are banned at every corner, as counted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Reason
+     - Cells
+   * - ``xp33`` (30 in each flavour)
+     - 90
+   * - SLVT flip-flop
+     - 17
+   * - SLVT clock gate
+     - 10
+
+Wire capacitance rises by 12% on M1 to M3 and by 8% on M4 to M7, resistance
+unchanged, in the RC setup (``build/kit/setRC.tcl``) and in every
+capacitance column of the extraction rules (``build/kit/rcx_patterns.rules``).
+The layer-free ``set_wire_rc`` figures are scaled by the ratio of the summed
+layer capacitance over their layer ranges (signal M2 to M7 by 1.0932, clock
+M4 to M7 by 1.08). An extraction of route-192n's detailed-route database with
+the updated rules read 9.44% more net capacitance in all, each net between
+8.0% and 12.0% more, and the same resistance.
+
+3 Banned instances
+==================
+
+The pre-ECO database holds no banned instance. Its synthesis and layout keep
+every ``xp`` cell and every SLVT flip-flop and clock gate out by their
+don't-use list, so the swap stage found nothing to change:
+
+.. code-block:: text
+
+   banned instances: 0
+   swapped in place: 0, to another width: 0, banned instances left: 0
+
+Run eco-planted shows the stage on banned cells. 20 LVT scan flops and 4 LVT
+clock gates were changed to their SLVT twins, and 40 gates (inverters,
+NAND2, NOR2 and AOI21) to their ``xp33`` sizes. The stage swapped each flop
+and gate to its LVT twin in place, each ``xp33`` gate of the same width to
+the allowed size of that width, and the rest to the nearest allowed width,
+which it legalized with every other cell locked and routed again:
+
+.. code-block:: text
+
+   banned instances: 64
+   swap u_ckpt.u_row_gate.u_icg ICGx3_ASAP7_75t_SL -> ICGx3_ASAP7_75t_L
+   swap _11823_ NAND2xp33_ASAP7_75t_R -> NAND2xp5_ASAP7_75t_R
+   swap _14646_ NOR2xp33_ASAP7_75t_R -> NOR2x1_ASAP7_75t_R
+   [INFO DRT-0199]   Number of violations = 0.
+   swapped in place: 54, to another width: 10, banned instances left: 0
+
+By name, 18 of the 30 ``xp33`` cells of a flavour (A2O1A1I, AOI32, AOI222,
+OAI333 and others) have no other size in the kit. The stage stops with the list of such instances
+rather than build a replacement network, because none occurs in this design.
+
+4 Timing under the updated kit
+==============================
+
+The repair stage extracts the routed wires with the updated rules and times
+them with the updated Liberty at SS and FF. Each repair runs only where its
+limit is missed, and none was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure (the flow's extraction)
+     - Pre-ECO kit
+     - Updated kit
+   * - Setup WNS at SS (ps)
+     - +28.3
+     - +18.6
+   * - Hold WNS at FF (ps)
+     - +10.2
+     - +10.5
+   * - Slew, capacitance and fanout violations
+     - 0
+     - 0
+   * - Cells added, removed, resized or moved
+     - -
+     - 0
+
+The ECO therefore changed no instance, and the post-ECO DEF and GDS have the
+same SHA-256 as the pre-ECO ones. The change record ``runs/eco-changes.csv``
+holds no row.
+
+5 Own checks after the ECO
+==========================
+
+``make eco-checks`` ran each check below on the post-ECO database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Banned cells in the GDS
+     - PASS: 1,918,985 cell references under ``rri``, 290 distinct cells, 0
+       of the 117 banned
+   * - Macros and pins
+     - PASS: 20 macros (origin, orientation, master) and 1,598 pins (layer,
+       shape, placement) compared, 0 differences
+   * - Standard cells unmoved
+     - PASS: 92,802 of 92,802 (100.00%, at least 90% needed). Taps and end
+       caps (4,898) are counted, and filler (493,710 before and after) is left
+       out of both counts because the final stage places it again.
+   * - Scan shift
+     - PASS: every chain of the post-ECO netlist, in two and four states
+   * - Four-state X check
+     - PASS (the RTL, which the ECO leaves as it is)
+   * - Routed floorplan targets
+     - PASS: utilization of the L 46.9%, SLVT 9.2% of the cells, 68.0% of the
+       flops behind clock gates, 12 chains of 950 and 951 flops, notch free
+   * - Bump map
+     - PASS against ``signoff/rri_eco.toml``
+   * - Port register skew
+     - PASS: worst -19.9 ps at SS and -13.9 ps at FF off the mean, on wires
+       extracted with the updated rules (mean insertion 257.2 ps and
+       151.8 ps, against 249.3 ps and 147.5 ps before)
+
+The port skew check reads the installed kit's Liberty. Every cell of the
+post-ECO database has the same view in the updated kit, which only drops the
+banned cells, so only the extraction differs.
