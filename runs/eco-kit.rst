@@ -30,6 +30,10 @@ threads.
      - ``make eco`` and ``make eco-checks`` at commit 29fa388 and the swap
        stage of the next commit, from the pre-ECO database of route-192n
        (tag ``rri-pre-eco``, ``runs/rri-pre-eco.rst``).
+   * - eco-so-1
+     - ``signoff run signoff/rri_eco.toml --record`` at commit f00f926 on the
+       database of eco-1, with the updated kit's Liberty and extraction
+       rules at SS, TT and FF.
 
 2 Updated kit
 =============
@@ -163,3 +167,59 @@ holds no row.
 The port skew check reads the installed kit's Liberty. Every cell of the
 post-ECO database has the same view in the updated kit, which only drops the
 banned cells, so only the extraction differs.
+
+6 Sign-off under the updated kit
+================================
+
+Run eco-so-1 judged the post-ECO layout with the updated kit and ended in
+SIGNOFF OPEN. Every check passed but one:
+
+.. code-block:: text
+
+   PASS  corners      17 of 17 items passed, 1118 s
+           note: SS takes the project's own build/kit/lib/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib, ...
+   PASS  slack        36 of 36 items passed, 1117 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF OPEN rri_eco (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check stops before it compares anything:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 23 s
+           error run: frozen.start is the final layout itself
+
+Its start is the pre-ECO DEF, and the ECO changed no instance, so the
+post-ECO DEF is the same file byte for byte. The check takes that as a
+configuration fault. The item stands in ``signoff/pending`` with a reason
+that starts with 'tool:', and ``make eco-results`` stands in for it (section
+5). No edit was made to the layout to give the check a difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off command)
+     - rri, signoff-192n
+     - rri_eco, eco-so-1
+   * - Setup slack, func SS (ps)
+     - +52.9
+     - +40.3
+   * - Hold slack, FF (ps)
+     - +9.6
+     - +9.9
+   * - Clock skew (ps)
+     - 44.1
+     - 45.6
+   * - Port register skew (ps)
+     - 17.3
+     - 18.5
+   * - Clock slew at the registers (ps)
+     - 43.7
+     - 45.5
+   * - Static IR drop
+     - 1.17 % (8.2 mV)
+     - 1.19 % (8.3 mV)
+   * - Power (mW)
+     - 73.6
+     - 74.1

@@ -9,90 +9,125 @@ in an issue queue with dependency and age matrices, reads operands from eight
 ports. It is one flat level, `rri`, on ASAP7 at 900 MHz in an L-shaped outline
 whose north-east notch belongs to the execution cluster's multiplier.
 
-![Routed layout of rri, run route-192g](doc/layout.png)
+![Routed layout of rri, run route-192n](doc/layout_routed.png)
 
-The picture is run route-192g in the 192.24 um L: the placement density with
-the routed clock trees over it, the notch at the north-east, the
-register-file bank pairs south and west of its inside corner, and the
-checkpoint macros at the south-west.
+The picture is the routed layout of run route-192n, the signed-off database
+and the start of the kit-update ECO: the wire density on M2 to M7, the twelve
+checkpoint macros at the south-west, the four register-file bank pairs south
+and west of the notch's inside corner, the pins on every edge and on the
+notch's south face (markers enlarged), and the free notch at the north-east.
+`doc/layout.png` shows the same layout's placement density and clock trees.
 
 ## Targets and measured results
 
-The table gives each target of the specification against the latest
-measurement, with the run that made it. Runs are described in `runs/`.
+The table gives each target of the specification against the measurement of
+the two sign-off configurations: `rri`, the layout on the installed kit, and
+`rri_eco`, the same layout after the kit-update ECO, judged with the updated
+kit. Figures of `rri` come from run signoff-192n (`make signoff` at commit
+c79d80e, the tagged database `rri-pre-eco`), and those of `rri_eco` from run
+eco-so-1 (`signoff run signoff/rri_eco.toml --record` at commit f00f926, on the ECO database of eco-1). Runs are described in `runs/`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | rri (signoff-192n) | rri_eco (eco-so-1) |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1111 ps, 33 ps uncertainty, 5% OCV | +67.8 ps by the sign-off command; +35.2 ps by the flow's extraction | signoff-192r, route-192g |
-| Hold at FF | 8 ps uncertainty | +9.5 ps by the sign-off command | signoff-192r |
-| Size | about 48,000 cells | 72,055 cells at IQ_DEPTH = 32, 1.5 times the plan | synthesis of commit fcb4679 |
-| Queue depth | 32 to 48, nearest the planned size | 32 | synth-trial-iq32, -iq40 |
-| Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | bench `+test=workload`, signoff-192r |
-| Utilization of the L | 46% | 46.9% routed in the 192.24 um box (band 44 to 48%) | route-192g |
-| SLVT share | at most 25% of cells | 11.3% | route-192g |
-| Scan | 12 balanced chains | 12 chains of 950 and 951 flops, 4 lockup latches; shift simulation passes in two and four states | signoff-192r |
-| Skew at port registers | 5% of the period or 30 ps | 29.9 ps worst off the mean (issue ports, SS); 29.8 ps by the sign-off command | signoff-192r |
-| Clock gating | the RTL's enables | 68.0% of 11,404 flops behind 150 gates, and every macro port | route-192g |
-| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | signoff-192r |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff-192r |
-| Static IR drop | 2% per rail | 1.17% (8.2 mV) at 73.8 mW | signoff-192r |
-| DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | signoff-192r |
+| core_clk setup at SS, 0.63 V, 100 C | 1111 ps, 33 ps uncertainty, 5% OCV | +52.9 ps | +40.3 ps |
+| Hold at SS and FF | 8 ps uncertainty | +9.6 ps | +9.9 ps |
+| Clock skew | sign-off's bound | 44.1 ps | 45.6 ps |
+| Skew at port registers | 5% of the period or 30 ps | 17.3 ps; own check 18.6 ps (SS), 13.7 ps (FF) | 18.5 ps; own check 19.9 ps (SS), 13.9 ps (FF) |
+| Size | about 48,000 cells (first estimate), corrected to about 72,000 at IQ_DEPTH 32 | 72,035 cells | the same netlist |
+| Queue depth | 32 to 48, nearest the planned size | 32 | 32 |
+| Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | the same RTL |
+| Utilization of the L | 46% | 46.9% routed (band 44 to 48%) | 46.9% |
+| SLVT share | at most 25% of cells | 9.2% | 9.2% |
+| Scan | 12 balanced chains | 12 chains of 950 and 951 flops, 4 lockup latches; shift passes in two and four states | the same, shift passes |
+| Clock gating | the RTL's enables | 68.0% of 11,404 flops behind 150 gates, and every macro port | the same |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | 100% and 95% (19 of 20) |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
+| Static IR drop | 2% per rail | 1.17% (8.2 mV) at 73.6 mW | 1.19% (8.3 mV) at 74.1 mW |
+| DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | clean |
+| Router's own check | none | 0 markers | 0 markers |
+| Die area (goal of the frozen outline) | 36,956.0 to 36,956.5 um2 | 36,956.2 um2 | 36,956.2 um2 |
+| No banned instance in the GDS | none of the 117 banned cells | - | 0 of 1,918,985 cell references |
+| Macros and pins where they were | every macro and pin | - | 20 macros and 1,598 pins unchanged |
+| Standard cells unmoved | at least 90% | - | 100% (92,802 of 92,802) |
+
+The size row counts the synthesized standard cells of the frozen RTL. The
+first estimate of about 48,000 cells was made unit by unit before synthesis.
+Trial synthesis at the smallest allowed queue depth gave the corrected
+planned size of about 72,000, and 72,035 at RTL freeze. The units that
+account for the difference are the issue queue (26,072 cells against 17,000
+estimated at 40 entries), the operand unit (16,222 against 9,000) and the free
+list with its stamps (13,135 against 10,000), from `build/synth/reports/units.txt`
+of the freeze (`runs/synth-trials.rst` has the trials).
 
 The design is one flat level, so no timing across a hierarchy applies.
 
 ## Status
 
-RTL freeze is declared at commit fcb4679. After it, an RTL change needs a
-reason from a report, a review or a failing test. The outline that the 46%
-utilization gives is that of route-192g: a bounding box of 192.24 x 192.24 um
-(36,956.2 um2) with a north-east notch of 63.936 x 76.95 um, so an L of
-32,036.3 um2 (`runs/signoff-192.rst`, section 5).
+RTL freeze is declared at commit fcb4679, and the outline is fixed with it: a
+bounding box of 192.24 x 192.24 um (36,956.2 um2) with a north-east notch of
+63.936 x 76.95 um, an L of 32,036.3 um2. The limits hold its area as a goal.
 
-The whole sign-off of run signoff-192r, one `make signoff` at commit 90e7111
-on the frozen RTL, ended in SIGNOFF PASS in both modes and every corner: 28
-checks passed and 6 had nothing to judge (frozen, antenna, rebuilt, levels,
-faults, and record, whose figures it wrote to `runs/signoff.csv`). The own
-checks passed too, and `signoff/pending` is empty. The last RTL changes and
-their reasons are these:
+`rri` is signed off. The whole sign-off of run signoff-192n, one `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone, ended in SIGNOFF PASS in both
+modes and every corner (28 checks passed, 6 had nothing to judge), and the
+own checks passed. Its database is tagged `rri-pre-eco`
+(`runs/rri-pre-eco.rst`).
 
-- Registered free counts for `dec_ready`, an up/down queue free count and a
-  registered select payload, from the placement timing of run place-194.
-- The select rule against multiply starvation (specification section 6.5),
-  from the starvation cases of `+test=issue_cases` in signoff-194.
-- A clock gate on every macro port, opened by the port's enable, from the IR
-  drop of 2.62% in run signoff-pir. The macros' Liberty views charge their
-  clock pins on every cycle, so power fell from 125.3 to 73.8 mW.
+`rri_eco` is the same layout after the kit-update ECO (`runs/eco-kit.rst`).
+The updated kit bans 117 cells, none of which the layout uses, and the
+layout meets every limit with the raised wire capacitance, so the ECO changed
+no instance and its change record (`runs/eco-changes.csv`) is empty. Run eco-so-1 judged it with the updated Liberty and extraction
+rules at SS, TT and FF and ended in SIGNOFF OPEN: 28 checks passed, and the
+only open item is the frozen check, which the sign-off command cannot run on
+an unchanged layout (below). `rri_eco` is therefore not signed off by the
+command, and the ECO's own result checks stand in for that item.
 
-Weaknesses and items not done, stated plainly:
+Items open, weaknesses and what was not done, stated plainly:
 
-- The cell count is 1.5 times the plan.
-- One control mutant survives: the R2 register's clock-gate enable stuck at
-  1 (`rri_rename.sv:363`). It is argued, not proved, to change no value at
-  the pins, because the register's contents are read only while its valid
-  bits are set, so a bench can only see it as clock activity.
-- `+test=freelist_cases` (the start of `+test=rename_cases`) reads the
-  interface's 128-uid bound as binding only the uids that the partition and
-  the execution cluster hold, so completed ops that wait for commit span up
-  to 248 uids in it. Under the narrower reading its states lie outside the
-  contract.
-- The router's own check reports 548 markers between the notch ports and the
-  notch obstruction; the sign-off routing check passes with 0.
+- `rri_eco:frozen` stands in `signoff/pending` with a reason that starts with
+  'tool:'. The sign-off's frozen check refuses a post-ECO DEF that is
+  byte-identical to the pre-ECO one ("frozen.start is the final layout
+  itself"). The own checks of `make eco-results` stand in: macros and pins
+  unchanged, every standard cell unmoved, no banned cell in the GDS.
+- One control mutant survives in the sign-off's count: the R2 register's
+  clock-gate enable stuck at 1 (`rri_rename.sv:363`). It changes no value at
+  the pins, only clock activity, and the sign-off's testbench may not reach
+  inside the design. A bench assertion with a gated-clock edge count was tried
+  and caught it (BENCH FAIL at cycle 53), but the sign-off's design check
+  refuses such a bench and its mutation check cannot build it. The same rule
+  now runs as the own check `make gate-check`, outside the testbench, which
+  passes on the RTL and fails on the mutant in every run. It runs one
+  workload, which has no recovery cycle.
+- The cell count is 1.5 times the first estimate (size row above).
+- Port register skew is 17.3 ps at sign-off (18.6 ps by the own check). The
+  spread left comes from the gated branches of the tree: the register-port
+  counters on their gates arrive early and the issue payload registers below
+  their port gates late (`runs/route-192n.rst`).
 - Power and IR drop count each macro at its Liberty power plus the limits'
   macro power (the sign-off's rule), above the plan's 3 mW and 1 mW a macro,
   so both figures are on the high side.
-- The ECO for the kit update has not started.
+- The ECO's swap stage ran on real banned cells only in a planted scratch copy
+  (run eco-planted). It stops, rather than build a replacement network, on a
+  banned cell that has no allowed cell of its function.
 
 ## Building and testing
 
+`make` builds the hand-off views of both databases into `build/views/pre/`
+and `build/views/post/`: GDS, a LEF abstract of the L with the notch free, a
+Liberty timing model for SS, TT and FF (each written with that corner alone),
+the netlist with and without physical cells, SPEF for each corner and SDC
+for each mode. `doc/integration.rst` says how to use them.
+
 The test command is `make ci`, which `.ci/run` calls after installing what a
 fresh machine lacks. It runs the sign-off command's function checks (lock,
-design, bench and mutants), the four-state X check, synthesis, the layout to
-GDS, the equivalence check of the final netlist against the RTL, the
-sign-off command's early run, the placed and routed floorplan checks
-(`flow/check_floorplan.py`), the bump map (`flow/bump_map.py`), the port
-register skew (`flow/port_skew.tcl`),
-the scan shift simulation (`tb/scan/`) and the tests that break each own
-check (`flow/tests/`).
+design, bench and mutants), the four-state X check, the clock-gate rule check
+(`tb/gates/`), synthesis, the layout to GDS, the equivalence check of the
+final netlist against the RTL, the sign-off command's early run, the placed
+and routed floorplan checks (`flow/check_floorplan.py`), the bump map
+(`flow/bump_map.py`), the port register skew (`flow/port_skew.tcl`), the scan
+shift simulation (`tb/scan/`), the tests that break each own layout check
+(`flow/tests/`), and the tests of the kit update and of the ECO result checks
+(`eco/tests/`).
 
 Other targets:
 
@@ -100,24 +135,36 @@ Other targets:
 |---|---|
 | `make synth` | synthesized netlist and reports in `build/synth/` |
 | `make layout` | one database and DEF a stage in `build/layout/`, and `final.gds` |
+| `make kit` | the updated kit in `build/kit/` (Liberty without the banned cells, raised wire capacitance) |
+| `make eco` | the kit-update ECO on the routed database, a database a stage in `build/eco/`, and its GDS |
+| `make eco-checks` | the own checks and the three ECO results on the post-ECO layout |
+| `make eco-record` | the change record `runs/eco-changes.csv` |
+| `make views`, `make views-tests` | the hand-off views and the tests that hold them to each other |
 | `make bench` | every testbench run in Verilator |
 | `make equivalence` | synthesized netlist against the RTL |
 | `make early` | sign-off early run on the placed DEF |
 | `make model` | the two Murphi models (`model/`), outside CI |
-| `make signoff` | the own checks, then the whole sign-off in both modes, outside CI (about 50 minutes); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make scan`, `make xcheck`, `make port-skew`, `make routed-check`, `make bump-check` | the own sign-off checks one by one |
+| `make signoff` | the own checks and the whole sign-off of `rri`, then the ECO, its checks and the whole sign-off of `rri_eco`, outside CI (about two hours); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make scan`, `make xcheck`, `make gate-check`, `make port-skew`, `make routed-check`, `make bump-check` | the own sign-off checks one by one |
+| `make layout-picture`, `make layout-picture-routed` | the two layout pictures in `doc/` |
 
 The project needs these installed tools:
 
 - `signoff`, the machine's sign-off command, which judges the design from
-  `signoff/rri.toml` and the specification's limits in
-  `signoff/rri.limits.toml`;
+  `signoff/rri.toml` and `signoff/rri_eco.toml` and the specification's
+  limits in `signoff/rri.limits.toml` and `signoff/rri_eco.limits.toml`;
 - the team's synthesis, layout, simulation and equivalence tools, whose
   versions and steps are in `tools/README.rst`;
-- Verilator, OpenROAD (for the picture), Python 3, and `rumur` for the models.
+- Verilator, OpenROAD (for the density picture), KLayout's Python module (for
+  the GDS and the routed picture), Python 3, and `rumur` for the models.
+
+Where the sign-off command cannot judge an item, `signoff/pending` lists it
+with a reason that starts with 'tool:', and the own check named there stands
+in.
 
 `build/` may be a link to a cache folder; `make` creates it as a plain folder
-when it is missing, and every result rebuilds from the committed files.
+when it is missing, and every result rebuilds from the committed files. The
+layout repeats exactly at the pinned thread count of `tools/tools.mk`.
 
 ## Contents
 
@@ -125,10 +172,12 @@ when it is missing, and every result rebuilds from the committed files.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module a file |
 | `models/` | behavioural models of the two macros, with the LEF's pins |
-| `tb/` | top-level testbench and reference model |
+| `tb/` | top-level testbench and reference model, scan, X and clock-gate checks |
+| `tests/cases/` | small inputs that the tests of the own checks write themselves |
 | `model/` | Murphi models of register ownership and of the issue pipeline |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | layout stages, floorplan check and picture script |
+| `flow/` | layout stages, floorplan check, pictures and hand-off views |
+| `eco/` | kit update, ECO stages and the ECO result checks |
 | `tools/` | tool layer: command lines, synthesis script, versions |
 | `signoff/` | sign-off configuration, limits and open items |
 | `doc/` | specification, interface, floorplan, clocking, integration notes, review table |
