@@ -24,3 +24,5 @@ route-192n,2026-12-23,final,32,87904,28.3,0.0,10.2,-,0,12516.2,46.9
 signoff-192n,2026-12-23,signoff,32,87904,52.9,0.0,9.6,-,0,12516.2,46.9
 eco-1,2026-12-23,eco final (updated kit),32,87904,18.6,0.0,10.5,-,0,12516.2,46.9
 eco-so-1,2026-12-24,signoff (updated kit),32,87904,40.3,0.0,9.9,-,0,12516.2,46.9
+rel-rri,2026-12-24,signoff --release,32,87904,52.9,0.0,9.6,-,0,12516.2,46.9
+rel-rri-eco,2026-12-24,signoff --release (updated kit),32,87904,40.3,0.0,9.9,-,0,12516.2,46.9

@@ -61,6 +61,16 @@ of the freeze (`runs/synth-trials.rst` has the trials).
 
 The design is one flat level, so no timing across a hierarchy applies.
 
+## Release
+
+Release 1.0 is tagged `v1.0` (`runs/release-1.0.rst`). At commit 6a06f01 the
+release run of `rri` (`signoff run signoff/rri.toml --release`) ended in
+SIGNOFF PASS, 29 checks passed with the record check. The release run of
+`rri_eco` ended in SIGNOFF FAIL on its one open item, the frozen check that
+the sign-off command cannot run on the unchanged post-ECO layout; its other
+29 checks passed. The figures in the table above are those of both release
+runs.
+
 ## Status
 
 RTL freeze is declared at commit fcb4679, and the outline is fixed with it: a
