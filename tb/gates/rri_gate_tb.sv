@@ -101,6 +101,11 @@ module rri_gate_tb;
       first_mismatch = "the gate was never seen both open and closed";
       $error("GATE MISMATCH: %s", first_mismatch);
     end
+    if (mismatches == 0 && $test$plusargs("gate_recovery") && recovery_opened == 0) begin
+      mismatches++;
+      first_mismatch = "the run held no recovery cycle with a group in R1";
+      $error("GATE MISMATCH: %s", first_mismatch);
+    end
     if (mismatches != 0) begin
       $display("GATE FAIL: %0d mismatches, first at %s", mismatches, first_mismatch);
     end else begin
