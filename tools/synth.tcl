@@ -18,8 +18,10 @@ foreach lib $::env(SYNTH_LIBS) {
   read_liberty $lib
 }
 
-# Flops without a scan twin, latches, scan cells (swapped in by layout), the
-# weak xp cells and every SLVT flop and clock gate are kept out
+# Flops without a scan twin, latches and scan cells (swapped in by layout)
+# are kept out, and so are the platform's weak x1p and xp sizes, which its
+# configuration keeps out to ease congestion. SLVT flops and clock gates are
+# open: the later kit release's ban is the ECO's to apply
 set_dont_use {
   *x1p*_ASAP7*
   *xp*_ASAP7*
@@ -29,8 +31,6 @@ set_dont_use {
   DHLx*
   DLLx*
   SDF*
-  DFF*_ASAP7_75t_SL
-  ICG*_ASAP7_75t_SL
 }
 
 # -----------------------------------------------------------------------------
