@@ -11,9 +11,12 @@ set site_name      asap7sc7p5t
 set row_height     0.270
 set tap_master     TAPCELL_ASAP7_75t_R
 
-# The kit's weak cells stay out, and so do SLVT flops and clock gates, which
-# a later kit release bans
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+# The platform's own weak-cell list: the x1p and xp sizes stay out, which the
+# platform's configuration keeps out to ease congestion. Every
+# other cell of the installed kit, SLVT flops, scan flops and clock gates
+# among them, is open to synthesis, repair and sizing within the 25 % SLVT
+# limit below; the later kit release's ban is the ECO's to apply (eco/)
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 
 # -----------------------------------------------------------------------------
 # Floorplan
