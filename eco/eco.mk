@@ -67,10 +67,11 @@ $(ECO_GDS): $(ECO_DEF) $(LAYOUT_FLOW)/stream_gds.py
 # Own checks on the post-ECO layout
 # -----------------------------------------------------------------------------
 
-# Utilization of the L, notch, pins, threshold mix, clock gating and chains
-eco-routed-check: $(ECO_DEF)
+# Utilization of the L, notch, pins, threshold mix with no banned cell left,
+# clock gating and chains
+eco-routed-check: $(ECO_DEF) kit
 	python3 $(LAYOUT_FLOW)/check_floorplan.py --stage routed --def $< --settings $(LAYOUT_FLOW)/settings.tcl \
-	  --lef-dir $(PLATFORM_DIR)/lef
+	  --lef-dir $(PLATFORM_DIR)/lef --banned $(ECO_KIT_DIR)/banned_cells.txt
 
 # The ECO's sign-off feeds the grid at the same bumps
 eco-bump-check: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/power_grid.odb signoff/rri_eco.toml

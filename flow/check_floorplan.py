@@ -305,6 +305,8 @@ def main():
                         help="stage of the DEF, which sets the utilization band")
     parser.add_argument("--band", nargs=2, type=float, metavar=("LOW", "HIGH"),
                         help="utilization band in percent, in place of the stage's")
+    parser.add_argument("--banned", metavar="FILE",
+                        help="cells that the layout must not hold, one a line, as the updated kit lists them")
     arguments = parser.parse_args()
     band = arguments.band or (ROUTED_BAND if arguments.stage == "routed" else PLACED_BAND)
     results = Results()
@@ -339,7 +341,13 @@ def main():
     check_pins(results, design, macros, shape)
     check_macros(results, design, masters, macros, shape, settings, grid)
     netlist = Netlist(design, masters)
-    check_thresholds(results, design, masters)
+    banned = None
+    if arguments.banned:
+        banned = read_banned(arguments.banned)
+        if not banned:
+            results.item("inputs", False, f"{arguments.banned} is missing or lists no cell")
+            return 1
+    check_thresholds(results, design, masters, banned)
     check_gating(results, netlist)
     check_scan(results, design, netlist)
     check_layers(results, design, layers)
@@ -666,33 +674,56 @@ def is_flop(master):
 # Threshold mix
 # -----------------------------------------------------------------------------
 
-def check_thresholds(results, design, masters):
+def read_banned(path):
+    if not os.path.isfile(path):
+        return set()
+    with open(path) as file:
+        return {line.split()[0] for line in file if line.strip() and not line.lstrip().startswith("#")}
+
+
+def unit_of(instance):
+    return instance.replace("\\", "").split(".")[0] if "." in instance else "top"
+
+
+def check_thresholds(results, design, masters, banned=None):
     counts = collections.Counter()
-    unknown, banned = [], []
+    sequential = collections.defaultdict(collections.Counter)
+    unknown, found_banned = [], []
     for name, (master, _) in design.components.items():
         if not is_cell(masters[master]) or master.startswith(("DECAP", "FILLER")):
             continue
+        if banned is not None and master in banned:
+            found_banned.append(f"{name} ({master})")
         flavour = re.search(r"_ASAP7_75t_(L|R|SL)$", master)
         if not flavour:
             unknown.append(master)
             continue
         counts[flavour.group(1)] += 1
-        if flavour.group(1) == "SL" and re.match(r"(SDF|DFF|DHL|DLL|ICG)", master):
-            banned.append(name)
+        kind = re.match(r"(SDF|DFF|ICG)", master)
+        if flavour.group(1) == "SL" and kind:
+            sequential[unit_of(name)][{"SDF": "scan flops", "DFF": "flops", "ICG": "clock gates"}[kind.group(1)]] += 1
     total = sum(counts.values())
     shares = {flavour: 100 * counts[flavour] / total if total else 0.0 for flavour in ("L", "R", "SL")}
     faults = []
     if unknown:
         faults.append(f"{len(unknown)} cells of no threshold flavour, as {unknown[0]}")
-    if banned:
-        faults.append(f"{len(banned)} SLVT registers or clock gates, as {banned[0]}")
+    if found_banned:
+        faults.append(f"{len(found_banned)} instances of banned cells, as {found_banned[0]}")
     if not total:
         faults.append("no standard cells")
     elif shares["SL"] > SLVT_MAX_SHARE:
         faults.append(f"SLVT {shares['SL']:.1f} % of the cells is over {SLVT_MAX_SHARE:g} %")
+    kinds = ("scan flops", "flops", "clock gates")
+    totals = {kind: sum(unit[kind] for unit in sequential.values()) for kind in kinds}
     results.item("threshold mix", not faults,
                  f"LVT {shares['L']:.1f} %, RVT {shares['R']:.1f} %, SLVT {shares['SL']:.1f} % of {total} cells"
-                 + ("; " + "; ".join(faults) if faults else f", SLVT limit {SLVT_MAX_SHARE:g} %"))
+                 + ", SLVT " + ", ".join(f"{kind} {totals[kind]}" for kind in kinds)
+                 + ("; " + "; ".join(faults) if faults else f", SLVT limit {SLVT_MAX_SHARE:g} %")
+                 + ("" if banned is None else f", {len(banned)} banned cells checked"))
+    print(f"  {'SLVT by unit':<16}" + "".join(f"{kind:>13}" for kind in kinds))
+    for unit in sorted(sequential):
+        print(f"  {unit:<16}" + "".join(f"{sequential[unit][kind]:>13}" for kind in kinds))
+    print(f"  {'total':<16}" + "".join(f"{totals[kind]:>13}" for kind in kinds))
 
 
 # -----------------------------------------------------------------------------

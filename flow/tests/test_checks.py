@@ -257,6 +257,21 @@ class FloorplanTests(unittest.TestCase):
                                        "threshold mix")
         self.assertIn("over 25 %", items["threshold mix"][1])
 
+    def test_banned_cell_left(self):
+        flop = re.search(r"^\s*- (\S+) (SDFHx\d_ASAP7_75t)_[RL] ", self.good, re.M)
+        self.assertIsNotNone(flop, "no RVT or LVT scan flop in the good DEF")
+        text = re.sub(rf"^(\s*- {re.escape(flop.group(1))} ){flop.group(2)}_[RL] ", rf"\g<1>{flop.group(2)}_SL ",
+                      self.good, count=1, flags=re.M)
+        banned = write("banned.txt", f"# banned\n{flop.group(2)}_SL\nICGx1_ASAP7_75t_SL\n")
+        items = self.assert_fails_only(write("banned.def", text), "threshold mix", "--banned", banned)
+        self.assertIn("instances of banned cells", items["threshold mix"][1])
+
+    def test_banned_list_missing(self):
+        status, items, output = check_floorplan(self.good_path, "--banned", os.path.join(WORK, "no_such_list.txt"))
+        print(f"\nmissing banned list: {items.get('inputs', ('', 'no inputs item'))[1]}")
+        self.assertNotEqual(status, 0, output)
+        self.assertEqual(items.get("inputs", ("",))[0], "FAIL", output)
+
     def test_chain_broken(self):
         def cut(entries):
             for at, entry in enumerate(entries):
