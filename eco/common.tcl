@@ -102,6 +102,13 @@ proc report_timing_summary {} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# Worst slack and the worst setup and hold path, each alone
+proc report_eco_timing {} {
+  report_timing_summary
+  report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1
+}
+
 # Instances whose master, place or orientation differs from the start, and
 # new ones, by name
 proc changed_instances {start} {

@@ -29,7 +29,7 @@ STATEMENTS = {"VERSION", "NAMESCASESENSITIVE", "DIVIDERCHAR", "BUSBITCHARS", "DE
 # Pin keywords that carry no geometry
 PIN_ATTRIBUTES = {"NET", "SPECIAL", "DIRECTION", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "USE"}
 
-ASAP7_NAME = re.compile(r"^(?P<function>[A-Z0-9_]+?)(?:x(?P<drive>[0-9p]+[a-z]*))?_ASAP7_75t_(?P<vt>R|L|SL)$")
+ASAP7_NAME = re.compile(r"^(?P<function>[A-Z0-9_]+?)(?:x(?P<drive>[0-9p]+[A-Za-z]*))?_ASAP7_75t_(?P<vt>R|L|SL)$")
 
 
 # -----------------------------------------------------------------------------
