@@ -4,6 +4,7 @@
 
 PICTURE_ROUTED_FLOW  := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 PICTURE_ROUTED_PNG   ?= doc/layout_routed.png
+PICTURE_ROUTED_DEF   ?= $(BUILD)/eco/final.def
 PICTURE_ROUTED_WIDTH ?= 800
 PICTURE_ROUTED_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                         $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -11,7 +12,7 @@ PICTURE_ROUTED_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: layout-picture-routed
 
-$(PICTURE_ROUTED_PNG): $(FINAL_DEF) $(PICTURE_ROUTED_FLOW)/picture_routed.py
+$(PICTURE_ROUTED_PNG): $(PICTURE_ROUTED_DEF) $(PICTURE_ROUTED_FLOW)/picture_routed.py
 	@mkdir -p $(dir $@)
 	@rm -f $@
 	@$(GDS_RUN) $(PICTURE_ROUTED_FLOW)/picture_routed.py --def $< \

@@ -152,7 +152,8 @@ def main():
 
     # Picture frame
     margin = 4.0
-    legend_rows = (len(macros) + 3) // 2
+    # One legend entry a row, so that no label runs into the next marker
+    legend_rows = len(macros) + 2
     legend_height = 5.0 * legend_rows + 2.0
     view_box = db.DBox(frame.left - margin, frame.bottom - margin - legend_height,
                        frame.right + margin, frame.top + margin)
@@ -197,7 +198,7 @@ def main():
     cell.shapes(notch_layer).insert(notch)
     for notch_box in notch.each():
         centre = notch_box.bbox().to_dtype(dbu).center()
-        for offset, text in ((2.5, "notch"), (-2.5, "neighbouring block, kept empty")):
+        for offset, text in ((5.0, "notch"), (0.0, "neighbouring block,"), (-5.0, "kept empty")):
             label = db.DText(text, db.DTrans(db.DVector(centre.x, centre.y + offset)))
             label.halign = db.HAlign.HAlignCenter
             cell.shapes(text_layer).insert(label)
@@ -226,8 +227,8 @@ def main():
 
     # Legend
     for number, (layer, text) in enumerate(legend):
-        x = frame.left + (number % 2) * frame.width() / 2
-        y = frame.bottom - margin - 2.0 - 5.0 * (number // 2)
+        x = frame.left
+        y = frame.bottom - margin - 2.0 - 5.0 * number
         cell.shapes(layer).insert(db.DBox(x, y - 1.5, x + 3.0, y + 1.5))
         label = db.DText(text, db.DTrans(db.DVector(x + 4.5, y)))
         label.valign = db.VAlign.VAlignCenter
