@@ -1,42 +1,70 @@
 ..
    ----------------------------------------------------------------------------
-   rri-pre-eco.rst  Tagged pre-ECO database of rri
+   rri-pre-eco.rst  Tagged pre-ECO databases of rri
    ----------------------------------------------------------------------------
 
-==============================
-Tagged pre-ECO database of rri
-==============================
+===============================
+Tagged pre-ECO databases of rri
+===============================
 
-The pre-ECO database is the routed layout of run route-192n, which the
-recorded sign-off signoff-192n judged (``runs/route-192n.rst``). Its commit
-carries the tag ``rri-pre-eco``, and ``make layout`` at that commit with the
-thread count below rebuilds it. The database, DEF and GDS are listed below
-with their SHA-256 sums.
+1 Databases
+===========
+
+Each pre-ECO database is the routed layout that a recorded sign-off of
+``rri`` judged and that the kit-update ECO starts from. ``make layout`` at its
+commit, with the thread count below, rebuilds it. A checkout of main carries
+no tags, so each tag is given with its commit. The table lists the database,
+DEF and GDS of each with their SHA-256 sums.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 38 38
 
    * - Item
-     - Value
+     - Release 1.1 (route-192p)
+     - Release 1.0 (route-192n)
    * - Tag and commit
+     - ``rri-pre-eco-1.1``, f74ba92
      - ``rri-pre-eco``, c50a0a4
+   * - Recorded sign-off
+     - signoff-192p
+     - signoff-192n
    * - Layout threads
-     - 8 (``THREADS`` in the tools' make include; every stage hashes the
-       router's command line, so another count is another layout)
+     - 8
+     - 8
    * - ``build/layout/final.odb``
+     - 806681a28e130f05275ec3de2cffa950b7597d78d61bb51fee6e62f58d519885
      - 3c9f8aa9cfc872ce8142846e1c76e0b532d797694f05377bc446d064d2d6d39b
    * - ``build/layout/final.def``
+     - f8ad5bb1ead6219f27bdaff7bdcf055be3373257705ed61c6e5a3e64b213c75d
      - 42e3a9ff015b8fd37eecfcb8954dd5b5096d67f318bf691b9ce69b1b98f8b6c6
    * - ``build/layout/final.gds``
+     - 2fc1b35f42a45760cf8f87b68e726e61e0f6ee1b5f27715842bbd628a6b6c75e
      - 57b8499668c0dc460815a03f1267e160f1a9e2647c96184ebf8c4c0c8db3f4fd
 
-Three builds gave these sums. The first was ``make layout`` in the working
-checkout. The second was a clean clone at commit c79d80e, built from an empty
-build folder by ``make signoff`` (run signoff-192n), whose database and DEF
-had the same sums. Its GDS differed only in the time stamps of its 291 cell
-records, so the GDS writer now leaves them out (commit c50a0a4). The third
-was that clone checked out at the tagged commit, where ``make layout`` redid
-only the GDS and gave the sum above. The flow scripts of c79d80e and c50a0a4
-differ only in that GDS writer, so the sign-off of signoff-192n holds for the
-tagged database.
+The thread count is ``THREADS`` in the tools' make include. Every stage
+hashes the router's command line, so another count is another layout.
+
+2 Release 1.1
+=============
+
+Two builds gave the sums of route-192p. The first was ``make layout`` in the
+working checkout at commit 12453e7. The second was a clean clone at commit
+f74ba92 with an empty build folder, in which ``make layout`` ran before the
+own checks and the recorded sign-off signoff-192p. The one commit between
+them changes only the own routed check, its tests and the ECO's make
+include, none of which the layout reads.
+
+3 Release 1.0
+=============
+
+Three builds gave the sums of route-192n. The first was ``make layout`` in
+the working checkout. The second was a clean clone at commit c79d80e, built
+from an empty build folder by ``make signoff`` (run signoff-192n), whose
+database and DEF had the same sums. Its GDS differed only in the time stamps
+of its 291 cell records, so the GDS writer now leaves them out (commit
+c50a0a4). The third was that clone checked out at c50a0a4, where ``make
+layout`` redid only the GDS and gave the sum above. The flow scripts of
+c79d80e and c50a0a4 differ only in that GDS writer, so the sign-off of
+signoff-192n holds for the database at c50a0a4. Release 1.0 stays buildable
+at commit c62b0c9 (tag ``v1.0``).
