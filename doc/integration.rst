@@ -214,10 +214,46 @@ setup and hold of each input against its clock and the clock-to-output of
 each output, including the insertion delay. Use the model of the corner that
 the chip's analysis runs, one corner a session. A session with several
 corners loaded can give the fast corner the slow clock-to-output, which hides
-hold misses. The models leave out the bound of the ``cfg_`` crossing
-(``set_max_delay``) and the hold false paths, so they are tighter than the
-partition's own timing there. The 30 reserved ``cfg_wdata`` bits have no arc
-because they drive nothing.
+hold misses.
+
+A model holds only arcs that start or end at a port. The models are written
+from the functional constraints without ``set_driving_cell``, with
+``scan_en`` left free as in the layout, so the scan ports keep their arcs.
+The constraints below have no arc to carry, and the table gives how a parent
+that reads the models still covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Constraint of the partition
+     - In the models
+     - Covered at the parent by
+   * - ``set_max_delay 1000 -ignore_clock_latency`` between ``reg_clk`` and
+       ``core_clk``, both ways (the ``cfg_`` request, acknowledge and data
+       crossings inside ``u_regport``)
+     - Left out. The paths start and end on registers inside the partition.
+     - The partition's own sign-off, which times them in the path-delay
+       group at every corner. The bound ignores clock latency, so it does
+       not depend on the parent's tree. The parent declares ``core_clk`` and
+       ``reg_clk`` asynchronous (``set_clock_groups -asynchronous``), so it
+       times no path of its own between them.
+   * - ``set_false_path -hold`` between ``reg_clk`` and ``core_clk``
+     - Left out, as above
+     - The same clock groups at the parent
+   * - ``set_max_delay 1000 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``core_rst_n`` and ``reg_rst_n``
+     - Each reset pin has setup and hold arcs against the clock of its
+       synchronizer, drawn as if it were a synchronous input.
+     - The parent treats both resets as asynchronous. It bounds its own
+       reset distribution to the pins and sets no hold check on them. The
+       pin to synchronizer wire inside is held to 1.0 ns by the partition's
+       sign-off.
+   * - ``set_case_analysis 0`` on ``scan_en`` (func mode) and 1 (shift mode)
+     - ``scan_en`` is free, so the arcs of both modes are present
+     - The parent's own case analysis on ``scan_en`` in each of its modes
+
+The 30 reserved ``cfg_wdata`` bits have no arc because they drive nothing.
 
 9 Kit-update ECO and the tagged database
 ========================================
