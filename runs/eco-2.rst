@@ -11,7 +11,7 @@ Kit-update ECO on the installed-kit database
 ======
 
 The runs of this record are listed below. Every layout-tool run used eight
-threads and started from the pre-ECO database of route-192p (tag
+threads and started from the pre-ECO database of route-192s (tag
 ``rri-pre-eco-1.1``, commit f74ba92, ``runs/rri-pre-eco.rst``). The updated
 kit is that of run kit-1 (``runs/eco-kit.rst``, section 2): 117 banned cells
 and wire capacitance raised by 12% on M1 to M3 and 8% on M4 to M7.
@@ -33,7 +33,7 @@ and wire capacitance raised by 12% on M1 to M3 and 8% on M4 to M7.
        c01bef1: twins by name, hold repaired only where missed, setup by
        sizes first.
    * - eco-frozen-diag
-     - The sign-off's frozen check alone on the databases of route-192p and
+     - The sign-off's frozen check alone on the databases of route-192s and
        eco-2, once with the updated kit and once, in a scratch copy of the
        configuration, with the installed kit (section 6).
 
@@ -41,7 +41,7 @@ and wire capacitance raised by 12% on M1 to M3 and 8% on M4 to M7.
 ==================
 
 The pre-ECO database holds 205 instances of banned cells, all SLVT: 129 scan
-flops and 76 clock gates (``runs/route-192p.rst``, section 2). It holds no
+flops and 76 clock gates (``runs/route-192s.rst``, section 2). It holds no
 ``xp33`` cell, because the platform's weak-cell list keeps every xp size out.
 The swap stage gave each its LVT twin of the same name, in place:
 

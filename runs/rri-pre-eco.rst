@@ -21,13 +21,13 @@ DEF and GDS of each with their SHA-256 sums.
    :widths: 24 38 38
 
    * - Item
-     - Release 1.1 (route-192p)
+     - Release 1.1 (route-192s)
      - Release 1.0 (route-192n)
    * - Tag and commit
      - ``rri-pre-eco-1.1``, f74ba92
      - ``rri-pre-eco``, c50a0a4
    * - Recorded sign-off
-     - signoff-192p
+     - signoff-192s
      - signoff-192n
    * - Layout threads
      - 8
@@ -48,10 +48,10 @@ hashes the router's command line, so another count is another layout.
 2 Release 1.1
 =============
 
-Two builds gave the sums of route-192p. The first was ``make layout`` in the
+Two builds gave the sums of route-192s. The first was ``make layout`` in the
 working checkout at commit 12453e7. The second was a clean clone at commit
 f74ba92 with an empty build folder, in which ``make layout`` ran before the
-own checks and the recorded sign-off signoff-192p. The one commit between
+own checks and the recorded sign-off signoff-192s. The one commit between
 them changes only the own routed check, its tests and the ECO's make
 include, none of which the layout reads.
 

@@ -26,3 +26,7 @@ eco-1,2026-12-23,eco final (updated kit),32,87904,18.6,0.0,10.5,-,0,12516.2,46.9
 eco-so-1,2026-12-24,signoff (updated kit),32,87904,40.3,0.0,9.9,-,0,12516.2,46.9
 rel-rri,2026-12-24,signoff --release,32,87904,52.9,0.0,9.6,-,0,12516.2,46.9
 rel-rri-eco,2026-12-24,signoff --release (updated kit),32,87904,40.3,0.0,9.9,-,0,12516.2,46.9
+route-192s,2026-12-24,final,32,85201,20.5,0.0,10.0,-,0,12268.5,45.9
+eco-2a,2026-12-24,eco swap (stopped),32,85201,-6.8,-0.007,10.2,-,-,12268.5,45.9
+eco-2b,2026-12-24,eco final (updated kit),32,86079,2.0,0.0,10.6,-,0,12343.2,46.2
+eco-2,2026-12-24,eco final (updated kit),32,85502,-2.2,-0.002,4.5,-,0,12300.2,46.1

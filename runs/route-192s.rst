@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------------------
-   route-192p.rst  Pre-ECO layout on the installed kit
+   route-192s.rst  Pre-ECO layout on the installed kit
    ----------------------------------------------------------------------------
 
 =====================================
@@ -24,12 +24,12 @@ are those of route-192n.
    * - route-192n
      - The layout of release 1.0 (``runs/route-192n.rst``), whose synthesis
        and layout kept every SLVT flip-flop, scan flop and clock gate out.
-   * - route-192p
+   * - route-192s
      - ``make layout`` at commit 12453e7, with only the platform's weak-cell
        list (the x1p and xp sizes) kept out. A second ``make layout`` from a
        clean clone at commit f74ba92 wrote a database, DEF and GDS with the
        same SHA-256 sums (``runs/rri-pre-eco.rst``).
-   * - signoff-192p
+   * - signoff-192s
      - ``signoff run signoff/rri.toml --record`` in that clean clone, after
        the own checks, at commit f74ba92.
 
@@ -110,7 +110,7 @@ The table gives the flow's figures of both layouts.
 
    * - Figure (the flow's own timing and checks)
      - route-192n
-     - route-192p
+     - route-192s
    * - Synthesized cells (SLVT share)
      - 72,035 (-)
      - 71,949 (5.7%)
