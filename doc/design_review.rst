@@ -250,3 +250,64 @@ and the run or test that shows it.
      - Low
      - The GDS is written without time stamps.
      - ``runs/rri-pre-eco.rst`` (three builds, equal sums)
+
+4 Review of release 1.0
+=======================
+
+Release 1.0 and its ECO were read again before release 1.1. The findings are
+listed below with the fix and the run or test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 22
+     - The pre-ECO layout kept SLVT flops and clock gates out ahead of the
+       kit update, so the ECO had nothing to change and its results held
+       trivially.
+     - High
+     - Synthesis and layout keep out only the platform's weak x1p and xp
+       sizes. The pre-ECO layout holds 205 SLVT scan flops and clock gates,
+       which the ECO swaps.
+     - route-192s, eco-2
+   * - 23
+     - The swap ranked replacements by width first, and the ICG sizes from
+       x2p67DC to x8DC share one width, so an ICGx8DC became an ICGx2p67DC.
+     - High
+     - The twin of the same name comes first.
+     - eco-2b (port skew +38.8 ps), eco-2 (+16.7 ps)
+   * - 24
+     - Swaps inside an incremental route dropped the wires of every swapped
+       cell's nets, and only swaps to another width were routed again.
+     - Medium
+     - Twins of the same width and pin shapes are swapped outside any
+       routing session.
+     - eco-2a (stopped), eco-2 (0 router markers)
+   * - 25
+     - The hold repair padded every endpoint under its margin once asked,
+       576 buffers for 2 endpoints.
+     - Medium
+     - Hold is repaired only where it is missed, and setup by sizes first.
+     - eco-2 (301 cells added, none for hold)
+   * - 26
+     - The clock-gate rule check ran one workload, without recovery cycles.
+     - Low
+     - It runs the workload, a random run and the branch cases, and fails a
+       recovery run that holds no recovery cycle.
+     - ``make gate-check`` (148 and 6 recovery cycles checked)
+   * - 27
+     - The routed picture's legend label ran into the next marker.
+     - Low
+     - One legend entry a row.
+     - ``make layout-picture-routed`` on eco-2
+   * - 28
+     - The integration notes did not say which constraints the timing models
+       leave out.
+     - Low
+     - A table gives each such constraint and how a parent covers it.
+     - ``doc/integration.rst`` section 8
