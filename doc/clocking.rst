@@ -34,7 +34,7 @@ The partition has two clocks, each with its own tree. They are listed below.
 
 The macros are sinks of the same core_clk tree as the registers, balanced with
 them, with no separate tree and no offset. Each macro clock pin is driven by
-its own clock gate, which the layout sizes to ICGx4_ASAP7_75t_L and places
+its own clock gate, which the tree step sizes to ICGx4_ASAP7_75t_L and places
 beside the pin as a sibling of the nearest ungated leaf buffer. Their read and write paths are then
 ordinary one-cycle paths. The port registers of each interface are balanced
 about their mean arrival, because the port budgets count from it. Clock slew at
@@ -50,8 +50,10 @@ ICGx1_ASAP7_75t_R (pins CLK, ENA, SE and GCLK). Its test enable SE is
 ``scan_en``, so every gate passes the clock in shift mode. A gate's enable must
 meet the gate's setup at its own clock pin, which the clock reaches before the
 registers behind it, so the enable logic has less than a full cycle. The gates
-are therefore placed beside the registers they feed. The kit update bans SLVT
-clock gates, and the gate is an RVT cell.
+are therefore placed beside the registers they feed. Synthesis maps the gate
+to the RVT cell, and the layout may size it and change its threshold. The
+kit update bans SLVT clock gates, so the ECO takes each SLVT gate to its LVT
+twin of the same size.
 
 A gate is open in exactly the cycles in which its register group loads. The
 rename pipeline's R2 register loads the group that R1 holds, so its gate is

@@ -1227,8 +1227,9 @@ update bans every xp33 cell and every SLVT flop and clock gate, and raises wire
 capacitance by 12% on M1 to M3 and by 8% on M4 to M7, in both the RC setup and
 the extraction rules. The ECO works on the tagged routed database of the first
 sign-off and has its own sign-off configuration, ``rri_eco``, with the same
-limits and a frozen table. It swaps a banned cell in place where an allowed cell has the same
-footprint and places the rest in nearby free sites. It must show that no banned
+limits and a frozen table. It swaps each banned cell in place for its twin of
+the same name in another flavour, LVT first, and places a replacement of
+another width in nearby free sites. It must show that no banned
 instance is in its GDS, that macros and pins have not moved and that at least
 90% of standard-cell instances are unmoved, and it must pass sign-off under the
 updated kit.
