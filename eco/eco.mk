@@ -14,6 +14,7 @@ ECO_KIT_FILES = $(ECO_KIT_DIR)/setRC.tcl $(ECO_KIT_DIR)/rcx_patterns.rules $(ECO
                 $(sort $(wildcard $(ECO_KIT_DIR)/lib/*.lib))
 
 ECO_DEF      := $(ECO_DIR)/final.def
+ECO_SYNTH    := $(ECO_DIR)/synth.v
 ECO_GDS      := $(ECO_DIR)/final.gds
 ECO_NETLIST  := $(ECO_DIR)/final.v
 
@@ -50,9 +51,20 @@ endef
 
 $(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage))))
 
-.PHONY: eco eco-checks eco-routed-check eco-bump-check eco-port-skew eco-scan eco-signoff
+.PHONY: eco eco-checks eco-routed-check eco-bump-check eco-port-skew eco-scan eco-signoff eco-netlist-tests
 
-eco: eco-final $(ECO_GDS)
+eco: eco-final $(ECO_GDS) $(ECO_SYNTH)
+
+# The frozen synthesis with each banned cell taken to its twin, as the
+# layout's swap stage takes it: the synthesized netlist under the updated kit
+$(ECO_SYNTH): $(SYNTH_NETLIST) $(ECO_FLOW)/swap_netlist.py kit
+	@mkdir -p $(ECO_DIR)
+	@rm -f $@
+	@python3 $(ECO_FLOW)/swap_netlist.py --netlist $(SYNTH_NETLIST) --banned $(ECO_KIT_DIR)/banned_cells.txt \
+	  --lib-dir $(ECO_KIT_DIR)/lib --out $@
+
+eco-netlist-tests:
+	ECO_TEST_WORK=$(BUILD)/eco_netlist_tests python3 $(ECO_FLOW)/tests/test_swap_netlist.py
 
 $(ECO_GDS): $(ECO_DEF) $(LAYOUT_FLOW)/stream_gds.py
 	@echo "eco: gds ($(ECO_DIR)/logs/gds.log)"

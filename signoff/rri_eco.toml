@@ -9,13 +9,14 @@ design   = "design.json"
 # time-out is tripled
 patience = 3
 
-# The post-ECO layout, without its suffix; the netlist is the frozen RTL's,
-# which the ECO leaves as it is
+# The post-ECO layout, without its suffix. The netlist is the frozen RTL's
+# synthesis with each banned cell taken to its twin (eco/swap_netlist.py),
+# since the updated Liberty holds no banned cell.
 [vars]
 layout = "build/eco/final"
 
 [files]
-synth = "build/synth/rri.v"
+synth = "build/eco/synth.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
