@@ -32,6 +32,10 @@ and wire capacitance raised by 12% on M1 to M3 and 8% on M4 to M7.
      - ``make eco``, ``make eco-checks`` and ``make eco-record`` at commit
        c01bef1: twins by name, hold repaired only where missed, setup by
        sizes first.
+   * - eco-so-2a
+     - ``make eco-checks`` and ``signoff run signoff/rri_eco.toml --record``
+       in a clean clone at commit edc539d, stopped after 35 minutes when
+       three checks had failed (section 7).
    * - eco-frozen-diag
      - The sign-off's frozen check alone on the databases of route-192s and
        eco-2, once with the updated kit and once, in a scratch copy of the
@@ -249,3 +253,25 @@ time a banned cell. The item therefore stands in ``signoff/pending`` as
 sign-off's equiv and rtl checks of the same run hold the post-ECO netlist to
 the synthesized netlist and the RTL, and ``make eco-results`` holds the
 macros, pins and cell places (section 5).
+
+7 The synthesized netlist under the updated kit
+===============================================
+
+Run eco-so-2a failed three checks that read ``files.synth``, then the frozen
+synthesis of the RTL, which holds 54 SLVT flip-flops:
+
+.. code-block:: text
+
+   FAIL  size         1 of 2 items passed, 62 s
+           fail mapped: 2 cell types with no Liberty and no [[macro]] entry: DFFHQNx1_ASAP7_75t_SL, DFFHQNx2_ASAP7_75t_SL
+   ERROR equiv        0 of 1 items passed, 89 s
+   ERROR gatesim      12 of 13 items passed, 826 s
+
+The updated kit has no view of those cells, so the synthesized netlist must
+pass through the kit update as the layout does. ``make eco`` now also writes
+``build/eco/synth.v``, the frozen synthesis with each banned cell taken to
+its twin of the same name by ``eco/swap_netlist.py`` (54 flops, from
+DFFHQNx1 and DFFHQNx2 in SLVT to LVT), and ``signoff/rri_eco.toml`` names it
+as ``files.synth``. Its equiv check then compares the post-ECO netlist with
+that netlist, and its rtl check with the RTL. The other checks of eco-so-2a
+that had ended passed, slack among them (36 of 36 items).
