@@ -18,16 +18,16 @@ rri,wire_length_um,897021
 rri_eco,bench_cycles,2000
 rri_eco,bench_issues_per_cycle,4
 rri_eco,bench_renames_per_cycle,4
-rri_eco,cell_area_um2,12516.2
+rri_eco,cell_area_um2,12300.2
 rri_eco,core_area_um2,35313.9
 rri_eco,die_area_um2,36956.2
-rri_eco,excepted_endpoints,1000
+rri_eco,excepted_endpoints,1008
 rri_eco,exceptions,8
-rri_eco,hold_slack_ns,0.009879
+rri_eco,hold_slack_ns,0.006986
 rri_eco,max_delays_ns,1
 rri_eco,period_ns,1.111
-rri_eco,power_mw,74.0505
-rri_eco,setup_slack_ns,0.040298
-rri_eco,synth_cells,72035
-rri_eco,timed_endpoints,50312
-rri_eco,wire_length_um,900036
+rri_eco,power_mw,73.354
+rri_eco,setup_slack_ns,0.016747
+rri_eco,synth_cells,71929
+rri_eco,timed_endpoints,50316
+rri_eco,wire_length_um,898601
