@@ -16,15 +16,17 @@ ASAP7 with an L-shaped outline, 20 SRAM macros and two clocks. Its ports and
 link rules are given in the interface specification, and its function in the
 specification.
 
-The figures below come from the signed-off database of run route-192n
-(sign-off run signoff-192n), which is tagged ``rri-pre-eco``, and from its
-kit-update ECO (run eco-1).
+The figures below come from the pre-ECO database of run route-192s
+(recorded sign-off signoff-192s), tagged ``rri-pre-eco-1.1`` at commit
+f74ba92, and from its kit-update ECO (run eco-2, recorded sign-off eco-so-2
+at commit f781751).
 
 2 Hand-off views
 ================
 
 ``make`` (the ``views`` target) writes the views listed below for the pre-ECO
-database into ``build/views/pre/`` and for the post-ECO database into
+database (route-192s, commit f74ba92) into ``build/views/pre/`` and for the
+post-ECO database (eco-2, ECO scripts of commit c01bef1) into
 ``build/views/post/``. The post-ECO views are timed with the updated kit.
 
 .. list-table::
@@ -150,9 +152,10 @@ output no earlier than its budget leaves.
      - 4 ns
 
 Inputs are driven by a BUFx4 of the RVT library and outputs see 10 fF. Every
-port register lies within 30 ps of its clock's mean arrival at every corner:
-17.3 ps at sign-off, and 19.9 ps at SS and 13.9 ps at FF with the updated
-kit.
+port register lies within 30 ps of its clock's mean arrival at every corner.
+The worst is 19.8 ps at sign-off before the ECO (signoff-192s) and 16.3 ps
+after it (eco-so-2), and 16.7 ps at SS and 11.4 ps at FF by the own check on
+the post-ECO layout with the updated extraction.
 
 5 Power
 =======
@@ -169,8 +172,9 @@ VDD and 34 VSS bumps with three points each, listed in the sign-off
 configuration and derived by ``flow/bump_map.py``. For IR analysis the macros
 draw 36 mW (3 mW for each fakeregfile_64x64 and 1 mW for each
 fakeram_32x46). At the activity of the sustained workload the sign-off reads
-73.6 mW in all, 54.7 mW of it in the macros because it adds the macros'
-Liberty power, and a static drop of 1.17% (8.2 mV).
+73.0 mW in all before the ECO, most of it in the macros because it adds the
+macros' Liberty power, and a static drop of 1.16% (8.1 mV) (signoff-192s).
+After the ECO it reads 73.4 mW and 1.16% (8.1 mV) (eco-so-2).
 
 The partition's IR budget is 2% of the supply on each rail, 14 mV at 0.70 V,
 counted from its M9 feed points. The drop in the chip's grid and package
@@ -184,9 +188,11 @@ keep the partition's 2% apart from its own share.
 asynchronous in func mode. The partition is timed with 33 ps of setup and 8 ps
 of hold uncertainty and a 5% on-chip variation derate. The jitter of the
 chip's clocks at the clock pins must fit within that uncertainty. The mean
-insertion delay to the core_clk registers is 248.8 ps at SS, 183.1 ps at TT
-and 148.3 ps at FF, and to the reg_clk registers 62.2 ps, 45.2 ps and 36.2 ps
-(signoff-192n). The timing models carry these delays, so the chip balances
+insertion delay to the core_clk registers is 245.8 ps at SS, 181.7 ps at TT
+and 146.8 ps at FF, and to the reg_clk registers 94.1 ps, 68.1 ps and 53.8 ps,
+before the ECO (signoff-192s). After it, with the LVT clock gates, they are
+255.3 ps, 188.1 ps and 151.3 ps, and 97.9 ps, 70.4 ps and
+55.2 ps (eco-so-2). The timing models carry these delays, so the chip balances
 its tree to the port of each clock, not to the registers.
 
 Both resets are active low and asynchronous at the pin, and each is
@@ -199,7 +205,7 @@ partition each reset pin reaches its synchronizer within 1.0 ns.
 ======
 
 The partition has 12 scan chains, chain k from ``scan_in[k]`` to
-``scan_out[k]``, with 950 or 951 flops each and 4 lockup latches. In shift
+``scan_out[k]``, with 950 or 951 flops each and 6 lockup latches in all. In shift
 mode ``scan_en`` is 1, which also opens every clock gate, and both
 ``core_clk`` and ``reg_clk`` must be driven at 100 MHz from one source, in
 phase, because the chains pass between the two clocks through lockup latches.
@@ -255,22 +261,39 @@ that reads the models still covers each one.
 
 The 30 reserved ``cfg_wdata`` bits have no arc because they drive nothing.
 
-9 Kit-update ECO and the tagged database
-========================================
+9 Kit-update ECO and the tagged databases
+=========================================
 
-The pre-ECO database is tagged ``rri-pre-eco``. ``make layout`` at that
-commit, at the pinned thread count, rebuilds it with the SHA-256 sums of
-``runs/rri-pre-eco.rst``.
+The pre-ECO database of release 1.1 is tagged ``rri-pre-eco-1.1`` at commit
+f74ba92. ``make layout`` at that commit, at the pinned thread count, rebuilds
+it with the SHA-256 sums of ``runs/rri-pre-eco.rst``. The database of
+release 1.0 (tag ``rri-pre-eco``, commit c50a0a4) is listed there too.
 
 The kit update bans every xp33 cell and every SLVT flip-flop and clock gate,
 and raises wire capacitance by 12% on M1 to M3 and 8% on M4 to M7.
 ``make kit`` derives it from the installed kit into ``build/kit/``, and
-``make eco`` runs the ECO on the tagged database. The layout uses none of the
-117 banned cells, and it meets every limit with the raised capacitance, so
-the ECO changed no instance: the post-ECO DEF and GDS equal the pre-ECO ones,
-and the change record ``runs/eco-changes.csv`` is empty. Only the timing
-views differ, since they are written with the updated kit. The chip takes
-the post-ECO views for its own analysis under the updated kit.
+``make eco`` runs the ECO on the pre-ECO database (``runs/eco-2.rst``). The
+table gives its change counts from ``runs/eco-changes.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Change
+     - Instances
+   * - SLVT scan flops swapped in place to their LVT twins
+     - 129
+   * - SLVT clock gates swapped in place to their LVT twins
+     - 76
+   * - Buffers added by the setup repair
+     - 301
+   * - Cells resized, moved or removed
+     - 0
+
+No banned cell is left in the GDS, the 20 macros and 1,598 pins are where
+they were, and all 90,099 standard cells of the pre-ECO layout are unmoved.
+The chip takes the post-ECO views, written with the updated kit, for its
+own analysis under the updated kit.
 
 10 Obligations of the execution cluster
 =======================================

@@ -36,6 +36,10 @@ and wire capacitance raised by 12% on M1 to M3 and 8% on M4 to M7.
      - ``make eco-checks`` and ``signoff run signoff/rri_eco.toml --record``
        in a clean clone at commit edc539d, stopped after 35 minutes when
        three checks had failed (section 7).
+   * - eco-so-2
+     - ``make eco-checks`` and ``signoff run signoff/rri_eco.toml --record``
+       in a clean clone at commit f781751, with the updated kit's Liberty and
+       extraction rules at SS, TT and FF (section 8).
    * - eco-frozen-diag
      - The sign-off's frozen check alone on the databases of route-192s and
        eco-2, once with the updated kit and once, in a scratch copy of the
@@ -275,3 +279,56 @@ DFFHQNx1 and DFFHQNx2 in SLVT to LVT), and ``signoff/rri_eco.toml`` names it
 as ``files.synth``. Its equiv check then compares the post-ECO netlist with
 that netlist, and its rtl check with the RTL. The other checks of eco-so-2a
 that had ended passed, slack among them (36 of 36 items).
+
+8 Sign-off under the updated kit
+================================
+
+Run eco-so-2 ended in SIGNOFF OPEN. Every check passed but the frozen
+check's logic item, which stands in ``signoff/pending`` (section 6):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 778 s
+   OPEN  frozen       4 of 5 items passed, 373 s
+   SIGNOFF OPEN rri_eco (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check counted 301 cells added, 205 resized (the swaps), none moved
+or removed, and 1,079 nets rerouted. The table sets the sign-off's figures
+of the post-ECO layout against those of the pre-ECO layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off command)
+     - rri, signoff-192s
+     - rri_eco, eco-so-2
+   * - Setup slack, func SS (ps)
+     - +40.6
+     - +16.7
+   * - Hold slack, FF (ps)
+     - +8.5
+     - +7.0
+   * - Clock skew (ps)
+     - 40.9
+     - 36.1
+   * - Port register skew (ps)
+     - 19.8
+     - 16.3
+   * - Clock slew at the registers (ps)
+     - 46.7
+     - 48.3
+   * - Mean core_clk insertion, SS / FF (ps)
+     - 245.8 / 146.8
+     - 255.3 / 151.3
+   * - Static IR drop
+     - 1.16 % (8.1 mV)
+     - 1.16 % (8.1 mV)
+   * - Power (mW)
+     - 73.0
+     - 73.4
+
+The flow read -2.2 ps of setup after repair and the sign-off +16.7 ps. The
+two differ by about 20 ps on every layout of this block (+20.5 against
++40.6 ps on route-192s), so the repair's target of 0 ps in the flow leaves
+that much in hand at sign-off.

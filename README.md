@@ -9,67 +9,83 @@ in an issue queue with dependency and age matrices, reads operands from eight
 ports. It is one flat level, `rri`, on ASAP7 at 900 MHz in an L-shaped outline
 whose north-east notch belongs to the execution cluster's multiplier.
 
-![Routed layout of rri, run route-192n](doc/layout_routed.png)
+![Routed layout of rri after the kit-update ECO, run eco-2](doc/layout_routed.png)
 
-The picture is the routed layout of run route-192n, the signed-off database
-and the start of the kit-update ECO: the wire density on M2 to M7, the twelve
-checkpoint macros at the south-west, the four register-file bank pairs south
-and west of the notch's inside corner, the pins on every edge and on the
-notch's south face (markers enlarged), and the free notch at the north-east.
-`doc/layout.png` shows the same layout's placement density and clock trees.
+The picture is the routed layout of run eco-2, the post-ECO database that
+`rri_eco` signs off: the wire density on M2 to M7, the twelve checkpoint
+macros at the south-west, the four register-file bank pairs south and west of
+the notch's inside corner, the pins on every edge and on the notch's south
+face (markers enlarged), and the free notch at the north-east.
+`doc/layout.png` shows the pre-ECO layout's placement density and clock trees.
 
 ## Targets and measured results
 
 The table gives each target of the specification against the measurement of
-the two sign-off configurations: `rri`, the layout on the installed kit, and
-`rri_eco`, the same layout after the kit-update ECO, judged with the updated
-kit. Figures of `rri` come from run signoff-192n (`make signoff` at commit
-c79d80e, the tagged database `rri-pre-eco`), and those of `rri_eco` from run
-eco-so-1 (`signoff run signoff/rri_eco.toml --record` at commit f00f926, on the ECO database of eco-1). Runs are described in `runs/`.
+the two sign-off configurations of release 1.1. `rri` is the layout on the
+installed kit (run route-192s, tagged `rri-pre-eco-1.1` at commit f74ba92).
+`rri_eco` is that layout after the kit-update ECO (run eco-2), judged with the
+updated kit. The sign-off figures are those of the recorded runs
+signoff-192s (`signoff run signoff/rri.toml --record` in a clean clone at
+commit f74ba92, after the own checks) and eco-so-2 (`make eco-checks` and
+then `signoff run signoff/rri_eco.toml --record` in a clean clone at commit
+f781751), which the release runs of section Release repeat. Runs are described in `runs/`.
 
-| Target | Limit | rri (signoff-192n) | rri_eco (eco-so-1) |
+| Target | Limit | rri (signoff-192s) | rri_eco (eco-so-2) |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1111 ps, 33 ps uncertainty, 5% OCV | +52.9 ps | +40.3 ps |
-| Hold at SS and FF | 8 ps uncertainty | +9.6 ps | +9.9 ps |
-| Clock skew | sign-off's bound | 44.1 ps | 45.6 ps |
-| Skew at port registers | 5% of the period or 30 ps | 17.3 ps; own check 18.6 ps (SS), 13.7 ps (FF) | 18.5 ps; own check 19.9 ps (SS), 13.9 ps (FF) |
-| Size | about 48,000 cells (first estimate), corrected to about 72,000 at IQ_DEPTH 32 | 72,035 cells | the same netlist |
+| core_clk setup at SS, 0.63 V, 100 C | 1111 ps, 33 ps uncertainty, 5% OCV | +40.6 ps | +16.7 ps |
+| Hold at SS and FF | 8 ps uncertainty | +8.5 ps | +7.0 ps |
+| Clock skew | sign-off's bound | 40.9 ps | 36.1 ps |
+| Skew at port registers | 5% of the period or 30 ps | 19.8 ps; own check 20.3 ps (SS), 10.1 ps (FF) | 16.3 ps; own check 16.7 ps (SS), 11.4 ps (FF) |
+| Size | about 48,000 cells (first estimate), corrected to about 72,000 at IQ_DEPTH 32 | 71,929 cells | the same netlist |
 | Queue depth | 32 to 48, nearest the planned size | 32 | 32 |
 | Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | the same RTL |
-| Utilization of the L | 46% | 46.9% routed (band 44 to 48%) | 46.9% |
-| SLVT share | at most 25% of cells | 9.2% | 9.2% |
-| Scan | 12 balanced chains | 12 chains of 950 and 951 flops, 4 lockup latches; shift passes in two and four states | the same, shift passes |
+| Utilization of the L | 46% | 45.9% routed (band 44 to 48%) | 46.1% |
+| SLVT share | at most 25% of cells | 5.4% | 5.3% |
+| SLVT scan flops, flip-flops and clock gates | none after the ECO (updated kit) | 129, 0 and 76 | 0, 0 and 0 |
+| Scan | 12 balanced chains | 12 chains of 950 and 951 flops, 6 lockup latches; shift passes in two and four states | the same, shift passes |
 | Clock gating | the RTL's enables | 68.0% of 11,404 flops behind 150 gates, and every macro port | the same |
 | Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | 100% and 95% (19 of 20) |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
-| Static IR drop | 2% per rail | 1.17% (8.2 mV) at 73.6 mW | 1.19% (8.3 mV) at 74.1 mW |
+| Static IR drop | 2% per rail | 1.16% (8.1 mV) at 73.0 mW | 1.16% (8.1 mV) at 73.4 mW |
 | DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | clean |
 | Router's own check | none | 0 markers | 0 markers |
 | Die area (goal of the frozen outline) | 36,956.0 to 36,956.5 um2 | 36,956.2 um2 | 36,956.2 um2 |
-| No banned instance in the GDS | none of the 117 banned cells | - | 0 of 1,918,985 cell references |
+| ECO changes | fewest edits | - | 205 swapped in place to LVT twins (129 scan flops, 76 clock gates), 301 buffers added, 0 resized, moved or removed |
+| No banned instance in the GDS | none of the 117 banned cells | - | 0 of 1,913,586 cell references |
 | Macros and pins where they were | every macro and pin | - | 20 macros and 1,598 pins unchanged |
-| Standard cells unmoved | at least 90% | - | 100% (92,802 of 92,802) |
+| Standard cells unmoved | at least 90% | - | 100% (90,099 of 90,099) |
+| Frozen design (sign-off) | ports, logic, pins, pin order, outline | - | ports, pins, pin order and outline pass; logic open (tool item, below) |
 
-The size row counts the synthesized standard cells of the frozen RTL. The
+The size row counts the synthesized standard cells of the frozen RTL as the
+sign-off counts them (the synthesis report's 71,949 holds the 20 macros). The
 first estimate of about 48,000 cells was made unit by unit before synthesis.
 Trial synthesis at the smallest allowed queue depth gave the corrected
-planned size of about 72,000, and 72,035 at RTL freeze. The units that
-account for the difference are the issue queue (26,072 cells against 17,000
-estimated at 40 entries), the operand unit (16,222 against 9,000) and the free
-list with its stamps (13,135 against 10,000), from `build/synth/reports/units.txt`
-of the freeze (`runs/synth-trials.rst` has the trials).
+planned size of about 72,000. The units that account for the difference are
+the issue queue (26,048 cells against 17,000 estimated at 40 entries), the
+operand unit (16,237 against 9,000) and the free list with its stamps (13,051
+against 10,000), from `build/synth/reports/units.txt` (`runs/synth-trials.rst`
+has the trials).
+
+The ECO's flow timing before the swap, after it and after repair, with the
+worst paths, is in `runs/eco-2.rst`.
 
 The design is one flat level, so no timing across a hierarchy applies.
 
 ## Release
 
-Release 1.0 is tagged `v1.0` (`runs/release-1.0.rst`). At commit 6a06f01 the
-release run of `rri` (`signoff run signoff/rri.toml --release`) ended in
-SIGNOFF PASS, 29 checks passed with the record check. The release run of
-`rri_eco` ended in SIGNOFF FAIL on its one open item, the frozen check that
-the sign-off command cannot run on the unchanged post-ECO layout; its other
-29 checks passed. The figures in the table above are those of both release
-runs.
+Release 1.1 (`runs/release-1.1.rst`). The release run of `rri`
+(rel-rri-1.1, `signoff run signoff/rri.toml --release` in a clean clone at
+commit 3e5becd, with the locked limits beside it) ended in SIGNOFF PASS, 29
+checks passed with the lock and record checks, and its figures equal those
+of signoff-192s. The release run of `rri_eco` (rel-rri-eco-1.1) was started
+at commit e7eded0 after its record; under the release bars its open frozen
+logic item fails it, so it cannot end in SIGNOFF PASS.
+
+Release 1.0 (tag `v1.0`, commit c62b0c9, `runs/release-1.0.rst`) signed off
+`rri` on a layout that kept SLVT flops and clock gates out ahead of the kit
+update, so its ECO changed nothing. It stays buildable: a checkout of commit
+c62b0c9 holds its scripts, and `runs/rri-pre-eco.rst` gives the SHA-256 sums
+that its `make layout` rebuilds.
 
 ## Status
 
@@ -77,48 +93,56 @@ RTL freeze is declared at commit fcb4679, and the outline is fixed with it: a
 bounding box of 192.24 x 192.24 um (36,956.2 um2) with a north-east notch of
 63.936 x 76.95 um, an L of 32,036.3 um2. The limits hold its area as a goal.
 
-`rri` is signed off. The whole sign-off of run signoff-192n, one `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone, ended in SIGNOFF PASS in both
-modes and every corner (28 checks passed, 6 had nothing to judge), and the
-own checks passed. Its database is tagged `rri-pre-eco`
-(`runs/rri-pre-eco.rst`).
+`rri` is signed off. Run signoff-192s, the own checks and then the sign-off
+command from a clean clone at commit f74ba92, ended in SIGNOFF PASS in both
+modes and every corner (27 checks passed, the rest had nothing to judge), and
+the own checks passed. Its lock check had nothing to compare in that clone,
+which had no copy of the locked limits beside it; the release run checks it.
+The database is tagged `rri-pre-eco-1.1` (`runs/rri-pre-eco.rst`).
 
-`rri_eco` is the same layout after the kit-update ECO (`runs/eco-kit.rst`).
-The updated kit bans 117 cells, none of which the layout uses, and the
-layout meets every limit with the raised wire capacitance, so the ECO changed
-no instance and its change record (`runs/eco-changes.csv`) is empty. Run eco-so-1 judged it with the updated Liberty and extraction
-rules at SS, TT and FF and ended in SIGNOFF OPEN: 28 checks passed, and the
-only open item is the frozen check, which the sign-off command cannot run on
-an unchanged layout (below). `rri_eco` is therefore not signed off by the
-command, and the ECO's own result checks stand in for that item.
+`rri_eco` is that layout after the kit-update ECO (`runs/eco-2.rst`). The
+layout held 205 instances of cells that the updated kit bans, SLVT scan flops
+and clock gates, and the ECO swapped each for its LVT twin in place. Under
+the raised wire capacitance three setup paths missed by up to 7.0 ps in the
+flow, and the setup repair added 301 buffers. Run eco-so-2, `make eco-checks` and then the
+sign-off command with the updated Liberty and extraction rules at SS, TT and
+FF from a clean clone at commit f781751, ended in SIGNOFF OPEN: 28 checks
+passed in both modes and every corner, and the only open item is the logic
+item of the frozen check (below). Its ports, pins, pin order and outline
+items passed, and it counted 301 cells added, 205 resized (the swaps), none
+moved or removed, and 1,079 nets rerouted. The own checks passed on the
+post-ECO layout. `rri_eco` is therefore not signed off by the command.
 
 Items open, weaknesses and what was not done, stated plainly:
 
-- `rri_eco:frozen` stands in `signoff/pending` with a reason that starts with
-  'tool:'. The sign-off's frozen check refuses a post-ECO DEF that is
-  byte-identical to the pre-ECO one ("frozen.start is the final layout
-  itself"). The own checks of `make eco-results` stand in: macros and pins
-  unchanged, every standard cell unmoved, no banned cell in the GDS.
+- `rri_eco:frozen:logic` stands in `signoff/pending` with a reason that
+  starts with 'tool:'. The sign-off's frozen check reads the pre-ECO netlist
+  with the updated kit's Liberty, which no longer holds the 205 cells that
+  the ECO swapped, so it sees every register behind a swapped gate as changed
+  (11,501 changes). The same check of the same two layouts with the installed
+  Liberty passed all five items (run eco-frozen-diag). The run's equiv and rtl
+  checks hold the post-ECO netlist to the synthesized netlist and the RTL,
+  and `make eco-results` stands in for the rest.
 - One control mutant survives in the sign-off's count: the R2 register's
   clock-gate enable stuck at 1 (`rri_rename.sv:363`). It changes no value at
   the pins, only clock activity, and the sign-off's testbench may not reach
   inside the design. A bench assertion with a gated-clock edge count was tried
-  and caught it (BENCH FAIL at cycle 53), but the sign-off's design check
-  refuses such a bench and its mutation check cannot build it. The same rule
-  now runs as the own check `make gate-check`, outside the testbench, which
-  passes on the RTL and fails on the mutant in every run. It runs one
-  workload, which has no recovery cycle.
+  and caught it, but the sign-off's design check refuses such a bench and its
+  mutation check cannot build it. The same rule runs as the own check `make
+  gate-check`, outside the testbench, on the sustained workload, a random run
+  with mispredicts and recoveries (148 recovery cycles with R1 busy) and the
+  branch cases (6). It passes on the RTL and fails on the mutant in each.
 - The cell count is 1.5 times the first estimate (size row above).
-- Port register skew is 17.3 ps at sign-off (18.6 ps by the own check). The
-  spread left comes from the gated branches of the tree: the register-port
-  counters on their gates arrive early and the issue payload registers below
-  their port gates late (`runs/route-192n.rst`).
+- The ECO's flow timing ends at -2.2 ps of setup after repair, on the
+  extracted wires of the new buffers. The sign-off reads the same layout
+  at +16.7 ps (eco-so-2). Flow and sign-off setup differ by about 20 ps on every
+  layout of this block (`runs/eco-2.rst`).
 - Power and IR drop count each macro at its Liberty power plus the limits'
   macro power (the sign-off's rule), above the plan's 3 mW and 1 mW a macro,
   so both figures are on the high side.
-- The ECO's swap stage ran on real banned cells only in a planted scratch copy
-  (run eco-planted). It stops, rather than build a replacement network, on a
-  banned cell that has no allowed cell of its function.
+- The ECO stops, rather than build a replacement network, on a banned cell
+  that has no allowed cell of its function (18 of the 30 xp33 cells of a
+  flavour). The layout holds no xp cell, so this did not occur.
 
 ## Building and testing
 
@@ -136,8 +160,8 @@ final netlist against the RTL, the sign-off command's early run, the placed
 and routed floorplan checks (`flow/check_floorplan.py`), the bump map
 (`flow/bump_map.py`), the port register skew (`flow/port_skew.tcl`), the scan
 shift simulation (`tb/scan/`), the tests that break each own layout check
-(`flow/tests/`), and the tests of the kit update and of the ECO result checks
-(`eco/tests/`).
+(`flow/tests/`), and the tests of the kit update, the ECO's netlist swap and
+the ECO result checks (`eco/tests/`).
 
 Other targets:
 
@@ -146,7 +170,7 @@ Other targets:
 | `make synth` | synthesized netlist and reports in `build/synth/` |
 | `make layout` | one database and DEF a stage in `build/layout/`, and `final.gds` |
 | `make kit` | the updated kit in `build/kit/` (Liberty without the banned cells, raised wire capacitance) |
-| `make eco` | the kit-update ECO on the routed database, a database a stage in `build/eco/`, and its GDS |
+| `make eco` | the kit-update ECO on the routed database, a database a stage in `build/eco/`, its GDS, and the synthesized netlist under the updated kit |
 | `make eco-checks` | the own checks and the three ECO results on the post-ECO layout |
 | `make eco-record` | the change record `runs/eco-changes.csv` |
 | `make views`, `make views-tests` | the hand-off views and the tests that hold them to each other |
