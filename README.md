@@ -36,7 +36,7 @@ f781751), which the release runs of section Release repeat. Runs are described i
 | Hold at SS and FF | 8 ps uncertainty | +8.5 ps | +7.0 ps |
 | Clock skew | sign-off's bound | 40.9 ps | 36.1 ps |
 | Skew at port registers | 5% of the period or 30 ps | 19.8 ps; own check 20.3 ps (SS), 10.1 ps (FF) | 16.3 ps; own check 16.7 ps (SS), 11.4 ps (FF) |
-| Size | about 48,000 cells (first estimate), corrected to about 72,000 at IQ_DEPTH 32 | 71,929 cells | the same netlist |
+| Size | about 48,000 cells (first estimate), corrected to about 72,000 at IQ_DEPTH 32 | 71,929 cells | the same netlist, its 54 SLVT flops taken to their LVT twins |
 | Queue depth | 32 to 48, nearest the planned size | 32 | 32 |
 | Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | the same RTL |
 | Utilization of the L | 46% | 45.9% routed (band 44 to 48%) | 46.1% |
