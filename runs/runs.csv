@@ -33,3 +33,4 @@ eco-2,2026-12-24,eco final (updated kit),32,85502,-2.2,-0.002,4.5,-,0,12300.2,46
 signoff-192s,2026-12-24,signoff,32,85201,40.6,0.0,8.5,-,0,12268.5,45.9
 rel-rri-1.1,2026-12-24,signoff --release,32,85201,40.6,0.0,8.5,-,0,12268.5,45.9
 eco-so-2,2026-12-24,signoff (updated kit),32,85502,16.7,0.0,7.0,-,0,12300.2,46.1
+rel-rri-eco-1.1,2026-12-24,signoff --release (updated kit),32,85502,16.7,0.0,7.0,-,0,12300.2,46.1

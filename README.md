@@ -73,13 +73,16 @@ The design is one flat level, so no timing across a hierarchy applies.
 
 ## Release
 
-Release 1.1 (`runs/release-1.1.rst`). The release run of `rri`
-(rel-rri-1.1, `signoff run signoff/rri.toml --release` in a clean clone at
-commit 3e5becd, with the locked limits beside it) ended in SIGNOFF PASS, 29
-checks passed with the lock and record checks, and its figures equal those
-of signoff-192s. The release run of `rri_eco` (rel-rri-eco-1.1) was started
-at commit e7eded0 after its record; under the release bars its open frozen
-logic item fails it, so it cannot end in SIGNOFF PASS.
+Release 1.1 is recorded in `runs/release-1.1.rst` and tagged `v1.1` at the
+commit that adds that record. The release run of `rri` (rel-rri-1.1,
+`signoff run signoff/rri.toml --release` in a clean clone at commit 3e5becd,
+with the locked limits beside it) ended in SIGNOFF PASS, 29 checks passed
+with the lock and record checks. The release run of `rri_eco`
+(rel-rri-eco-1.1, in a clean clone at commit e7eded0) ended in SIGNOFF FAIL
+on its one listed miss, the frozen check's logic item (below), and its other
+29 checks passed. The figures of both release runs equal those in the table
+above. `make signoff` was not run in one call from a clean checkout for this
+release; its two halves were run in clean clones (signoff-192s, eco-so-2).
 
 Release 1.0 (tag `v1.0`, commit c62b0c9, `runs/release-1.0.rst`) signed off
 `rri` on a layout that kept SLVT flops and clock gates out ahead of the kit
