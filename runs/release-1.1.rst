@@ -15,8 +15,8 @@ and judges its kit-update ECO (eco-2) under the updated kit. The release runs
 of the sign-off command were made in clean clones with an empty build folder
 and the locked limits beside them, with the release bars applied
 (``--release``: nothing may be open, and the main figures must lie within 2%
-of ``runs/signoff.csv``). The tag ``v1.1`` marks the commit that adds this
-record, and a checkout of main carries no tags.
+of ``runs/signoff.csv``). The tag ``v1.1`` marks commit 3492a95, which adds
+this record, and a checkout of main carries no tags.
 
 .. list-table::
    :header-rows: 1

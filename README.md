@@ -73,8 +73,8 @@ The design is one flat level, so no timing across a hierarchy applies.
 
 ## Release
 
-Release 1.1 is recorded in `runs/release-1.1.rst` and tagged `v1.1` at the
-commit that adds that record. The release run of `rri` (rel-rri-1.1,
+Release 1.1 is recorded in `runs/release-1.1.rst` and tagged `v1.1` at
+commit 3492a95, which adds that record. The release run of `rri` (rel-rri-1.1,
 `signoff run signoff/rri.toml --release` in a clean clone at commit 3e5becd,
 with the locked limits beside it) ended in SIGNOFF PASS, 29 checks passed
 with the lock and record checks. The release run of `rri_eco`
