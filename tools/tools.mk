@@ -16,6 +16,9 @@ THREADS ?= 8
 # Runs one layout Tcl script: $(PNR) flow/STAGE.tcl
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 
+# The router's own settings under the flow's sign-off timer (flow_timer)
+export LAYOUT_TIMER_SETTINGS := tools/signoff_timer.tcl
+
 # Hand-off views, written beside other jobs with fewer threads
 VIEWS_THREADS ?= 4
 VIEWS_PNR     := laypnr -threads $(VIEWS_THREADS) -no_splash -exit
