@@ -129,6 +129,21 @@ proc read_constraints {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                      -clock $min_clock_routing_layer-$max_routing_layer
+  apply_flow_timer
+}
+
+# Under the sign-off's timer, the router must time the inputs of a gate that
+# carry one signal one by one, as the sign-off does; by default it times them
+# as switching together, up to 10 ps later on one complex gate. The router's
+# own setting for this stands in the file that LAYOUT_TIMER_SETTINGS names.
+proc apply_flow_timer {} {
+  global flow_timer
+  if {$flow_timer ni {router signoff}} {
+    error "flow_timer is $flow_timer, not router or signoff"
+  }
+  if {$flow_timer eq "signoff" && [info exists ::env(LAYOUT_TIMER_SETTINGS)] && $::env(LAYOUT_TIMER_SETTINGS) ne ""} {
+    source $::env(LAYOUT_TIMER_SETTINGS)
+  }
 }
 
 proc save_stage {stage} {
@@ -350,14 +365,53 @@ proc report_threshold_mix {} {
 }
 
 # Extraction reaches the timer through a SPEF, read for each corner; the kit
-# has one set of extraction rules
+# has one set of extraction rules. The setting flow_timer chooses the
+# extractor (settings.tcl).
 proc extract_for_timing {name} {
-  global layout_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $layout_dir/$name.spef
+  global layout_dir platform_dir flow_timer
+  if {$flow_timer eq "signoff"} {
+    extract_as_signoff $layout_dir/$name.spef $platform_dir/rcx_patterns.rules $platform_dir/setRC.tcl
+  } else {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $layout_dir/$name.spef
+  }
   foreach corner {slow fast} {
     read_spef -corner $corner $layout_dir/$name.spef
   }
+}
+
+# The sign-off's extraction of the database as it stands: OpenROAD's
+# extractor on a DEF of it, with model 0 of the rules and the cut
+# resistances of the kit's RC file (kilohm there, ohm in the technology).
+# The DEF is removed again; an extraction that fails stops the stage.
+proc extract_as_signoff {spef rules setrc} {
+  global flow_dir platform_dir
+  set cuts {}
+  set channel [open $setrc]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohm]} {
+      lappend cuts $layer [expr {$kilohm * 1000.0}]
+    }
+  }
+  close $channel
+  if {![llength $cuts]} {
+    error "$setrc sets no cut resistance"
+  }
+  set def [file rootname $spef].rcx.def
+  write_def $def
+  set lefs [concat [list $platform_dir/lef/asap7_tech_1x_201209.lef] \
+    [lmap flavour {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_ $flavour _1x_220121a.lef }] \
+    [list $platform_dir/lef/fakeram_32x46.lef $platform_dir/lef/fakeregfile_64x64.lef]]
+  set status [catch {
+    exec env RCX_DEF=$def RCX_SPEF=$spef RCX_RULES=$rules RCX_LEFS=$lefs RCX_CUTS=$cuts \
+      openroad -threads [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}] -no_splash -no_init -exit $flow_dir/extract_rcx.tcl \
+      > [file rootname $spef].rcx.log 2>@1
+  } message]
+  file delete $def
+  if {$status || ![file exists $spef]} {
+    error "sign-off extraction failed ([file rootname $spef].rcx.log): $message"
+  }
+  puts "extraction as the sign-off: $spef"
 }
 
 # Every port that switches must meet a buffer or an inverter of its own

@@ -84,7 +84,8 @@ endef
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-.PHONY: layout layout-force layout-picture floorplan-check routed-check bump-check port-skew check-tests layout-clean
+.PHONY: layout layout-force layout-picture floorplan-check routed-check bump-check port-skew check-tests layout-clean \
+        timing-agree timing-compare-tests
 layout-force:
 
 layout: layout-final $(FINAL_GDS)
@@ -162,6 +163,40 @@ port-skew: $(LAYOUT_DIR)/$(PORT_SKEW_STAGE).odb $(LAYOUT_FLOW)/port_skew.tcl
 	  grep -E '^(port skew|parasitics|clock tree|group|[a-z_]+ +(core|reg)_clk|(core|reg)_clk |PASS|FAIL|  [+-])' $$log || true; \
 	  if [ $$status -ne 0 ]; then echo "port skew failed at the $$corner corner ($$log)"; exit 1; fi; \
 	done
+
+# The flow's timing of one routed database against a sign-off run of it:
+# the 20 worst setup endpoints at SS and the 10 worst hold endpoints at FF,
+# timed as the routed stages do and under the sign-off's timer. Only the
+# latter must agree within 5 ps (runs/timing-agree.rst).
+TIMING_AGREE_DB      ?= $(LAYOUT_DIR)/final.odb
+TIMING_AGREE_SPEF    ?= $(LAYOUT_DIR)/final.spef
+TIMING_AGREE_KIT     ?= installed
+TIMING_AGREE_SIGNOFF ?= $(BUILD)/signoff/rri/timing/func
+TIMING_AGREE_DIR     ?= $(BUILD)/timing_agree
+
+timing-agree: $(TIMING_AGREE_DB) $(LAYOUT_FLOW)/timing_report.tcl $(LAYOUT_FLOW)/timing_compare.py
+	@rm -rf $(TIMING_AGREE_DIR)
+	@mkdir -p $(TIMING_AGREE_DIR)
+	python3 $(LAYOUT_FLOW)/timing_compare.py ends --signoff $(TIMING_AGREE_SIGNOFF) \
+	  --out-setup $(TIMING_AGREE_DIR)/setup_ends.txt --out-hold $(TIMING_AGREE_DIR)/hold_ends.txt
+	@for setup in stage signoff; do \
+	  for corner in slow fast; do \
+	    ends=$$([ $$corner = slow ] && echo setup || echo hold); \
+	    spef=$$([ $$setup = stage ] && echo $(TIMING_AGREE_SPEF) || echo $(TIMING_AGREE_DIR)/signoff.spef); \
+	    log=$(TIMING_AGREE_DIR)/$${setup}_$$corner.log; \
+	    LAYOUT_DIR=$(TIMING_AGREE_DIR) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	    TIMING_DB=$(TIMING_AGREE_DB) TIMING_KIT=$(TIMING_AGREE_KIT) TIMING_CORNER=$$corner TIMING_SETUP=$$setup \
+	    TIMING_SPEF=$$spef TIMING_ENDS=$(TIMING_AGREE_DIR)/$${ends}_ends.txt TIMING_OUT=$(TIMING_AGREE_DIR)/$${setup}_$$corner.tsv \
+	      $(PNR) $(LAYOUT_FLOW)/timing_report.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  done; \
+	done
+	-python3 $(LAYOUT_FLOW)/timing_compare.py compare --signoff $(TIMING_AGREE_SIGNOFF) --label "stage timer, " \
+	  --setup $(TIMING_AGREE_DIR)/stage_slow.tsv --hold $(TIMING_AGREE_DIR)/stage_fast.tsv
+	python3 $(LAYOUT_FLOW)/timing_compare.py compare --signoff $(TIMING_AGREE_SIGNOFF) --label "sign-off timer, " \
+	  --setup $(TIMING_AGREE_DIR)/signoff_slow.tsv --hold $(TIMING_AGREE_DIR)/signoff_fast.tsv
+
+timing-compare-tests:
+	python3 $(LAYOUT_FLOW)/tests/test_timing_compare.py
 
 # Each layout check on good and broken layouts
 check-tests: $(PLACED_DEF) $(LAYOUT_DIR)/cts.odb

@@ -172,6 +172,15 @@ set routing_adjustment       0.25
 # read a little better than the estimates
 set setup_margin_route       0
 
+# Timer of the flow. "router": the router's own extractor on the routed
+# stages, and inputs of a gate that carry one signal timed as switching
+# together; the recorded 900 MHz databases were built so, and they read about
+# 20 ps less setup slack at SS than in the sign-off. "signoff": the
+# sign-off's extractor (flow/extract_rcx.tcl, about 8 % less wire
+# capacitance) and such inputs timed one by one, as the sign-off's timer
+# does (runs/timing-agree.rst).
+set flow_timer               router
+
 # The routed database is repaired on its own extracted wires, with a few ps
 # of hold in hand against sign-off's extraction
 set hold_margin_eco          5
