@@ -18,6 +18,11 @@ foreach lib $::env(SYNTH_LIBS) {
   read_liberty $lib
 }
 
+# A kit's own wire resistance and capacitance, where it gives them
+if {[info exists ::env(SYNTH_SETRC)] && $::env(SYNTH_SETRC) ne ""} {
+  source $::env(SYNTH_SETRC)
+}
+
 # Flops without a scan twin, latches and scan cells (swapped in by layout)
 # are kept out, and so are the platform's weak x1p and xp sizes, which its
 # configuration keeps out to ease congestion. SLVT flops and clock gates are

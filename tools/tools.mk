@@ -30,6 +30,7 @@ VIEWS_PNR     := laypnr -threads $(VIEWS_THREADS) -no_splash -exit
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/rri.v
 SYNTH_SOURCES := $(addprefix $(SYNTH_DIR)/src/,$(notdir $(RTL_FILES)))
+SYNTH_SETRC   ?=
 
 # The RTL is copied first, so that the reference of the equivalence check is
 # built from exactly the text that was synthesized
@@ -38,7 +39,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 	@rm -rf $(addprefix $(SYNTH_DIR)/,src stages reports rri.v synth.log)
 	@mkdir -p $(SYNTH_DIR)/src
 	@cp $(RTL_FILES) $(SYNTH_DIR)/src/
-	@SYNTH_LIBS="$(SS_LIBS)" SYNTH_RTL="$(SYNTH_SOURCES)" \
+	@SYNTH_LIBS="$(SS_LIBS)" SYNTH_RTL="$(SYNTH_SOURCES)" SYNTH_SETRC="$(SYNTH_SETRC)" \
 	  gatesyn tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(IQ_DEPTH) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
