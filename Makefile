@@ -13,10 +13,15 @@ SHELL         := /bin/bash
 
 # On a developer machine build/ links to a cache; a fresh checkout gets a
 # plain folder, and a link whose target is gone gets its target back
-BUILD  := build
+$(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; \
+        elif [ ! -e build ]; then mkdir build; fi)
+
+# Speed grade: empty for the 900 MHz grade (rri, rri_eco); GRADE=1g builds
+# the 1 GHz grade in build/1g from flow/grade_1g.mk
+GRADE  ?=
+BUILD  := build$(if $(GRADE),/$(GRADE))
 STAMPS := $(BUILD)/stamps
-$(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; \
-        elif [ ! -e $(BUILD) ]; then mkdir $(BUILD); fi)
+$(shell mkdir -p $(BUILD))
 
 comma := ,
 empty :=
@@ -48,6 +53,17 @@ FF_LIBS    := $(strip $(call corner_libs,FF) $(MACRO_LIBS))
 # The specification's limit on SLVT cells, in percent of standard cells
 SLVT_MAX_PCT := 25
 
+# Design file, constraints and sign-off configuration of the grade
+DESIGN_FILE    := design.json
+SIGNOFF_CONFIG := signoff/rri.toml
+SDC_FILES      := $(sort $(wildcard constraints/*.sdc))
+SDC_FUNC       := constraints/rri_func.sdc
+SDC_SHIFT      := constraints/rri_shift.sdc
+
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
+
 # -----------------------------------------------------------------------------
 # Design
 # -----------------------------------------------------------------------------
@@ -56,16 +72,13 @@ SLVT_MAX_PCT := 25
 IQ_DEPTH ?=
 
 RTL_FILES := rtl/rri_pkg.sv $(filter-out rtl/rri_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-SDC_FUNC  := constraints/rri_func.sdc
-SDC_SHIFT := constraints/rri_shift.sdc
 
-# Testbench, runs and macro models, as design.json states them
-BENCH_TOP      := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES    := $(shell python3 -c 'import json, glob; [print(name) for entry in json.load(open("design.json"))["bench"]["files"] for name in sorted(glob.glob(entry))]')
+# Testbench, runs and macro models, as the design file states them
+BENCH_TOP      := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["bench"]["top"])')
+BENCH_FILES    := $(shell python3 -c 'import json, glob; [print(name) for entry in json.load(open("$(DESIGN_FILE)"))["bench"]["files"] for name in sorted(glob.glob(entry))]')
 BENCH_MODELS   := $(sort $(wildcard models/*.sv)) $(sort $(wildcard tb/cells/*.sv))
-BENCH_PERIOD   := +period_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-BENCH_PLUSARGS := python3 -c 'import json; [print(words) for words in json.load(open("design.json"))["bench"]["plusargs"]]'
+BENCH_PERIOD   := +period_ns=$(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
+BENCH_PLUSARGS := python3 -c 'import json; [print(words) for words in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]]'
 
 # -----------------------------------------------------------------------------
 # Layout results (flow/flow.mk builds them and may name them otherwise)
@@ -122,8 +135,8 @@ $(eval $(call content_stamp,equivalence-synth,$(SYNTH_NETLIST) $(SYNTH_SOURCES),
 $(eval $(call content_stamp,equivalence-placed,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(SYNTH_SOURCES),$(EQ_WALL_S) $(EQ_LIBS)))
 $(eval $(call content_stamp,equivalence-final,$(FINAL_NETLIST) $(SYNTH_NETLIST) $(SYNTH_SOURCES),$(EQ_WALL_S) $(EQ_LIBS)))
 $(eval $(call content_stamp,bench,$(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES),$(BENCH_TOP)))
-$(eval $(call content_stamp,bench-runs,design.json,$(BENCH_PERIOD)))
-$(eval $(call content_stamp,sim,design.json $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES),$(BENCH_PERIOD)))
+$(eval $(call content_stamp,bench-runs,$(DESIGN_FILE),$(BENCH_PERIOD)))
+$(eval $(call content_stamp,sim,$(DESIGN_FILE) $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES),$(BENCH_PERIOD)))
 
 # -----------------------------------------------------------------------------
 # Synthesis and equivalence
@@ -145,7 +158,7 @@ sim: $(SIM_DIR)/pass
 # Testbench
 # -----------------------------------------------------------------------------
 
-# Every run of design.json's plusargs, from the project's root, passes when
+# Every run of the design file's plusargs, from the project's root, passes when
 # its last line before the simulator's own report is BENCH PASS and no line
 # says BENCH FAIL
 BENCH_DIR := $(BUILD)/bench
@@ -209,7 +222,7 @@ $(SCAN_DIR)/pass: $(STAMPS)/scan.hash
 
 # Constraints and taps on the placed layout, in every mode and corner
 early: $(PLACED_DEF)
-	signoff run signoff/rri.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # The whole sign-off, outside CI: the project's own checks of what the
 # sign-off command does not measure, then the command itself in every mode

@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------------------
-   clocking.rst  Clock trees, gating, crossings, resets and scan
+   clocking.rst  Clock trees, gating, crossings, resets, scan and 1 GHz grade
    ----------------------------------------------------------------------------
 
 ================================
@@ -162,3 +162,136 @@ metastable when it captures an asynchronous input, and it would then drive
 unknown value is resolved inside the chain. The shift budgets are 4 ns in and
 out. A scan shift simulation that passes a pattern through every chain is
 still to be added.
+
+6 The 1 GHz grade
+=================
+
+The 1 GHz grade, ``rri_1g``, is the same top module ``rri`` on the updated
+kit. Its files are ``signoff/rri_1g.toml``, ``design_1g.json`` and
+``constraints/rri_1g/``. Its clocking differs from sections 1 to 5 only in the
+core_clk period and the core_clk port budgets. Both are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 900 MHz (``rri``, ``rri_eco``)
+     - 1 GHz (``rri_1g``)
+   * - core_clk period in the SDC (func)
+     - 1111 ps
+     - 1000 ps
+   * - core_clk period in the bench and the power workload
+     - 1.111 ns (``design.json``)
+     - 0.997 ns (``design_1g.json``)
+   * - reg_clk period (func)
+     - 10 ns
+     - 10 ns
+   * - Both clocks in shift
+     - 10 ns, in phase
+     - 10 ns, in phase
+   * - Clock uncertainty, setup and hold
+     - 33 ps, 8 ps
+     - 33 ps, 8 ps
+   * - Derates, early and late
+     - 5% on cells and nets, 10% on the macros
+     - 5% on cells and nets, 10% on the macros
+   * - Bound on crossings and reset pins
+     - 1.0 ns
+     - 1.0 ns
+
+Uncertainty, derates, the port environment and the crossing exceptions come
+from the shared ``constraints/rri_common.sdc``, which both grades source. The
+qualified buses of section 3 are used at least two core cycles after the edge
+that loads them, 2.0 ns in this grade, and the 1.0 ns bound lies inside that
+window.
+
+The SDC sets core_clk at 1000 ps. The testbench and the power workload take
+the clock from ``design_1g.json``, which gives 0.997 ns, for two reasons:
+
+- 0.997 ns is within 1% of the SDC's 1000 ps and slightly faster, so the
+  power reads a little high, never low.
+- At exactly 1000 ps every 10 ns reg_clk edge would meet the core clock at the
+  same phase, because 10 ns is a whole number of core periods. At a period a
+  little shorter the phase moves by a fixed step each reg_clk cycle and sweeps
+  the whole core period, so the register port and its synchronizers see every
+  phase.
+
+The bench rounds the core half period to an even number of picoseconds
+(``tb/rri_tb.sv``), so 0.997 ns runs as 996 ps. The phase then steps by 40 ps
+each reg_clk cycle (10000 mod 996 = 40) and sweeps the core period in 25
+reg_clk cycles. 996 ps is 0.4% faster than the SDC's period. The grade's
+bench runs the same tests as the 900 MHz grade's, none dropped or shortened.
+
+The port budgets are listed below, in ps from the mean clock arrival at the
+port registers (``at_mean_arrival``), with a minimum of 0 for every port.
+Each core_clk budget of the 1 GHz grade is the 900 MHz budget's share of the
+period, because the neighbouring partitions move to the same grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Ports (edge)
+     - Direction
+     - 900 MHz
+     - 1 GHz
+     - Share of the period
+   * - ``dec_*`` (west)
+     - in
+     - 445
+     - 401
+     - 40.1%
+   * - ``dec_ready`` (west)
+     - out
+     - 500
+     - 450
+     - 45.0%
+   * - ``rob_*`` (north)
+     - out
+     - 500
+     - 450
+     - 45.0%
+   * - ``rob_free_*`` (north)
+     - in
+     - 445
+     - 401
+     - 40.1%
+   * - ``iss*`` (east)
+     - out
+     - 390
+     - 351
+     - 35.1%
+   * - ``res*`` (east)
+     - in
+     - 555
+     - 500
+     - 50.0%
+   * - ``br_*`` (south)
+     - in
+     - 610
+     - 549
+     - 54.9%
+   * - ``scan_en``, ``scan_in*`` (south, idle in func)
+     - in
+     - 555
+     - 500
+     - 50.0%
+   * - ``scan_out*`` (south, idle in func)
+     - out
+     - 500
+     - 450
+     - 45.0%
+   * - ``cfg_*`` (south), reg_clk
+     - in and out
+     - 4000
+     - 4000
+     - 40% of 10 ns
+   * - Every port in shift
+     - in and out
+     - 4000
+     - 4000
+     - 40% of 10 ns
+
+As in the 900 MHz grade, ``scan_en`` is held at 0 in func unless the layout
+flow sets ``RRI_SCAN_FREE``, and at 1 in shift.

@@ -477,3 +477,12 @@ proc buffer_logic_ports {master skip} {
   global_connect
   puts "port buffers added: $added"
 }
+
+# -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+
+# A grade's own settings and kit replace the values and procedures above
+if {[info exists ::env(LAYOUT_GRADE_TCL)] && $::env(LAYOUT_GRADE_TCL) ne ""} {
+  source $::env(LAYOUT_GRADE_TCL)
+}

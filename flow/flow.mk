@@ -11,6 +11,11 @@ LAYOUT_SDC_DEPS ?= $(sort $(wildcard $(dir $(LAYOUT_SDC))*.sdc))
 LAYOUT_THREADS  ?= $(or $(THREADS),4)
 LAYOUT_DIE_SIZE ?=
 
+# A speed grade's own layout settings, sourced after flow/settings.tcl, and
+# further files that every stage of it reads; both empty for rri
+LAYOUT_GRADE_TCL    ?=
+LAYOUT_EXTRA_INPUTS ?=
+
 # Command line that runs one layout Tcl script, given last. tools/ sets the
 # router's; OpenROAD runs the same scripts.
 PNR             ?= openroad -threads $(LAYOUT_THREADS) -no_splash -no_init -exit
@@ -63,7 +68,7 @@ layout_extra_final         := $(FINAL_NETLIST)
 define layout_stage
 $(LAYOUT_DIR)/$(1).inputs: $(LAYOUT_FLOW)/$(1).tcl $(LAYOUT_COMMON) $(layout_inputs_$(1)) layout-force
 	@mkdir -p $(LAYOUT_DIR)/logs
-	@{ sha256sum $$(filter-out layout-force,$$^); \
+	@{ sha256sum $$(filter-out layout-force,$$^) $$(LAYOUT_EXTRA_INPUTS); \
 	   echo "router: $$(PNR)"; \
 	   echo "die size: $$(LAYOUT_DIE_SIZE)"; \
 	   echo "final from: $$(LAYOUT_FINAL_FROM)"; } > $$@.new
@@ -72,7 +77,7 @@ $(LAYOUT_DIR)/$(1).inputs: $(LAYOUT_FLOW)/$(1).tcl $(LAYOUT_COMMON) $(layout_inp
 $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def $(layout_extra_$(1)) &: $(LAYOUT_DIR)/$(1).inputs
 	@echo "layout: $(1) ($(LAYOUT_DIR)/logs/$(1).log)"
 	@LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
-	 LAYOUT_THREADS=$$(LAYOUT_THREADS) LAYOUT_DIE_SIZE=$$(LAYOUT_DIE_SIZE) \
+	 LAYOUT_THREADS=$$(LAYOUT_THREADS) LAYOUT_DIE_SIZE=$$(LAYOUT_DIE_SIZE) LAYOUT_GRADE_TCL=$(LAYOUT_GRADE_TCL) \
 	 LAYOUT_FINAL_FROM=$(LAYOUT_FINAL_FROM) \
 	 $$(PNR) $(LAYOUT_FLOW)/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 || \
 	 { tail -20 $(LAYOUT_DIR)/logs/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def; exit 1; }
@@ -138,15 +143,17 @@ layout-clean:
 # -----------------------------------------------------------------------------
 
 # Floorplan, cell and scan targets on the routed layout
+ROUTED_CHECK_FLAGS ?=
+
 routed-check: $(FINAL_DEF)
 	python3 $(LAYOUT_FLOW)/check_floorplan.py --stage routed --def $< --settings $(LAYOUT_FLOW)/settings.tcl \
-	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(ROUTED_CHECK_FLAGS)
 
 # The sign-off's supply feed points against the bump map of this outline and
 # grid
-bump-check: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/power_grid.odb signoff/rri.toml
+bump-check: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/power_grid.odb $(SIGNOFF_CONFIG)
 	python3 $(LAYOUT_FLOW)/bump_map.py $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/logs/power_grid.log \
-	  --check signoff/rri.toml
+	  --check $(SIGNOFF_CONFIG)
 
 # Clock arrival at the port registers, at the slow and the fast corner, on
 # the final stage's extracted wires
@@ -157,7 +164,7 @@ port-skew: $(LAYOUT_DIR)/$(PORT_SKEW_STAGE).odb $(LAYOUT_FLOW)/port_skew.tcl
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@for corner in slow fast; do \
 	  log=$(LAYOUT_DIR)/logs/port_skew_$$corner.log; status=0; \
-	  LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	  LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_GRADE_TCL=$(LAYOUT_GRADE_TCL) \
 	  PORT_SKEW_STAGE=$(PORT_SKEW_STAGE) PORT_SKEW_CORNER=$$corner PORT_SKEW_SPEF=$(PORT_SKEW_SPEF) \
 	    $(PNR) $(LAYOUT_FLOW)/port_skew.tcl > $$log 2>&1 || status=$$?; \
 	  grep -E '^(port skew|parasitics|clock tree|group|[a-z_]+ +(core|reg)_clk|(core|reg)_clk |PASS|FAIL|  [+-])' $$log || true; \

@@ -43,18 +43,21 @@ set static_ports {scan_en}
 # Database and one corner
 # -----------------------------------------------------------------------------
 
-proc read_fast_liberty {flavours} {
-  global platform_dir
-  set lib_dir $platform_dir/lib/NLDM
-  foreach flavour $flavours {
-    set tag [dict get {R RVT L LVT SL SLVT} $flavour]
-    foreach group {AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz OA_%s_FF_nldm_211120.lib.gz
-                   SIMPLE_%s_FF_nldm_211120.lib.gz SEQ_%s_FF_nldm_220123.lib} {
-      read_liberty $lib_dir/asap7sc7p5t_[format $group $tag]
+# A speed grade's settings may give their own kit's reader
+if {[info procs read_fast_liberty] eq ""} {
+  proc read_fast_liberty {flavours} {
+    global platform_dir
+    set lib_dir $platform_dir/lib/NLDM
+    foreach flavour $flavours {
+      set tag [dict get {R RVT L LVT SL SLVT} $flavour]
+      foreach group {AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz OA_%s_FF_nldm_211120.lib.gz
+                     SIMPLE_%s_FF_nldm_211120.lib.gz SEQ_%s_FF_nldm_220123.lib} {
+        read_liberty $lib_dir/asap7sc7p5t_[format $group $tag]
+      }
     }
+    read_liberty $lib_dir/fakeram_32x46.lib
+    read_liberty $lib_dir/fakeregfile_64x64.lib
   }
-  read_liberty $lib_dir/fakeram_32x46.lib
-  read_liberty $lib_dir/fakeregfile_64x64.lib
 }
 
 switch -- $corner {

@@ -1,0 +1,73 @@
+# -----------------------------------------------------------------------------
+# rri_1g/func.sdc  Functional mode constraints of the 1 GHz grade
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+create_clock -name core_clk -period 1000  [get_ports core_clk]
+create_clock -name reg_clk  -period 10000 [get_ports reg_clk]
+
+# Margins, port environment and crossings
+source [file join [file dirname [info script]] .. rri_common.sdc]
+
+# -----------------------------------------------------------------------------
+# Test controls
+# -----------------------------------------------------------------------------
+
+# Scan is off in functional mode. The layout flow may set RRI_SCAN_FREE to
+# leave the enable free, so that shift paths get hold repair there too
+if {![info exists ::env(RRI_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# -----------------------------------------------------------------------------
+# Port budgets from the mean clock arrival
+# -----------------------------------------------------------------------------
+
+# Each core_clk budget is the 900 MHz grade's share of the period
+# (../rri_func.sdc), since the neighbouring partitions move to the same grade
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set reg_outside  [at_mean_arrival reg_clk]
+
+# Decode link (west)
+set dec_in [get_ports -filter "direction == input" dec_*]
+set_input_delay  {*}$core_outside -max 401 $dec_in
+set_input_delay  {*}$core_outside -min 0   $dec_in
+set_output_delay {*}$core_outside -max 450 [get_ports dec_ready]
+set_output_delay {*}$core_outside -min 0   [get_ports dec_ready]
+
+# Reorder buffer (north)
+set rob_out [get_ports -filter "direction == output" rob_*]
+set_output_delay {*}$core_outside -max 450 $rob_out
+set_output_delay {*}$core_outside -min 0   $rob_out
+set_input_delay  {*}$core_outside -max 401 [get_ports rob_free_*]
+set_input_delay  {*}$core_outside -min 0   [get_ports rob_free_*]
+
+# Issue and result ports (east)
+set_output_delay {*}$core_outside -max 351 [get_ports iss*]
+set_output_delay {*}$core_outside -min 0   [get_ports iss*]
+set_input_delay  {*}$core_outside -max 500 [get_ports res*]
+set_input_delay  {*}$core_outside -min 0   [get_ports res*]
+
+# Branch port (south)
+set_input_delay  {*}$core_outside -max 549 [get_ports br_*]
+set_input_delay  {*}$core_outside -min 0   [get_ports br_*]
+
+# Scan ports (south), idle in this mode
+set scan_in_ports [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$core_outside -max 500 $scan_in_ports
+set_input_delay  {*}$core_outside -min 0   $scan_in_ports
+set_output_delay {*}$core_outside -max 450 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+
+# Register port (south), reg_clk
+set cfg_in  [get_ports -filter "direction == input"  cfg_*]
+set cfg_out [get_ports -filter "direction == output" cfg_*]
+set_input_delay  {*}$reg_outside -max 4000 $cfg_in
+set_input_delay  {*}$reg_outside -min 0    $cfg_in
+set_output_delay {*}$reg_outside -max 4000 $cfg_out
+set_output_delay {*}$reg_outside -min 0    $cfg_out

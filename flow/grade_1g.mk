@@ -1,0 +1,51 @@
+# -----------------------------------------------------------------------------
+# grade_1g.mk  Build settings of the 1 GHz grade rri_1g
+# -----------------------------------------------------------------------------
+
+# Included by the top Makefile under GRADE=1g, with BUILD at build/1g. The
+# grade is built on the updated kit from synthesis on, with its own design
+# file, constraints, layout settings and sign-off configuration; the outline
+# and pins are those of the 900 MHz layout.
+
+DESIGN_FILE    := design_1g.json
+SIGNOFF_CONFIG := signoff/rri_1g.toml
+SDC_FILES      := $(sort $(wildcard constraints/rri_1g/*.sdc)) constraints/rri_common.sdc
+SDC_FUNC       := constraints/rri_1g/func.sdc
+SDC_SHIFT      := constraints/rri_1g/shift.sdc
+
+# -----------------------------------------------------------------------------
+# Updated kit
+# -----------------------------------------------------------------------------
+
+# The grade's own copy of the updated kit (eco/kit.mk), whose Liberty keeps
+# the installed file names, uncompressed
+GRADE_KIT_DIR := $(BUILD)/kit
+grade_corner_libs = $(patsubst %.gz,%,$(addprefix $(GRADE_KIT_DIR)/lib/,$(notdir $(call corner_libs,$(1)))))
+
+SS_LIBS := $(strip $(call grade_corner_libs,SS) $(MACRO_LIBS))
+FF_LIBS := $(strip $(call grade_corner_libs,FF) $(MACRO_LIBS))
+
+# Synthesis estimates wires with the updated kit's raised capacitance
+SYNTH_SETRC := $(GRADE_KIT_DIR)/setRC.tcl
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+LAYOUT_DIR          := $(BUILD)/layout
+LAYOUT_NETLIST      := $(BUILD)/synth/rri.v
+LAYOUT_SDC          := $(SDC_FUNC)
+LAYOUT_SDC_DEPS     := $(SDC_FILES)
+LAYOUT_GRADE_TCL    := flow/settings_1g.tcl
+
+# Every stage also reads the updated kit, whose files are expanded when a
+# stage's inputs are hashed, after the kit is built
+LAYOUT_EXTRA_INPUTS  = $(LAYOUT_GRADE_TCL) $(GRADE_KIT_DIR)/setRC.tcl $(GRADE_KIT_DIR)/rcx_patterns.rules \
+                       $(GRADE_KIT_DIR)/banned_cells.txt $(sort $(wildcard $(GRADE_KIT_DIR)/lib/*.lib))
+
+# No cell that the kit update bans may stand in the routed layout
+ROUTED_CHECK_FLAGS  := --banned $(GRADE_KIT_DIR)/banned_cells.txt
+
+# The kit comes before synthesis and before any stage
+$(BUILD)/synth/rri.v: $(GRADE_KIT_DIR)/summary.txt
+$(LAYOUT_DIR)/floorplan.inputs: $(GRADE_KIT_DIR)/summary.txt

@@ -1,0 +1,121 @@
+# -----------------------------------------------------------------------------
+# settings_1g.tcl  Layout settings and kit of the 1 GHz grade
+# -----------------------------------------------------------------------------
+
+# Sourced after flow/settings.tcl and flow/common.tcl. What is not set here
+# is the 900 MHz grade's: outline, macros, pins, grid, scan, clock gating,
+# tree and routing layers.
+
+# -----------------------------------------------------------------------------
+# Updated kit
+# -----------------------------------------------------------------------------
+
+# The grade's copy of the updated kit lies beside its layout folder
+set kit_dir [file join [file dirname [file normalize $::env(LAYOUT_DIR)]] kit]
+foreach path [list $kit_dir/setRC.tcl $kit_dir/rcx_patterns.rules $kit_dir/banned_cells.txt] {
+  if {![file exists $path]} {
+    error "updated kit file $path is missing"
+  }
+}
+
+set kit_lib_groups {AO INVBUF OA SIMPLE SEQ}
+
+proc kit_liberty {tag flavour} {
+  global kit_dir kit_lib_groups
+  set vt [dict get {R RVT L LVT SL SLVT} $flavour]
+  lmap group $kit_lib_groups {
+    set files [glob -nocomplain $kit_dir/lib/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib]
+    if {[llength $files] != 1} {
+      error "expected one updated $group $vt $tag Liberty in $kit_dir/lib, found [llength $files]"
+    }
+    lindex $files 0
+  }
+}
+
+proc read_banned_cells {} {
+  global kit_dir
+  set channel [open $kit_dir/banned_cells.txt]
+  set banned {}
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lappend banned [lindex $line 0]
+  }
+  close $channel
+  if {![llength $banned]} {
+    error "$kit_dir/banned_cells.txt lists no cell"
+  }
+  return $banned
+}
+
+# The banned cells keep their LEF views, so repair and sizing must be kept
+# off them by name as well
+set dont_use_cells [concat $dont_use_cells [read_banned_cells]]
+
+proc read_slow_liberty {flavours} {
+  global platform_dir
+  foreach flavour $flavours {
+    foreach file [kit_liberty SS $flavour] {
+      read_liberty $file
+    }
+  }
+  read_liberty $platform_dir/lib/NLDM/fakeram_32x46.lib
+  read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+}
+
+proc read_fast_liberty {flavours} {
+  global platform_dir
+  foreach flavour $flavours {
+    foreach file [kit_liberty FF $flavour] {
+      read_liberty $file
+    }
+  }
+  read_liberty $platform_dir/lib/NLDM/fakeram_32x46.lib
+  read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+}
+
+proc read_corner_liberty {flavours} {
+  global platform_dir
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach flavour $flavours {
+      foreach file [kit_liberty $tag $flavour] {
+        read_liberty -corner $corner $file
+      }
+    }
+    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_32x46.lib
+    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+  }
+}
+
+proc read_constraints {} {
+  global kit_dir min_routing_layer max_routing_layer min_clock_routing_layer
+  set ::env(RRI_SCAN_FREE) 1
+  tee -quiet -variable messages [list read_sdc $::env(LAYOUT_SDC)]
+  puts -nonewline $messages
+  set unmatched [lsearch -all -inline -regexp [split $messages \n] {not found|does nothing}]
+  if {[llength $unmatched]} {
+    error "[llength $unmatched] constraints match nothing, the first: [lindex $unmatched 0]"
+  }
+  source $kit_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+                     -clock $min_clock_routing_layer-$max_routing_layer
+  apply_flow_timer
+}
+
+proc extract_for_timing {name} {
+  global layout_dir kit_dir
+  extract_as_signoff $layout_dir/$name.spef $kit_dir/rcx_patterns.rules $kit_dir/setRC.tcl
+  foreach corner {slow fast} {
+    read_spef -corner $corner $layout_dir/$name.spef
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Timing
+# -----------------------------------------------------------------------------
+
+# The grade is steered by a timer that agrees with the sign-off
+set flow_timer signoff
