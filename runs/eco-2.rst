@@ -164,6 +164,14 @@ of the new buffers read -2.2 ps. No slew, capacitance or fanout limit was
 missed before or after. The detailed router wired the changed nets with 0
 violations left, and its own check afterwards found 0 markers.
 
+The swapped layout before repair was later timed by the sign-off itself
+(run eco-swap-so, ``runs/timing-agree.rst``, section 4): setup at SS
++22.0 ps and hold at FF +8.4 ps, at every corner with no miss. Under the
+sign-off's timing the 301 setup buffers were not needed. The flow's -7.0 ps
+came from the router's extractor, which reads about 8 % more wire
+capacitance, and from its timing of gate inputs that carry one signal.
+Release 1.1 keeps the buffers, and its databases are not rebuilt for this.
+
 5 Change record and results
 ===========================
 
