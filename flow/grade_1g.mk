@@ -20,6 +20,7 @@ SDC_SHIFT      := constraints/rri_1g/shift.sdc
 # The grade's own copy of the updated kit (eco/kit.mk), whose Liberty keeps
 # the installed file names, uncompressed
 GRADE_KIT_DIR := $(BUILD)/kit
+export LAYOUT_KIT_DIR := $(abspath $(GRADE_KIT_DIR))
 grade_corner_libs = $(patsubst %.gz,%,$(addprefix $(GRADE_KIT_DIR)/lib/,$(notdir $(call corner_libs,$(1)))))
 
 SS_LIBS := $(strip $(call grade_corner_libs,SS) $(MACRO_LIBS))

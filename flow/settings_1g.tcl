@@ -10,8 +10,11 @@
 # Updated kit
 # -----------------------------------------------------------------------------
 
-# The grade's copy of the updated kit lies beside its layout folder
-set kit_dir [file join [file dirname [file normalize $::env(LAYOUT_DIR)]] kit]
+# The grade's copy of the updated kit, named by flow/grade_1g.mk
+if {![info exists ::env(LAYOUT_KIT_DIR)] || $::env(LAYOUT_KIT_DIR) eq ""} {
+  error "LAYOUT_KIT_DIR names no updated kit"
+}
+set kit_dir $::env(LAYOUT_KIT_DIR)
 foreach path [list $kit_dir/setRC.tcl $kit_dir/rcx_patterns.rules $kit_dir/banned_cells.txt] {
   if {![file exists $path]} {
     error "updated kit file $path is missing"
