@@ -226,8 +226,9 @@ early: $(PLACED_DEF)
 
 # The whole sign-off, outside CI: the project's own checks of what the
 # sign-off command does not measure, then the command itself in every mode
-# and corner, and then the same for the kit-update ECO. Each own check runs
-# even after another failed and leaves one line in $(OWN_DIR)/results.txt.
+# and corner, and then the same for the kit-update ECO and the 1 GHz grade.
+# GRADE=1g signs off that grade alone. Each own check runs even after another
+# failed and leaves one line in $(OWN_DIR)/results.txt.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 OWN_DIR := $(BUILD)/own
 
@@ -242,8 +243,9 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(call own_check,views,$(SUBMAKE) views-tests)
 	$(call own_check,gate,$(SUBMAKE) gate-check)
 	@status=0; \
-	signoff run signoff/rri.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SUBMAKE) eco-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(if $(GRADE),,$(SUBMAKE) eco-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
+	$(SUBMAKE) GRADE=1g signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1;) \
 	! grep -q '^FAIL' $(OWN_DIR)/results.txt && test $$status -eq 0
 
 # -----------------------------------------------------------------------------
