@@ -18,11 +18,17 @@ TECH_LEF = os.environ.get("VIEWS_TECH_LEF", "/opt/orfs/flow/platforms/asap7/lef/
 THREADS = os.environ.get("VIEWS_THREADS", "4")
 CORNERS = os.environ.get("VIEWS_CORNERS", "SS TT FF").split()
 MODES = os.environ.get("VIEWS_MODES", "func shift").split()
-DATABASES = ("pre", "post")
-SOURCES = {database: os.environ.get(f"VIEWS_SOURCE_{database}", default)
-           for database, default in (("pre", "build/layout"), ("post", "build/eco"))}
+DATABASES = os.environ.get("VIEWS_DATABASES", "pre post").split()
+DEFAULT_SOURCES = {"pre": "build/layout", "post": "build/eco"}
+SOURCES = {database: os.environ.get(f"VIEWS_SOURCE_{database}", DEFAULT_SOURCES.get(database, ""))
+           for database in DATABASES}
 LIBERTY = {database: os.environ.get(f"VIEWS_LIBERTY_{database}", "").split() for database in DATABASES}
 MACRO = "rri"
+
+# Broken copies are made from the first database's views
+if not DATABASES:
+    raise SystemExit("VIEWS_DATABASES names no database")
+FIRST = DATABASES[0]
 
 # The make flow passes the router's command line; OpenROAD is the default,
 # as in the layout stages
@@ -394,6 +400,8 @@ class ViewTests(unittest.TestCase):
         cls.physical = {}
         cls.outline = {}
         for database in DATABASES:
+            if not SOURCES[database]:
+                raise AssertionError(f"VIEWS_SOURCE_{database} names no routed database")
             cls.lef[database] = read_lef(view(database, "rri.lef"))
             cls.logical[database] = read_netlist(view(database, "rri.v"))
             cls.physical[database] = read_netlist(view(database, "rri_physical.v"))
@@ -417,10 +425,10 @@ class ViewTests(unittest.TestCase):
                 self.assertEqual(pin_faults(signal, self.logical[database]["ports"]), [])
                 self.assertEqual(pin_faults(pins, self.physical[database]["ports"]), [])
 
-        with open(view("pre", "rri.lef")) as file:
+        with open(view(FIRST, "rri.lef")) as file:
             text = file.read()
         broken, _ = read_lef(write("pin_removed.lef", without_pin(text, "iss0_valid")))
-        faults = pin_faults(broken, self.physical["pre"]["ports"])
+        faults = pin_faults(broken, self.physical[FIRST]["ports"])
         print(f"pin_removed.lef: {faults}")
         self.assertEqual(faults, ["port iss0_valid has no LEF pin"])
 
@@ -436,7 +444,7 @@ class ViewTests(unittest.TestCase):
                 self.assertIn(f"macro {MACRO} class BLOCK size 192240 192240 pins {len(self.lef[database][0])} ",
                               output)
 
-        with open(view("pre", "rri.lef")) as file:
+        with open(view(FIRST, "rri.lef")) as file:
             text = file.read()
         status, output = session("views_read_lef.tcl", VIEWS_TECH_LEF=TECH_LEF,
                                  VIEWS_LEF=write("truncated.lef", text[:len(text) // 2]))
@@ -451,9 +459,9 @@ class ViewTests(unittest.TestCase):
                 print(f"\n{database}: notch {notch}, {len(obstructions)} obstruction rectangles")
                 self.assertEqual(obstruction_faults(pins, obstructions, notch), [])
 
-        pins, obstructions = self.lef["pre"]
-        notch, _ = self.outline["pre"]
-        with open(view("pre", "rri.lef")) as file:
+        pins, obstructions = self.lef[FIRST]
+        notch, _ = self.outline[FIRST]
+        with open(view(FIRST, "rri.lef")) as file:
             text = file.read()
         box = " ".join(f"{value / 1000:g}" for value in (notch[0], notch[1], notch[0] + 1000, notch[1] + 1000))
         in_notch = text.replace("  OBS\n", f"  OBS\n    LAYER M6 ;\n      RECT {box} ;\n", 1)
@@ -486,11 +494,11 @@ class ViewTests(unittest.TestCase):
                       f"{len(faults)} uncovered")
                 self.assertEqual(faults, [], faults[:5])
 
-        pins, obstructions = self.lef["pre"]
+        pins, obstructions = self.lef[FIRST]
         largest = max((box for layer, box in obstructions if layer == "M4"),
                       key=lambda box: (box[2] - box[0]) * (box[3] - box[1]))
         broken = [(layer, box) for layer, box in obstructions if (layer, box) != ("M4", largest)]
-        faults, _, _ = metal_faults(pins, broken, os.path.join(WORK, "metal_pre.lef"), self.outline["pre"][1],
+        faults, _, _ = metal_faults(pins, broken, os.path.join(WORK, f"metal_{FIRST}.lef"), self.outline[FIRST][1],
                                     routing_layers)
         print(f"without the M4 obstruction {largest}: {len(faults)} shapes uncovered, the first {faults[:1]}")
         self.assertTrue(faults)
@@ -521,11 +529,11 @@ class ViewTests(unittest.TestCase):
                     extra = arc_sets[corner] - arc_sets[CORNERS[0]]
                     self.assertEqual((dict(missing), dict(extra)), ({}, {}))
 
-        with open(view("pre", f"rri_{CORNERS[0]}.lib")) as file:
+        with open(view(FIRST, f"rri_{CORNERS[0]}.lib")) as file:
             text = file.read()
         status, output, ports, arcs = liberty_model(write("arcs_removed.lib", without_timing(text, "iss0_valid")))
         self.assertEqual(status, 0, output[-2000:])
-        faults, _ = model_faults(ports, arcs, self.logical["pre"], self.supplies("pre"))
+        faults, _ = model_faults(ports, arcs, self.logical[FIRST], self.supplies(FIRST))
         print(f"arcs_removed.lib: {faults}")
         self.assertEqual(faults, ["iss0_valid (output) has no arc"])
 
@@ -558,9 +566,9 @@ class ViewTests(unittest.TestCase):
                     self.assertEqual(faults, [], faults[:5])
                     self.assertTrue(same, f"{path} differs from the {CORNERS[0]} extraction")
 
-        netlist = self.logical["pre"]
+        netlist = self.logical[FIRST]
         name = min(net for net in netlist["nets"] if netlist["connections"][net] >= 2)
-        with open(view("pre", f"rri_{CORNERS[0]}.spef")) as file:
+        with open(view(FIRST, f"rri_{CORNERS[0]}.spef")) as file:
             text = file.read()
         path = write("net_removed.spef", without_net(text, spef_name(name)))
         faults, _ = spef_faults(netlist, read_spef_nets(path))
@@ -592,16 +600,16 @@ class ViewTests(unittest.TestCase):
                     print(f"\n{database} {mode}: " + " ".join(re.findall(r"^clocks .*$", output, re.M)))
                     self.assertEqual(faults, [])
 
-        with open(view("pre", "rri_func.sdc")) as file:
+        with open(view(FIRST, "rri_func.sdc")) as file:
             text = file.read()
         helper = write("helper.sdc", "source /opt/signoff/sdc.tcl\n" + text)
-        faults, _ = self.sdc_faults("pre", helper)
+        faults, _ = self.sdc_faults(FIRST, helper)
         print(f"helper.sdc: {faults}")
         self.assertEqual(faults, ["line 1: source /opt/signoff/sdc.tcl"])
 
         renamed = write("reference_renamed.sdc", text.replace("-reference_pin [get_pins {",
                                                               "-reference_pin [get_pins {no_such_", 1))
-        faults, _ = self.sdc_faults("pre", renamed)
+        faults, _ = self.sdc_faults(FIRST, renamed)
         print(f"reference_renamed.sdc: {faults}")
         self.assertTrue(any("not found" in fault for fault in faults), faults)
 
