@@ -90,7 +90,7 @@ endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
 .PHONY: layout layout-force layout-picture floorplan-check routed-check bump-check port-skew check-tests layout-clean \
-        timing-agree timing-compare-tests
+        timing-agree timing-compare-tests worst-paths
 layout-force:
 
 layout: layout-final $(FINAL_GDS)
@@ -201,6 +201,19 @@ timing-agree: $(TIMING_AGREE_DB) $(LAYOUT_FLOW)/timing_report.tcl $(LAYOUT_FLOW)
 	  --setup $(TIMING_AGREE_DIR)/stage_slow.tsv --hold $(TIMING_AGREE_DIR)/stage_fast.tsv
 	python3 $(LAYOUT_FLOW)/timing_compare.py compare --signoff $(TIMING_AGREE_SIGNOFF) --label "sign-off timer, " \
 	  --setup $(TIMING_AGREE_DIR)/signoff_slow.tsv --hold $(TIMING_AGREE_DIR)/signoff_fast.tsv
+
+# The worst setup paths of one stage at SS, by kind and unit, with the clock
+# arrival at their launch and capture registers
+PATHS_STAGE ?= final
+PATHS_COUNT ?= 20
+
+worst-paths: $(LAYOUT_DIR)/$(PATHS_STAGE).odb $(LAYOUT_FLOW)/worst_paths.tcl $(LAYOUT_FLOW)/path_kinds.py
+	@LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_GRADE_TCL=$(LAYOUT_GRADE_TCL) \
+	 PATHS_STAGE=$(PATHS_STAGE) PATHS_COUNT=$(PATHS_COUNT) PATHS_OUT=$(LAYOUT_DIR)/paths_$(PATHS_STAGE).tsv \
+	 $(PNR) $(LAYOUT_FLOW)/worst_paths.tcl > $(LAYOUT_DIR)/logs/paths_$(PATHS_STAGE).log 2>&1 || \
+	 { tail -20 $(LAYOUT_DIR)/logs/paths_$(PATHS_STAGE).log; exit 1; }
+	@grep '^worst slack' $(LAYOUT_DIR)/logs/paths_$(PATHS_STAGE).log
+	python3 $(LAYOUT_FLOW)/path_kinds.py $(LAYOUT_DIR)/paths_$(PATHS_STAGE).tsv --count $(PATHS_COUNT)
 
 timing-compare-tests:
 	python3 $(LAYOUT_FLOW)/tests/test_timing_compare.py

@@ -63,9 +63,9 @@ def main():
         row = dict(zip(header, fields))
         try:
             row["slack"] = float(row["slack"])
-            row["capture_clock"] = float(row["capture_clock"])
-            row["skew"] = (float(row["launch_clock"]) - row["capture_clock"]
-                           if row["launch_clock"] != "port" else None)
+            timed = row["launch_clock"] not in ("port", "none")
+            row["capture_clock"] = None if row["capture_clock"] == "none" else float(row["capture_clock"])
+            row["skew"] = float(row["launch_clock"]) - row["capture_clock"] if timed else None
         except ValueError as error:
             print(f"path_kinds: {args.paths}:{number}: {error}")
             return 2
@@ -78,7 +78,8 @@ def main():
     print(f"{'slack':>7s} {'launch':>7s} {'capture':>7s} {'l-c':>6s}  {'kind':38s} start -> end")
     for row in rows:
         skew = "" if row["skew"] is None else f"{row['skew']:+6.1f}"
-        print(f"{row['slack']:7.1f} {row['launch_clock']:>7s} {row['capture_clock']:7.1f} {skew:>6s}  "
+        capture = "none" if row["capture_clock"] is None else f"{row['capture_clock']:.1f}"
+        print(f"{row['slack']:7.1f} {row['launch_clock']:>7s} {capture:>7s} {skew:>6s}  "
               f"{row['kind']:38s} {row['startpoint']} -> {row['endpoint']}")
     print()
     print("by kind:")

@@ -26,6 +26,10 @@ if {$built} {
   set ::clock_tree_built 1
 }
 read_constraints
+
+# The stages leave the scan enable free; these paths are the functional
+# mode's, as the sign-off times them
+set_case_analysis 0 [get_ports scan_en]
 if {$built} {
   set_propagated_clock [all_clocks]
 }
@@ -79,15 +83,21 @@ foreach path_end $ends {
       set slack [number $value]
     }
   }
-  if {$slack eq "" || [llength $clock_delays] < 1 || [llength $clock_delays] > 2} {
+  # A path under a delay limit that ignores the clock tree has no clock
+  # arrival on either side
+  set limited [regexp -line {^\s*-?[0-9.]+\s+-?[0-9.]+\s+max_delay$} $text]
+  if {$slack eq "" || [llength $clock_delays] > 2 || ([llength $clock_delays] == 0 && !$limited)} {
     puts $text
     error "cannot read the path to $endpoint"
   }
   if {[llength $clock_delays] == 2} {
     lassign $clock_delays launch capture
-  } else {
+  } elseif {[llength $clock_delays] == 1} {
     set launch port
     set capture [lindex $clock_delays 0]
+  } else {
+    set launch none
+    set capture none
   }
   puts $out [join [list $slack $launch $capture $crpr [expr {$cells / 2}] $startpoint $endpoint] \t]
 }
