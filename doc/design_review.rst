@@ -311,3 +311,77 @@ listed below with the fix and the run or test that shows it.
      - Low
      - A table gives each such constraint and how a parent covers it.
      - ``doc/integration.rst`` section 8
+
+5 Review of release 1.1 and of the 1 GHz grade
+==============================================
+
+Release 1.1 and the plan of the 1 GHz grade were read before release 1.2.
+The findings keep the numbers that this review gave them (13 to 20), which
+sections 1 to 4 do not share. Each is listed with the fix and the run or
+test that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 13
+     - The flow read about 20 ps less setup slack than the sign-off on every
+       900 MHz layout, so the ECO added 301 buffers that the sign-off did
+       not need.
+     - High
+     - The setting ``flow_timer signoff`` extracts as the sign-off does and
+       times a gate's inputs one by one. The default keeps the recorded
+       databases.
+     - ta-192s, ta-eco2 and eco-swap-so (``runs/timing-agree.rst``),
+       ``make timing-agree``
+   * - 14
+     - The tree clocks the issue queue's launch registers 26 to 30 ps after
+       their capture registers on the worst paths.
+     - Medium
+     - Not fixed: the grade met 1000 ps without useful skew, and both halves
+       of the wakeup-select loop launch late, so skew on the rows would move
+       slack from one half to the other. Listed as the first lever for a
+       faster bin.
+     - route-1g, section 4 (arrivals before and after)
+   * - 15
+     - ``make signoff`` of release 1.1 ran as two halves in two clean clones.
+     - Medium
+     - ``make signoff`` runs the own checks and the sign-off of ``rri``, the
+       ECO and the 1 GHz grade in one call.
+     - Not run yet: the release 1.2 call from a clean checkout
+   * - 16
+     - The grade's bench and power workload would have run at 1111 ps.
+     - High
+     - ``design_1g.json`` gives core_clk 997 ps, which the bench runs as
+       996 ps, so the reg_clk phase steps by 40 ps.
+     - signoff-1g (bench, power and IR checks of the grade)
+   * - 17
+     - The grade's utilization was not held.
+     - Medium
+     - The grade keeps the band of 44 to 48 % of the L.
+     - route-1g, ``make GRADE=1g routed-check`` (46.3 %)
+   * - 18
+     - The plan understated the gap at 1000 ps and overrated skew, and did
+       not name the ``dec_ready`` path.
+     - Medium
+     - The plan states the gap and names the path. The grade's worst path is
+       that path, on a port register that skew cannot help.
+     - route-1g, section 4; signoff-1g
+   * - 19
+     - Nothing held the grade's pins and outline to those of ``rri``.
+     - High
+     - ``signoff/rri_1g.toml`` keeps ports, pins, pin order and outline of
+       the routed DEF of ``rri`` in a [frozen] table.
+     - signoff-1g (frozen check)
+   * - 20
+     - Shared flow changes could move the released databases.
+     - High
+     - Every shared change sits behind a setting whose default is the
+       former behaviour.
+     - ``runs/rri-pre-eco.rst``, section 3 (the sums of route-192s rebuilt
+       at commit ea10dd6)

@@ -55,7 +55,27 @@ own checks and the recorded sign-off signoff-192s. The one commit between
 them changes only the own routed check, its tests and the ECO's make
 include, none of which the layout reads.
 
-3 Release 1.0
+3 Rebuild after the 1 GHz grade's changes
+==========================================
+
+The 1 GHz grade changed scripts that ``rri`` shares: the flow's common
+script (the ``flow_timer`` setting, the sign-off's extraction and a hook for
+a grade's settings), the layout make include (a grade's extra stage inputs),
+the synthesis script (a kit's RC file) and the top Makefile. Each change sits
+behind a setting whose default is the former behaviour. After the last of
+them, two builds gave the sums of route-192s again for the database, DEF and
+GDS:
+
+- ``make layout eco`` in the working checkout, on the scripts of commit
+  ff86467 before they were committed, which redid synthesis and every layout
+  and ECO stage. The post-ECO database, DEF and GDS of eco-2 came out with
+  their recorded sums too (277845c6…, 23d5490a…, c5b52981…).
+- ``make layout`` in a clean clone at commit ea10dd6 with an empty build
+  folder, before the recorded sign-off of the grade (run signoff-1g,
+  ``runs/route-1g.rst``), which needs this DEF for its frozen pins and
+  outline.
+
+4 Release 1.0
 =============
 
 Three builds gave the sums of route-192n. The first was ``make layout`` in
