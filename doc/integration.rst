@@ -116,40 +116,42 @@ end-of-line spacing of 0.04 um from the pin ends.
 The port budgets below count from the mean clock arrival at the partition's
 registers, which the timing models carry. The chip must deliver each input
 within its budget after the clock edge at the port registers and capture each
-output no earlier than its budget leaves.
+output no earlier than its budget leaves. The 1 GHz grade keeps each
+core_clk budget's share of the period, since its neighbours move to the same
+grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 14 26 26
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
+     - 900 MHz (``rri``, ``rri_eco``)
+     - 1 GHz (``rri_1g``)
    * - ``dec_`` inputs, ``rob_free_`` inputs
      - core_clk
-     - 445 ps
-     - -
+     - 445 ps in
+     - 401 ps in
    * - ``dec_ready``, ``rob_`` outputs
      - core_clk
-     - -
-     - 500 ps
+     - 500 ps out
+     - 450 ps out
    * - ``res*`` inputs
      - core_clk
-     - 555 ps
-     - -
+     - 555 ps in
+     - 500 ps in
    * - ``iss*`` outputs
      - core_clk
-     - -
-     - 390 ps
+     - 390 ps out
+     - 351 ps out
    * - ``br_`` inputs
      - core_clk
-     - 610 ps
-     - -
+     - 610 ps in
+     - 549 ps in
    * - ``cfg_`` inputs and outputs
      - reg_clk
-     - 4 ns
-     - 4 ns
+     - 4 ns in and out
+     - 4 ns in and out
 
 Inputs are driven by a BUFx4 of the RVT library and outputs see 10 fF. Every
 port register lies within 30 ps of its clock's mean arrival at every corner.

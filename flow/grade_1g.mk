@@ -44,6 +44,11 @@ LAYOUT_GRADE_TCL    := flow/settings_1g.tcl
 LAYOUT_EXTRA_INPUTS  = $(LAYOUT_GRADE_TCL) $(GRADE_KIT_DIR)/setRC.tcl $(GRADE_KIT_DIR)/rcx_patterns.rules \
                        $(GRADE_KIT_DIR)/banned_cells.txt $(sort $(wildcard $(GRADE_KIT_DIR)/lib/*.lib))
 
+# Pictures of the grade's own layout
+PICTURE_PNG         := doc/layout_1g.png
+PICTURE_ROUTED_PNG  := doc/layout_routed_1g.png
+PICTURE_ROUTED_DEF  := $(LAYOUT_DIR)/final.def
+
 # No cell that the kit update bans may stand in the routed layout
 ROUTED_CHECK_FLAGS  := --banned $(GRADE_KIT_DIR)/banned_cells.txt
 
