@@ -118,3 +118,23 @@ release. Its two halves were: the own checks and the sign-off of ``rri``
 (signoff-192s), and ``make eco-checks`` with the sign-off of ``rri_eco``
 (eco-so-2), each in a clean clone, and the release runs repeated their
 figures.
+
+Lock of these runs
+==================
+
+Both release runs compared the project's copies with a lock of two limits
+files, ``rri.limits.toml`` and ``rri_eco.limits.toml``, and no locked
+testbench (``PASS lock 2 of 2 items``). The lock now also holds
+``rri_1g.limits.toml`` and the testbench of this release (``tb/rri_tb.sv``,
+``tb/rri_ref_pkg.sv``). A checkout of release 1.1 (commit ef9a589) still
+builds its databases, but its lock check fails beside the current lock,
+because that checkout has no copy of the grade's limits file. Run at commit
+ef9a589 beside the current lock, ``signoff run signoff/rri.toml --only
+lock`` gave:
+
+.. code-block:: text
+
+   FAIL  lock         2 of 3 items passed, 0 s
+           fail files: 1 of 5 locked files are missing or changed: signoff/rri_1g.limits.toml
+
+The release runs of release 1.1 stand on the lock of two files.
