@@ -4,7 +4,7 @@
 
 SHELL         := /bin/bash
 .SHELLFLAGS   := -eu -o pipefail -c
-.DEFAULT_GOAL := views
+.DEFAULT_GOAL := handoff
 .DELETE_ON_ERROR:
 
 # -----------------------------------------------------------------------------
@@ -213,6 +213,16 @@ $(SCAN_DIR)/pass: $(STAMPS)/scan.hash
 	@python3 tb/scan/scan_shift.py --netlist $(SCAN_NETLIST) --out $(SCAN_DIR) \
 	  --liberty $(SCAN_LIBS) --models $(BENCH_MODELS) --threads $(THREADS)
 	@touch $@
+
+# -----------------------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------------------
+
+# The hand-off views of every database with their tests: the 900 MHz
+# layout before and after the ECO, then the 1 GHz grade
+.PHONY: handoff
+handoff: views-tests
+	$(if $(GRADE),,$(SUBMAKE) GRADE=1g views-tests)
 
 # -----------------------------------------------------------------------------
 # Sign-off

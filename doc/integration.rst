@@ -58,6 +58,11 @@ post-ECO database (eco-2, ECO scripts of commit c01bef1) into
      - Constraints of each mode as read on the database, with the clock
        reference resolved to a register pin, so no helper script is needed
 
+``make GRADE=1g`` writes the same views of the 1 GHz grade's database (run
+route-1g) into ``build/1g/views/grade/``, timed with the updated kit. Its
+SPEF is the extraction that its final stage wrote the way the sign-off
+extracts, so that its views and its timing agree.
+
 ``make views-tests`` holds the views to each other: LEF pins against the
 netlist's ports, the notch free of obstructions, every model read back with
 its arcs, every routed net in each SPEF, and each SDC read back on the
