@@ -1233,3 +1233,53 @@ another width in nearby free sites. It must show that no banned
 instance is in its GDS, that macros and pins have not moved and that at least
 90% of standard-cell instances are unmoved, and it must pass sign-off under the
 updated kit.
+
+14 The 1 GHz speed grade
+========================
+
+The core adds a top bin at 1 GHz. The partition then has a second
+implementation, ``rri_1g``, of the same top module on the frozen RTL, in the
+outline and with the pins of ``rri``, so that either grade drops into the
+same core floorplan. It is synthesized and laid out on the updated kit of
+section 13, so it holds no xp33 cell, no SLVT flip-flop, scan flop or clock
+gate, and its wires carry the raised capacitance.
+
+The values that differ from the 900 MHz grade are listed below. Every
+core_clk port budget keeps its share of the period, since the neighbouring
+partitions move to the same grade, and the macros' power scales with the
+clock. Scan, clock gating, the uncertainty and derates, IR drop, hold at SS
+and FF, the port-register skew bound, the outline, the throughput goals and
+the 44 to 48% band of the L are those of ``rri``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``rri``, ``rri_eco``
+     - ``rri_1g``
+   * - core_clk period
+     - 1111 ps
+     - 1000 ps
+   * - Decode and commit-free inputs, ``dec_ready`` and reorder outputs
+     - 445 ps, 500 ps
+     - 401 ps, 450 ps
+   * - Issue outputs, result inputs, branch inputs
+     - 390 ps, 555 ps, 610 ps
+     - 351 ps, 500 ps, 549 ps
+   * - Macro power for IR (fakeregfile_64x64, fakeram_32x46)
+     - 3 mW, 1 mW
+     - 3.33 mW, 1.11 mW
+   * - Kit
+     - installed (``rri``), updated (``rri_eco``)
+     - updated, from synthesis on
+
+On the updated kit the 900 MHz layout read +16.7 ps of setup at 1111 ps in
+the sign-off, which is about -94 ps at 1000 ps. The critical paths of the
+900 MHz layouts are the select half of the wakeup-select loop (age matrix to
+grant and to the granted source tags), the free-list count into the
+registered ``dec_ready``, the operand crossbar and the map read. Clock skew
+only moves slack around a loop, so it is judged by both halves of each loop.
+It cannot help ``dec_ready``, whose register is a port register held to the
+mean arrival. The flow must time as the sign-off does before it steers this
+work (``flow_timer signoff``).
