@@ -119,19 +119,90 @@ proc order_chain {flops} {
   set last [lindex $chain $index]
   set chain [lreplace $chain $index $index]
   lappend chain $last
+
+  # Nor may a first stage stand right before a change of clock, where the
+  # lockup latch would read it as a second load: it trades places with the
+  # flop before it
+  for {set index 0} {$index < [llength $chain] - 1} {incr index} {
+    set flop [lindex $chain $index]
+    if {![lindex $flop 4] || [lindex $flop 3] eq [lindex $chain $index+1 3]} continue
+    set earlier [lindex $chain $index-1]
+    if {$index == 0 || [lindex $earlier 3] ne [lindex $flop 3] || [lindex $earlier 4]} {
+      error "no flop of its clock can take the place of [lindex $flop 0] before a change of clock"
+    }
+    set chain [lreplace $chain $index-1 $index $flop $earlier]
+  }
+  return $chain
 }
 
 set flops [lsort -integer -index 1 $flops]
 set count [llength $flops]
 set base [expr {$count / $scan_chains}]
 set extra [expr {$count % $scan_chains}]
-set chains {}
+set members {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-  lappend chains [order_chain [lrange $flops $start [expr {$start + $length - 1}]]]
+  lappend members [lrange $flops $start [expr {$start + $length - 1}]]
   incr start $length
 }
+
+# A synchronizer's first stage that is the only flop of its clock in a
+# column would stand before a change of clock wherever it went. It trades
+# chains with the nearest flop of its clock that is no first stage, from a
+# column that holds others of that clock, so every chain keeps its length.
+proc lone_first_stages {members} {
+  set lone {}
+  set index 0
+  foreach column $members {
+    set counts {}
+    foreach flop $column {
+      dict incr counts [lindex $flop 3]
+    }
+    if {[dict size $counts] > 1} {
+      foreach flop $column {
+        if {[lindex $flop 4] && [dict get $counts [lindex $flop 3]] == 1} {
+          lappend lone [list $index $flop]
+        }
+      }
+    }
+    incr index
+  }
+  return $lone
+}
+
+foreach item [lone_first_stages $members] {
+  lassign $item column flop
+  lassign $flop name x y domain
+  set best {}
+  set best_distance {}
+  set other 0
+  foreach candidates $members {
+    set same [lmap candidate $candidates { expr {[lindex $candidate 3] eq $domain ? $candidate : [continue]} }]
+    if {$other != $column && [llength $same] > 1} {
+      foreach candidate $same {
+        if {[lindex $candidate 4]} continue
+        set distance [expr {abs([lindex $candidate 1] - $x) + abs([lindex $candidate 2] - $y)}]
+        if {$best eq {} || $distance < $best_distance} {
+          set best [list $other $candidate]
+          set best_distance $distance
+        }
+      }
+    }
+    incr other
+  }
+  if {$best eq {}} {
+    error "no chain can take $name, a synchronizer first stage alone on its clock"
+  }
+  lassign $best target partner
+  set here [lindex $members $column]
+  set there [lindex $members $target]
+  lset members $column [lreplace $here [lsearch -exact $here $flop] [lsearch -exact $here $flop] $partner]
+  lset members $target [lreplace $there [lsearch -exact $there $partner] [lsearch -exact $there $partner] $flop]
+  puts "scan: $name trades chains with [lindex $partner 0]"
+}
+
+set chains [lmap column $members { order_chain $column }]
 
 # -----------------------------------------------------------------------------
 # Stitching
