@@ -347,7 +347,7 @@ test that answers it.
        of the wakeup-select loop launch late, so skew on the rows would move
        slack from one half to the other. Listed as the first lever for a
        faster bin.
-     - route-1g, section 4 (arrivals before and after)
+     - route-1g, section 5 (arrivals before and after)
    * - 15
      - ``make signoff`` of release 1.1 ran as two halves in two clean clones.
      - Medium
@@ -364,14 +364,15 @@ test that answers it.
      - The grade's utilization was not held.
      - Medium
      - The grade keeps the band of 44 to 48 % of the L.
-     - route-1g, ``make GRADE=1g routed-check`` (46.3 %)
+     - route-1g, ``make GRADE=1g routed-check`` (47.0 %)
    * - 18
      - The plan understated the gap at 1000 ps and overrated skew, and did
        not name the ``dec_ready`` path.
      - Medium
-     - The plan states the gap and names the path. The grade's worst path is
-       that path, on a port register that skew cannot help.
-     - route-1g, section 4; signoff-1g
+     - The specification (section 14) states the gap and names the path. It
+       was the worst path of the grade's first layout, on a port register
+       that skew cannot help.
+     - route-1g, section 5; signoff-1g-a; signoff-1g
    * - 19
      - Nothing held the grade's pins and outline to those of ``rri``.
      - High
@@ -382,6 +383,7 @@ test that answers it.
      - Shared flow changes could move the released databases.
      - High
      - Every shared change sits behind a setting whose default is the
-       former behaviour.
+       former behaviour, but for a scan stitching rule that moves no flop of
+       ``rri``.
      - ``runs/rri-pre-eco.rst``, section 3 (the sums of route-192s rebuilt
-       at commit ea10dd6)
+       at commits ea10dd6 and 11905fa)

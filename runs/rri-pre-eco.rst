@@ -61,19 +61,33 @@ include, none of which the layout reads.
 The 1 GHz grade changed scripts that ``rri`` shares: the flow's common
 script (the ``flow_timer`` setting, the sign-off's extraction and a hook for
 a grade's settings), the layout make include (a grade's extra stage inputs),
-the synthesis script (a kit's RC file) and the top Makefile. Each change sits
-behind a setting whose default is the former behaviour. After the last of
-them, two builds gave the sums of route-192s again for the database, DEF and
-GDS:
+the synthesis script (a kit's RC file), the scan stitching (a synchronizer's
+first stage before a change of clock) and the top Makefile. Each change sits
+behind a setting whose default is the former behaviour, but for the scan
+stitching's rule, which moves no flop of ``rri``. Four builds gave the
+recorded sums of route-192s for the database, DEF and GDS:
 
-- ``make layout eco`` in the working checkout, on the scripts of commit
-  ff86467 before they were committed, which redid synthesis and every layout
-  and ECO stage. The post-ECO database, DEF and GDS of eco-2 came out with
-  their recorded sums too (277845c6…, 23d5490a…, c5b52981…).
-- ``make layout`` in a clean clone at commit ea10dd6 with an empty build
-  folder, before the recorded sign-off of the grade (run signoff-1g,
-  ``runs/route-1g.rst``), which needs this DEF for its frozen pins and
-  outline.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Build
+     - What ran
+   * - Working checkout, scripts of commit ff86467
+     - ``make layout eco``: synthesis and every layout and ECO stage again.
+       The post-ECO database, DEF and GDS of eco-2 also came out with their
+       recorded sums (277845c6…, 23d5490a…, c5b52981…).
+   * - Clean clone at commit ea10dd6
+     - ``make layout`` from an empty build folder, before the grade's run
+       signoff-1g-a (``runs/route-1g.rst``), which needs this DEF for its
+       frozen pins and outline.
+   * - Working checkout at commit 11905fa, after the last shared change
+     - ``make layout eco``: the scan stitching ran again and wrote the same
+       database, so no later layout or ECO stage had new inputs. All six
+       sums stayed as recorded.
+   * - Clean clone at commit 11905fa
+     - ``make layout`` from an empty build folder, before the recorded
+       sign-off signoff-1g.
 
 4 Release 1.0
 =============
