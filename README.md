@@ -7,7 +7,9 @@ map for up to 32 branches in twelve 32x46 macros, holds the renamed operations
 in an issue queue with dependency and age matrices, reads operands from eight
 64x64 register-file macros through a 512-bit crossbar, and drives four issue
 ports. It is one flat level, `rri`, on ASAP7 at 900 MHz in an L-shaped outline
-whose north-east notch belongs to the execution cluster's multiplier.
+whose north-east notch belongs to the execution cluster's multiplier. A
+1 GHz grade, `rri_1g`, is the same RTL laid out again on the updated kit, in
+the same outline and with the same pins.
 
 ![Routed layout of rri after the kit-update ECO, run eco-2](doc/layout_routed.png)
 
@@ -16,45 +18,51 @@ The picture is the routed layout of run eco-2, the post-ECO database that
 macros at the south-west, the four register-file bank pairs south and west of
 the notch's inside corner, the pins on every edge and on the notch's south
 face (markers enlarged), and the free notch at the north-east.
-`doc/layout.png` shows the pre-ECO layout's placement density and clock trees.
+`doc/layout.png` shows the pre-ECO layout's placement density and clock trees,
+and `doc/layout_routed_1g.png` and `doc/layout_1g.png` the same views of the
+1 GHz grade (run route-1g).
 
 ## Targets and measured results
 
 The table gives each target of the specification against the measurement of
-the two sign-off configurations of release 1.1. `rri` is the layout on the
-installed kit (run route-192s, tagged `rri-pre-eco-1.1` at commit f74ba92).
-`rri_eco` is that layout after the kit-update ECO (run eco-2), judged with the
-updated kit. The sign-off figures are those of the recorded runs
-signoff-192s (`signoff run signoff/rri.toml --record` in a clean clone at
-commit f74ba92, after the own checks) and eco-so-2 (`make eco-checks` and
-then `signoff run signoff/rri_eco.toml --record` in a clean clone at commit
-f781751), which the release runs of section Release repeat. Runs are described in `runs/`.
+the three sign-off configurations. `rri` is the layout on the installed kit
+(run route-192s, tagged `rri-pre-eco-1.1` at commit f74ba92). `rri_eco` is
+that layout after the kit-update ECO (run eco-2), judged with the updated
+kit. The sign-off figures are those of the recorded runs signoff-192s
+(`signoff run signoff/rri.toml --record` in a clean clone at commit f74ba92,
+after the own checks) and eco-so-2 (`make eco-checks` and then `signoff run
+signoff/rri_eco.toml --record` in a clean clone at commit f781751), which the
+release runs of release 1.1 repeat. `rri_1g` is the 1 GHz grade on the
+updated kit (run route-1g), and its figures are those of the recorded run
+signoff-1g (`make GRADE=1g signoff SIGNOFF_FLAGS=--record` in a clean clone
+at commit 11905fa, own checks included). Where the 1 GHz limit differs it is
+given in the grade's column. Runs are described in `runs/`.
 
-| Target | Limit | rri (signoff-192s) | rri_eco (eco-so-2) |
-|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1111 ps, 33 ps uncertainty, 5% OCV | +40.6 ps | +16.7 ps |
-| Hold at SS and FF | 8 ps uncertainty | +8.5 ps | +7.0 ps |
-| Clock skew | sign-off's bound | 40.9 ps | 36.1 ps |
-| Skew at port registers | 5% of the period or 30 ps | 19.8 ps; own check 20.3 ps (SS), 10.1 ps (FF) | 16.3 ps; own check 16.7 ps (SS), 11.4 ps (FF) |
-| Size | about 48,000 cells (first estimate), corrected to about 72,000 at IQ_DEPTH 32 | 71,929 cells | the same netlist, its 54 SLVT flops taken to their LVT twins |
-| Queue depth | 32 to 48, nearest the planned size | 32 | 32 |
-| Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | the same RTL |
-| Utilization of the L | 46% | 45.9% routed (band 44 to 48%) | 46.1% |
-| SLVT share | at most 25% of cells | 5.4% | 5.3% |
-| SLVT scan flops, flip-flops and clock gates | none after the ECO (updated kit) | 129, 0 and 76 | 0, 0 and 0 |
-| Scan | 12 balanced chains | 12 chains of 950 and 951 flops, 6 lockup latches; shift passes in two and four states | the same, shift passes |
-| Clock gating | the RTL's enables | 68.0% of 11,404 flops behind 150 gates, and every macro port | the same |
-| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | 100% and 95% (19 of 20) |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
-| Static IR drop | 2% per rail | 1.16% (8.1 mV) at 73.0 mW | 1.16% (8.1 mV) at 73.4 mW |
-| DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | clean |
-| Router's own check | none | 0 markers | 0 markers |
-| Die area (goal of the frozen outline) | 36,956.0 to 36,956.5 um2 | 36,956.2 um2 | 36,956.2 um2 |
-| ECO changes | fewest edits | - | 205 swapped in place to LVT twins (129 scan flops, 76 clock gates), 301 buffers added, 0 resized, moved or removed |
-| No banned instance in the GDS | none of the 117 banned cells | - | 0 of 1,913,586 cell references |
-| Macros and pins where they were | every macro and pin | - | 20 macros and 1,598 pins unchanged |
-| Standard cells unmoved | at least 90% | - | 100% (90,099 of 90,099) |
-| Frozen design (sign-off) | ports, logic, pins, pin order, outline | - | ports, pins, pin order and outline pass; logic open (tool item, below) |
+| Target | Limit | rri (signoff-192s) | rri_eco (eco-so-2) | rri_1g (signoff-1g) |
+|---|---|---|---|---|
+| core_clk setup at SS, 0.63 V, 100 C | 1111 ps (1000 ps for rri_1g), 33 ps uncertainty, 5% OCV | +40.6 ps | +16.7 ps | +42.2 ps at 1000 ps |
+| Hold at SS and FF | 8 ps uncertainty | +8.5 ps | +7.0 ps | +11.5 ps |
+| Clock skew | sign-off's bound | 40.9 ps | 36.1 ps | 31.4 ps |
+| Skew at port registers | 5% of the period or 30 ps | 19.8 ps; own check 20.3 ps (SS), 10.1 ps (FF) | 16.3 ps; own check 16.7 ps (SS), 11.4 ps (FF) | 11.4 ps; own check 11.5 ps (SS), 8.2 ps (FF) |
+| Size | about 48,000 cells (first estimate), corrected to about 72,000 at IQ_DEPTH 32 | 71,929 cells | the same netlist, its 54 SLVT flops taken to their LVT twins | 71,747 cells, its own synthesis at 1000 ps on the updated kit |
+| Queue depth | 32 to 48, nearest the planned size | 32 | 32 | 32 |
+| Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | the same RTL | 4.000 and 4.000 over 2,000 cycles at 996 ps |
+| Utilization of the L | 46% | 45.9% routed (band 44 to 48%) | 46.1% | 47.0% |
+| SLVT share | at most 25% of cells | 5.4% | 5.3% | 11.0% |
+| SLVT scan flops, flip-flops and clock gates | none after the ECO (updated kit) | 129, 0 and 76 | 0, 0 and 0 | 0, 0 and 0 |
+| Scan | 12 balanced chains | 12 chains of 950 and 951 flops, 6 lockup latches; shift passes in two and four states | the same, shift passes | 12 chains of 950 and 951 flops, 4 lockup latches; shift passes in two and four states |
+| Clock gating | the RTL's enables | 68.0% of 11,404 flops behind 150 gates, and every macro port | the same | 68.0% of 11,404 flops behind 150 gates, and every macro port |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | 100% and 95% (19 of 20) | 100% and 95% (19 of 20) |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
+| Static IR drop | 2% per rail | 1.16% (8.1 mV) at 73.0 mW | 1.16% (8.1 mV) at 73.4 mW | 1.27% (8.9 mV) at 81.4 mW, macros at 3.33 mW and 1.11 mW |
+| DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | clean | clean |
+| Router's own check | none | 0 markers | 0 markers | 0 markers |
+| Die area (goal of the frozen outline) | 36,956.0 to 36,956.5 um2 | 36,956.2 um2 | 36,956.2 um2 | 36,956.2 um2 |
+| ECO changes | fewest edits | - | 205 swapped in place to LVT twins (129 scan flops, 76 clock gates), 301 buffers added, 0 resized, moved or removed | - |
+| No banned instance in the GDS | none of the 117 banned cells | - | 0 of 1,913,586 cell references | no banned cell in the layout (routed check) |
+| Macros and pins where they were | every macro and pin | - | 20 macros and 1,598 pins unchanged | - |
+| Standard cells unmoved | at least 90% | - | 100% (90,099 of 90,099) | - |
+| Frozen design (sign-off) | ports, logic, pins, pin order, outline | - | ports, pins, pin order and outline pass; logic open (tool item, below) | ports, pins, pin order and outline of `rri` pass (0 changes); logic not kept |
 
 The size row counts the synthesized standard cells of the frozen RTL as the
 sign-off counts them (the synthesis report's 71,949 holds the 20 macros). The
@@ -71,7 +79,15 @@ worst paths, is in `runs/eco-2.rst`.
 
 The design is one flat level, so no timing across a hierarchy applies.
 
+The 1 GHz grade's synthesis, placement, routing, limiting paths and clock
+arrivals are in `runs/route-1g.rst`, and the flow's timing against the
+sign-off's, cause by cause, in `runs/timing-agree.rst`.
+
 ## Release
+
+Release 1.2 adds the 1 GHz grade. Its release runs of `rri`, `rri_eco` and
+`rri_1g` with `--release`, and one `make signoff` from a clean checkout in
+one call, have not been run yet, so release 1.2 is not recorded or tagged.
 
 Release 1.1 is recorded in `runs/release-1.1.rst` and tagged `v1.1` at
 commit 3492a95, which adds that record. The release run of `rri` (rel-rri-1.1,
@@ -83,6 +99,13 @@ on its one listed miss, the frozen check's logic item (below), and its other
 29 checks passed. The figures of both release runs equal those in the table
 above. `make signoff` was not run in one call from a clean checkout for this
 release; its two halves were run in clean clones (signoff-192s, eco-so-2).
+
+Release 1.1 stays buildable at commit ef9a589: `make layout` and `make eco`
+there rebuild the databases with the sums of `runs/rri-pre-eco.rst`, and the
+same sums come out of today's scripts. Its release runs compared the
+project's copies with a lock of two limits files. Beside the current lock,
+which adds `rri_1g.limits.toml`, a checkout of ef9a589 fails the lock check
+on that file (`runs/release-1.1.rst`).
 
 Release 1.0 (tag `v1.0`, commit c62b0c9, `runs/release-1.0.rst`) signed off
 `rri` on a layout that kept SLVT flops and clock gates out ahead of the kit
@@ -116,8 +139,29 @@ items passed, and it counted 301 cells added, 205 resized (the swaps), none
 moved or removed, and 1,079 nets rerouted. The own checks passed on the
 post-ECO layout. `rri_eco` is therefore not signed off by the command.
 
+`rri_1g` is signed off. Run signoff-1g, `make GRADE=1g signoff
+SIGNOFF_FLAGS=--record` in a clean clone at commit 11905fa with the locked
+limits beside it, passed the seven own checks and ended in SIGNOFF PASS in
+both modes and every corner (29 checks passed), at 1000 ps on the updated
+kit, with the frozen ports, pins, pin order and outline of `rri`. Its first
+layout, route-1g-a, failed only the crossing check (a scan lockup latch read
+a synchronizer's first stage), which the scan stitching now prevents
+(`runs/route-1g.rst`, section 3). One attempt at the timing met 1000 ps, so
+no macro moved, no useful skew was built and no RTL change is named.
+
 Items open, weaknesses and what was not done, stated plainly:
 
+- Release 1.2 is not recorded: its three release runs and the one-call
+  `make signoff` from a clean checkout were not run.
+- The 1 GHz grade's tree still clocks the issue queue's wakeup half and the
+  free list's pick 45 to 53 ps later at launch than at capture. Useful skew
+  was not built, since the grade met 1000 ps without it; it is the first
+  lever for a faster bin (`runs/route-1g.rst`, section 5).
+- The grade's repair after detailed routing padded 1,213 endpoints that met
+  hold narrowly (the router does so under any hold margin of zero or more).
+  It was kept, because the stage scripts read the port budgets before the
+  extracted wires and with both corners loaded, which reads the decode
+  port's hold up to 7 ps better than the sign-off (`runs/timing-agree.rst`).
 - `rri_eco:frozen:logic` stands in `signoff/pending` with a reason that
   starts with 'tool:'. The sign-off's frozen check reads the pre-ECO netlist
   with the updated kit's Liberty, which no longer holds the 205 cells that
@@ -136,10 +180,16 @@ Items open, weaknesses and what was not done, stated plainly:
   with mispredicts and recoveries (148 recovery cycles with R1 busy) and the
   branch cases (6). It passes on the RTL and fails on the mutant in each.
 - The cell count is 1.5 times the first estimate (size row above).
-- The ECO's flow timing ends at -2.2 ps of setup after repair, on the
-  extracted wires of the new buffers. The sign-off reads the same layout
-  at +16.7 ps (eco-so-2). Flow and sign-off setup differ by about 20 ps on every
-  layout of this block (`runs/eco-2.rst`).
+- The ECO's flow timing ends at -2.2 ps of setup after repair, and the
+  sign-off reads the same layout at +16.7 ps (eco-so-2). The flow's timer read
+  about 20 ps of setup less than the sign-off's on every 900 MHz layout,
+  because the router's extractor reads about 8% more wire capacitance and it
+  times a gate's inputs that carry one signal as switching together. Under
+  `flow_timer signoff` the two agree within 1 ps on the 20 worst setup and 10
+  worst hold endpoints of route-192s and eco-2 (`runs/timing-agree.rst`). The
+  900 MHz databases keep the router's timer so that they rebuild bit for bit,
+  and the swapped layout of eco-2 met setup in the sign-off before its 301
+  repair buffers (+22.0 ps).
 - Power and IR drop count each macro at its Liberty power plus the limits'
   macro power (the sign-off's rule), above the plan's 3 mW and 1 mW a macro,
   so both figures are on the high side.
@@ -149,21 +199,30 @@ Items open, weaknesses and what was not done, stated plainly:
 
 ## Building and testing
 
-`make` builds the hand-off views of both databases into `build/views/pre/`
-and `build/views/post/`: GDS, a LEF abstract of the L with the notch free, a
+`make` builds and tests the hand-off views of the 900 MHz databases into
+`build/views/pre/` and `build/views/post/`, and of the 1 GHz grade into
+`build/1g/views/grade/`: GDS, a LEF abstract of the L with the notch free, a
 Liberty timing model for SS, TT and FF (each written with that corner alone),
 the netlist with and without physical cells, SPEF for each corner and SDC
 for each mode. `doc/integration.rst` says how to use them.
 
+`GRADE=1g` on any target below builds the 1 GHz grade in `build/1g/`, from
+its own copy of the updated kit, design file (`design_1g.json`),
+constraints (`constraints/rri_1g/`), layout settings (`flow/settings_1g.tcl`)
+and sign-off configuration (`signoff/rri_1g.toml`). Everything the two grades
+share keeps the 900 MHz behaviour by default, so `make layout` still rebuilds
+the recorded databases of release 1.1.
+
 The test command is `make ci`, which `.ci/run` calls after installing what a
 fresh machine lacks. It runs the sign-off command's function checks (lock,
-design, bench and mutants), the four-state X check, the clock-gate rule check
+design, bench and mutants), the design check of the 1 GHz grade's
+configuration, the four-state X check, the clock-gate rule check
 (`tb/gates/`), synthesis, the layout to GDS, the equivalence check of the
 final netlist against the RTL, the sign-off command's early run, the placed
 and routed floorplan checks (`flow/check_floorplan.py`), the bump map
 (`flow/bump_map.py`), the port register skew (`flow/port_skew.tcl`), the scan
 shift simulation (`tb/scan/`), the tests that break each own layout check
-(`flow/tests/`), and the tests of the kit update, the ECO's netlist swap and
+and the timing comparison (`flow/tests/`), and the tests of the kit update, the ECO's netlist swap and
 the ECO result checks (`eco/tests/`).
 
 Other targets:
@@ -181,18 +240,21 @@ Other targets:
 | `make equivalence` | synthesized netlist against the RTL |
 | `make early` | sign-off early run on the placed DEF |
 | `make model` | the two Murphi models (`model/`), outside CI |
-| `make signoff` | the own checks and the whole sign-off of `rri`, then the ECO, its checks and the whole sign-off of `rri_eco`, outside CI (about two hours); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the own checks and the whole sign-off of `rri`, then the ECO, its checks and the whole sign-off of `rri_eco`, then those of `rri_1g`, outside CI (about three and a half hours); `GRADE=1g` signs off the grade alone; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make timing-agree` | the flow's timing of a routed database against a sign-off run, endpoint by endpoint (`runs/timing-agree.rst`) |
+| `make worst-paths` | the worst setup paths of a stage by kind and unit, with their clock arrivals |
 | `make scan`, `make xcheck`, `make gate-check`, `make port-skew`, `make routed-check`, `make bump-check` | the own sign-off checks one by one |
 | `make layout-picture`, `make layout-picture-routed` | the two layout pictures in `doc/` |
 
 The project needs these installed tools:
 
 - `signoff`, the machine's sign-off command, which judges the design from
-  `signoff/rri.toml` and `signoff/rri_eco.toml` and the specification's
-  limits in `signoff/rri.limits.toml` and `signoff/rri_eco.limits.toml`;
+  `signoff/rri.toml`, `signoff/rri_eco.toml` and `signoff/rri_1g.toml` and
+  the specification's limits in the matching `*.limits.toml` files;
 - the team's synthesis, layout, simulation and equivalence tools, whose
   versions and steps are in `tools/README.rst`;
-- Verilator, OpenROAD (for the density picture), KLayout's Python module (for
+- Verilator, OpenROAD (for the density picture and for the sign-off's
+  extraction under the flow's sign-off timer), KLayout's Python module (for
   the GDS and the routed picture), Python 3, and `rumur` for the models.
 
 Where the sign-off command cannot judge an item, `signoff/pending` lists it
@@ -212,7 +274,7 @@ layout repeats exactly at the pinned thread count of `tools/tools.mk`.
 | `tb/` | top-level testbench and reference model, scan, X and clock-gate checks |
 | `tests/cases/` | small inputs that the tests of the own checks write themselves |
 | `model/` | Murphi models of register ownership and of the issue pipeline |
-| `constraints/` | SDC by mode (`func`, `shift`) |
+| `constraints/` | SDC by mode (`func`, `shift`), the 1 GHz grade's in `rri_1g/` |
 | `flow/` | layout stages, floorplan check, pictures and hand-off views |
 | `eco/` | kit update, ECO stages and the ECO result checks |
 | `tools/` | tool layer: command lines, synthesis script, versions |
