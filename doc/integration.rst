@@ -18,8 +18,11 @@ specification.
 
 The figures below come from the pre-ECO database of run route-192s
 (recorded sign-off signoff-192s), tagged ``rri-pre-eco-1.1`` at commit
-f74ba92, and from its kit-update ECO (run eco-2, recorded sign-off eco-so-2
-at commit f781751).
+f74ba92, from its kit-update ECO (run eco-2, recorded sign-off eco-so-2
+at commit f781751), and from the 1 GHz grade ``rri_1g`` (run route-1g,
+recorded sign-off signoff-1g at commit 11905fa). The grade has the same
+outline, pins and pin order, so either grade drops into the same core
+floorplan.
 
 2 Hand-off views
 ================
@@ -162,7 +165,9 @@ Inputs are driven by a BUFx4 of the RVT library and outputs see 10 fF. Every
 port register lies within 30 ps of its clock's mean arrival at every corner.
 The worst is 19.8 ps at sign-off before the ECO (signoff-192s) and 16.3 ps
 after it (eco-so-2), and 16.7 ps at SS and 11.4 ps at FF by the own check on
-the post-ECO layout with the updated extraction.
+the post-ECO layout with the updated extraction. In the 1 GHz grade it is
+11.4 ps at sign-off (signoff-1g), and 11.5 ps at SS and 8.2 ps at FF by the
+own check.
 
 5 Power
 =======
@@ -181,7 +186,9 @@ draw 36 mW (3 mW for each fakeregfile_64x64 and 1 mW for each
 fakeram_32x46). At the activity of the sustained workload the sign-off reads
 73.0 mW in all before the ECO, most of it in the macros because it adds the
 macros' Liberty power, and a static drop of 1.16% (8.1 mV) (signoff-192s).
-After the ECO it reads 73.4 mW and 1.16% (8.1 mV) (eco-so-2).
+After the ECO it reads 73.4 mW and 1.16% (8.1 mV) (eco-so-2). The 1 GHz
+grade counts the macros at 3.33 mW and 1.11 mW, and reads 81.4 mW, 59.4 mW of
+it in the macros, and a static drop of 1.27% (8.9 mV) on VDD (signoff-1g).
 
 The partition's IR budget is 2% of the supply on each rail, 14 mV at 0.70 V,
 counted from its M9 feed points. The drop in the chip's grid and package
@@ -199,7 +206,10 @@ insertion delay to the core_clk registers is 245.8 ps at SS, 181.7 ps at TT
 and 146.8 ps at FF, and to the reg_clk registers 94.1 ps, 68.1 ps and 53.8 ps,
 before the ECO (signoff-192s). After it, with the LVT clock gates, they are
 255.3 ps, 188.1 ps and 151.3 ps, and 97.9 ps, 70.4 ps and
-55.2 ps (eco-so-2). The timing models carry these delays, so the chip balances
+55.2 ps (eco-so-2). The 1 GHz grade runs ``core_clk`` at 1000 ps, and its
+mean insertion delays are 283.2 ps, 209.6 ps and 168.7 ps to the core_clk
+registers and 107.9 ps, 78.5 ps and 62.2 ps to the reg_clk registers
+(signoff-1g). The timing models carry these delays, so the chip balances
 its tree to the port of each clock, not to the registers.
 
 Both resets are active low and asynchronous at the pin, and each is
