@@ -167,7 +167,9 @@ Items open, weaknesses and what was not done, stated plainly:
   with the updated kit's Liberty, which no longer holds the 205 cells that
   the ECO swapped, so it sees every register behind a swapped gate as changed
   (11,501 changes). The same check of the same two layouts with the installed
-  Liberty passed all five items (run eco-frozen-diag). The run's equiv and rtl
+  Liberty passed all five items (run eco-frozen-diag). Tried again with
+  `signoff run signoff/rri_eco.toml --only frozen` (signoff 1.6d, commit
+  9656c18), the item stayed open with the same 11,501 changes. The run's equiv and rtl
   checks hold the post-ECO netlist to the synthesized netlist and the RTL,
   and `make eco-results` stands in for the rest.
 - One control mutant survives in the sign-off's count: the R2 register's
