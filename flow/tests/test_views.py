@@ -376,6 +376,39 @@ def without_timing(text, pin, count=None):
     return text[:start] + body + text[end:]
 
 
+def clock_to_output(text):
+    """Smallest table value of each clock-to-output arc of a model:
+    {(pin, related pin, table): ps}."""
+    arcs = {}
+    for pin in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
+        body = text[pin.start():group_end(text, pin.start())]
+        if not re.search(r"direction\s*:\s*output\s*;", body):
+            continue
+        for timing in re.finditer(r"timing\(\)\s*\{", body):
+            group = body[timing.start():group_end(body, timing.start())]
+            kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", group)
+            if not kind or kind.group(1) not in ("rising_edge", "falling_edge"):
+                continue
+            related = re.search(r'related_pin\s*:\s*"([^"]+)"', group).group(1)
+            for table in re.finditer(r"(cell_rise|cell_fall)\([^)]*\)\s*\{\s*values\(([^;]*)\)\s*;", group):
+                numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", table.group(2))]
+                arcs[(pin.group(1), related, table.group(1))] = min(numbers)
+    return arcs
+
+
+def corner_order_faults(models):
+    """Clock-to-output arcs that are not faster at each faster corner.
+    models: [(corner, arcs)] from the slowest corner to the fastest."""
+    faults = []
+    for (slow, slow_arcs), (fast, fast_arcs) in zip(models, models[1:]):
+        if set(slow_arcs) != set(fast_arcs):
+            faults.append(f"{slow} and {fast} differ in clock-to-output arcs")
+        for key in sorted(set(slow_arcs) & set(fast_arcs)):
+            if not fast_arcs[key] < slow_arcs[key]:
+                faults.append(f"{key[0]} from {key[1]} {key[2]}: {fast} {fast_arcs[key]} ps, {slow} {slow_arcs[key]} ps")
+    return faults
+
+
 def without_net(text, name):
     key = re.search(rf"^(\*\d+) {re.escape(name)}$", text, re.M).group(1)
     start = text.index(f"\n*D_NET {key} ") + 1
@@ -545,6 +578,33 @@ class ViewTests(unittest.TestCase):
         status, output, _, _ = liberty_model(write("truncated.lib", text[:len(text) // 2]))
         print("truncated.lib: " + " ".join(line for line in output.splitlines() if "ERROR" in line))
         self.assertNotEqual(status, 0)
+
+    def test_models_faster_at_faster_corners(self):
+        # A model written with several corners loaded gets the slow corner's
+        # clock-to-output at the fast one, which hides hold misses at the
+        # top; each corner is written in a session of its own, and here every
+        # clock-to-output arc must get faster from SS to TT to FF
+        order = [corner for corner in ("SS", "TT", "FF") if corner in CORNERS]
+        self.assertGreaterEqual(len(order), 2, f"corners {CORNERS} give no pair to compare")
+        texts = {}
+        for database in DATABASES:
+            models = []
+            for corner in order:
+                with open(view(database, f"rri_{corner}.lib")) as file:
+                    texts[(database, corner)] = file.read()
+                models.append((corner, clock_to_output(texts[(database, corner)])))
+            with self.subTest(database=database):
+                self.assertGreater(len(models[0][1]), 0, f"{database}: no clock-to-output arc read")
+                summary = ", ".join(f"{corner} {min(arcs.values()):.1f} to {max(arcs.values()):.1f} ps"
+                                    for corner, arcs in models if arcs)
+                print(f"\n{database}: {len(models[0][1])} clock-to-output tables; {summary}")
+                self.assertEqual(corner_order_faults(models), [])
+
+        # A fast model that carries the slow corner's delays fails
+        slow = clock_to_output(texts[(FIRST, order[0])])
+        faults = corner_order_faults([(order[0], slow), (order[-1], clock_to_output(texts[(FIRST, order[0])]))])
+        print(f"slow delays in the {order[-1]} model: {len(faults)} faults, e.g. {faults[:1]}")
+        self.assertEqual(len(faults), len(slow))
 
     # -------------------------------------------------------------------------
     # Parasitics
