@@ -68,8 +68,9 @@ extracts, so that its views and its timing agree.
 
 ``make views-tests`` holds the views to each other: LEF pins against the
 netlist's ports, the notch free of obstructions, every model read back with
-its arcs, every routed net in each SPEF, and each SDC read back on the
-database.
+its arcs, every clock-to-output arc faster from SS to TT to FF (a fast model
+with the slow corner's delays fails it), every routed net in each SPEF, and
+each SDC read back on the database.
 
 3 Outline, notch and pins
 =========================
@@ -237,7 +238,12 @@ setup and hold of each input against its clock and the clock-to-output of
 each output, including the insertion delay. Use the model of the corner that
 the chip's analysis runs, one corner a session. A session with several
 corners loaded can give the fast corner the slow clock-to-output, which hides
-hold misses.
+hold misses. Each model here is written in a session with its corner alone.
+At FF the partition's own worst hold slack is +8.5 ps at 900 MHz (run
+signoff-192s), +7.0 ps after the kit update (eco-so-2) and +11.5 ps at
+1 GHz (signoff-1g). A flat analysis of a parent with this netlist and its
+SPEF, which was not run here, can read hold inside a block a few picoseconds
+worse than the block alone; that is the margin left for it.
 
 A model holds only arcs that start or end at a port. The models are written
 from the functional constraints without ``set_driving_cell``, with
