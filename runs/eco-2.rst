@@ -44,6 +44,10 @@ and wire capacitance raised by 12% on M1 to M3 and 8% on M4 to M7.
      - The sign-off's frozen check alone on the databases of route-192s and
        eco-2, once with the updated kit and once, in a scratch copy of the
        configuration, with the installed kit (section 6).
+   * - eco-frozen-except
+     - The sign-off's frozen check alone on the same databases, in a scratch
+       copy of the configuration that lists the 205 swapped instances under
+       ``frozen.except`` (section 6).
 
 2 Banned instances
 ==================
@@ -265,6 +269,26 @@ time a banned cell. The item therefore stands in ``signoff/pending`` as
 sign-off's equiv and rtl checks of the same run hold the post-ECO netlist to
 the synthesized netlist and the RTL, and ``make eco-results`` holds the
 macros, pins and cell places (section 5).
+
+The item was tried again with each later sign-off command, last with
+signoff 1.6d in the release run rel-rri-eco-1.2 (``runs/release-1.2.rst``),
+and stayed open with the same 11,501 changes. Run eco-frozen-except then
+listed the 205 swapped instances under ``frozen.except`` in a scratch copy
+of the configuration (``--only frozen`` with its own ``--out``, on the
+databases of eco-2). The check allowed the 205 changes and still failed the
+logic item on 11,296, each a register or latch that a swapped cell feeds or
+clocks, since the start netlist's swapped cells still read as cells of
+unknown function:
+
+.. code-block:: text
+
+   FAIL  frozen       5 of 6 items passed, 210 s
+           fail logic: 11296 changes: iss3_slot[4] (its cell or an input differs),
+           scan_lockup_6_1 (its logic differs from u_dispatch.u_rob_gate.u_icg.GCLK on), ...
+           note: logic: frozen.except allows 205 changes
+
+Listing those 11,296 would excuse nearly every register from the check, so
+the configuration keeps no ``except`` and the item stays open.
 
 7 The synthesized netlist under the updated kit
 ===============================================
