@@ -353,7 +353,8 @@ test that answers it.
      - Medium
      - ``make signoff`` runs the own checks and the sign-off of ``rri``, the
        ECO and the 1 GHz grade in one call.
-     - Not run yet: the release 1.2 call from a clean checkout
+     - rel-1.2: one call of ``make signoff SIGNOFF_FLAGS=--release`` from a
+       clean clone (``runs/release-1.2.rst``)
    * - 16
      - The grade's bench and power workload would have run at 1111 ps.
      - High

@@ -41,3 +41,6 @@ signoff-1g-a,2026-12-24,signoff (updated kit; crossings failed),32,85856,29.7,0.
 place-1g,2026-12-24,detail_place (updated kit),32,79387,31.6,0.0,-6.7,-,-,11722.4,43.9
 route-1g,2026-12-24,final (updated kit),32,87137,41.7,0.0,11.4,-,0,12548.2,47.0
 signoff-1g,2026-12-24,signoff (updated kit),32,87137,42.2,0.0,11.5,-,0,12548.2,47.0
+rel-rri-1.2,2026-12-24,signoff --release (make signoff in one call),32,85201,40.6,0.0,8.5,-,0,12268.5,45.9
+rel-rri-eco-1.2,2026-12-24,signoff --release (updated kit; frozen logic listed),32,85502,16.7,0.0,7.0,-,0,12300.2,46.1
+rel-rri-1g-1.2,2026-12-24,signoff --release (updated kit),32,87137,42.2,0.0,11.5,-,0,12548.2,47.0

@@ -32,10 +32,11 @@ kit. The sign-off figures are those of the recorded runs signoff-192s
 (`signoff run signoff/rri.toml --record` in a clean clone at commit f74ba92,
 after the own checks) and eco-so-2 (`make eco-checks` and then `signoff run
 signoff/rri_eco.toml --record` in a clean clone at commit f781751), which the
-release runs of release 1.1 repeat. `rri_1g` is the 1 GHz grade on the
+release runs of releases 1.1 and 1.2 repeat. `rri_1g` is the 1 GHz grade on the
 updated kit (run route-1g), and its figures are those of the recorded run
 signoff-1g (`make GRADE=1g signoff SIGNOFF_FLAGS=--record` in a clean clone
-at commit 11905fa, own checks included). Where the 1 GHz limit differs it is
+at commit 11905fa, own checks included), which the release run of release
+1.2 repeats. Where the 1 GHz limit differs it is
 given in the grade's column. Runs are described in `runs/`.
 
 | Target | Limit | rri (signoff-192s) | rri_eco (eco-so-2) | rri_1g (signoff-1g) |
@@ -85,9 +86,18 @@ sign-off's, cause by cause, in `runs/timing-agree.rst`.
 
 ## Release
 
-Release 1.2 adds the 1 GHz grade. Its release runs of `rri`, `rri_eco` and
-`rri_1g` with `--release`, and one `make signoff` from a clean checkout in
-one call, have not been run yet, so release 1.2 is not recorded or tagged.
+Release 1.2 adds the 1 GHz grade, and is recorded in `runs/release-1.2.rst`
+and tagged `v1.2`. Run rel-1.2 was one call of `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone at commit 7d99496, with an empty
+build folder and the locked limits beside it. It built every database from
+nothing, with the SHA-256 sums of the recorded ones, and ran the own checks
+and the release run of each configuration in turn. `rri` (rel-rri-1.2) and
+`rri_1g` (rel-rri-1g-1.2) ended in SIGNOFF PASS with the lock and record
+checks, and `rri_eco` (rel-rri-eco-1.2) in SIGNOFF FAIL on its one listed
+miss, the frozen check's logic item (below), with its other 29 checks
+passed. Every own check passed, and the figures of the three runs equal
+those in the table above. The call's status is therefore a failure, from
+that listed miss alone.
 
 Release 1.1 is recorded in `runs/release-1.1.rst` and tagged `v1.1` at
 commit 3492a95, which adds that record. The release run of `rri` (rel-rri-1.1,
@@ -151,8 +161,6 @@ no macro moved, no useful skew was built and no RTL change is named.
 
 Items open, weaknesses and what was not done, stated plainly:
 
-- Release 1.2 is not recorded: its three release runs and the one-call
-  `make signoff` from a clean checkout were not run.
 - The 1 GHz grade's tree still clocks the issue queue's wakeup half and the
   free list's pick 45 to 53 ps later at launch than at capture. Useful skew
   was not built, since the grade met 1000 ps without it; it is the first
@@ -167,9 +175,12 @@ Items open, weaknesses and what was not done, stated plainly:
   with the updated kit's Liberty, which no longer holds the 205 cells that
   the ECO swapped, so it sees every register behind a swapped gate as changed
   (11,501 changes). The same check of the same two layouts with the installed
-  Liberty passed all five items (run eco-frozen-diag). Tried again with
-  `signoff run signoff/rri_eco.toml --only frozen` (signoff 1.6d, commit
-  9656c18), the item stayed open with the same 11,501 changes. The run's equiv and rtl
+  Liberty passed all five items (run eco-frozen-diag). Tried again in the
+  release run rel-rri-eco-1.2 (signoff 1.6d, commit 7d99496), the item stayed
+  open with the same 11,501 changes. With the 205 swaps listed under
+  `frozen.except` (run eco-frozen-except, a scratch configuration), 11,296
+  changes remained, the registers and latches that the swapped cells feed or
+  clock, so no exception is kept (`runs/eco-2.rst`, section 6). The run's equiv and rtl
   checks hold the post-ECO netlist to the synthesized netlist and the RTL,
   and `make eco-results` stands in for the rest.
 - One control mutant survives in the sign-off's count: the R2 register's
