@@ -224,8 +224,7 @@ of two files (``runs/release-1.1.rst``).
 5 Tag
 =====
 
-The tag ``v1.2`` marks the commit that adds this record, and the README
-names it. The commits between 7d99496 and it change only documents, run
+The tag ``v1.2`` marks commit 40215fa, which adds this record. The commits between 7d99496 and it change only documents, run
 records and the wording of the reason in ``signoff/pending``
 (``git diff --stat 7d99496 v1.2``), so the release runs stand for it. A
 checkout of main carries no tags.

@@ -87,7 +87,7 @@ sign-off's, cause by cause, in `runs/timing-agree.rst`.
 ## Release
 
 Release 1.2 adds the 1 GHz grade, and is recorded in `runs/release-1.2.rst`
-and tagged `v1.2`. Run rel-1.2 was one call of `make signoff
+and tagged `v1.2` at commit 40215fa, which adds that record. Run rel-1.2 was one call of `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone at commit 7d99496, with an empty
 build folder and the locked limits beside it. It built every database from
 nothing, with the SHA-256 sums of the recorded ones, and ran the own checks
