@@ -610,7 +610,8 @@ older branch that is still live, and it is handled in the same way.
 ---------
 
 The register port is listed below. Every input is registered in reg_clk first,
-``cfg_wdata`` only in the two low bits that CTRL takes, and the outputs are
+``cfg_wdata`` only in the two low bits that CTRL takes (three in revision 2,
+section 8.4), and the outputs are
 reg_clk registers.
 
 .. list-table::
@@ -747,6 +748,71 @@ The queue counts the entries flushed by a recovery as free one edge late, so
 the free-entry count of STATUS misses them for one cycle and is exact
 otherwise. STATUS after reset reads 224 free registers, ``IQ_DEPTH`` (32) free
 entries and 0 live checkpoints.
+
+8.4 Revision 2
+--------------
+
+Revision 2 of the register port and rename is the register-map change that
+the 1 GHz grade takes on metal after its base (configuration ``rri_1g_meco``,
+specification section 15). The frozen RTL is revision 1. Revision 2 differs
+from it only in the two registers below, and every other rule of this
+document holds for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Register
+     - Revision 1
+     - Revision 2
+   * - ID (0x00)
+     - 0x5252_4901
+     - 0x5252_4902
+   * - CTRL (0x01) bit 2
+     - Reads 0, writes are ignored
+     - ``bank_fixed``, RW, reset 1'b0
+
+In revision 2 the three low bits of ``cfg_wdata`` are registered with the
+request. A CTRL write sets ``count_en``, the counter clear and ``bank_fixed``
+from one write value, and takes effect from the core cycle after the access,
+as for ``count_en``. A CTRL read returns ``count_en`` in bit 0 and
+``bank_fixed`` in bit 2, and bits 1 and 31:3 read 0.
+
+While ``bank_fixed`` is 1, ``bank_start`` (specification section 4.3) is
+loaded with 0 at every core edge, whatever the group in that cycle. The group
+of the cycle in which ``bank_fixed`` becomes 1 still takes its banks from the
+current start, and every later group takes them in the order 0, 1, 2, 3. When
+``bank_fixed`` returns to 0, ``bank_start`` is 0 and advances from there as in
+revision 1. The bank choice is otherwise unchanged, so the register tags that
+a group receives follow the rules of section 4.3 with a start of 0. The
+sustained rate stays four renames and four issues a cycle with ``bank_fixed``
+at 0 and at 1, when the banks are not short of free registers.
+
+The cases below follow from these rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A CTRL write of bit 2 while groups are renamed in every cycle
+     - The groups up to and including the one in the cycle after the access
+       see the old start. From the second cycle after the access on, every
+       group starts at bank 0 when the bit was written 1, or at a start that
+       advances from 0 when it was written 0.
+   * - A recovery while ``bank_fixed`` is 1
+     - ``bank_fixed`` is unchanged and ``bank_start`` stays 0. The restored
+       map and free vector are those of revision 1.
+   * - A core reset while ``bank_fixed`` is 1
+     - ``bank_fixed`` and ``bank_start`` return to 0, and CTRL reads 1
+       (``count_en`` only) after the reset.
+   * - A reg reset while ``bank_fixed`` is 1
+     - ``bank_fixed`` is unchanged, because it lives in the core domain. The
+       registered write data is not reset.
+   * - A read of CTRL after a write of 0x7
+     - Reads 0x5: ``count_en`` and ``bank_fixed`` are 1, the clear bit reads
+       0 and the counters were cleared.
 
 9 Reset behaviour at the ports
 ==============================
