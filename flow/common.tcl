@@ -194,6 +194,9 @@ proc check_constraints {stitched} {
     } elseif {!$stitched && [regexp {^(.*)/SI$} $name -> inst_name]
               && [[[$block findInst $inst_name] findITerm SI] getNet] eq "NULL"} {
       incr excused
+    } elseif {[info exists ::spare_prefix] && [string match "${::spare_prefix}*" $name]} {
+      # An unused spare flop's data, scan input and enable sit on a tie cell
+      incr excused
     } else {
       lappend faults "unconstrained endpoint $name"
     }

@@ -8,6 +8,13 @@ load_stage scan_stitch
 read_constraints
 check_constraints 1
 
+# Spare islands, where the grade asks for them, ahead of repair and
+# legalization
+if {[info exists spare_pitch]} {
+  source $flow_dir/spares.tcl
+  place_spare_islands
+}
+
 # Repair builds the scan enable's buffer tree with the other slew, load and
 # fanout fixes, on wires estimated from the global placement
 estimate_parasitics -placement

@@ -41,7 +41,7 @@ LAYOUT_GRADE_TCL    := flow/settings_1g.tcl
 
 # Every stage also reads the updated kit, whose files are expanded when a
 # stage's inputs are hashed, after the kit is built
-LAYOUT_EXTRA_INPUTS  = $(LAYOUT_GRADE_TCL) $(GRADE_KIT_DIR)/setRC.tcl $(GRADE_KIT_DIR)/rcx_patterns.rules \
+LAYOUT_EXTRA_INPUTS  = $(LAYOUT_GRADE_TCL) flow/spares.tcl $(GRADE_KIT_DIR)/setRC.tcl $(GRADE_KIT_DIR)/rcx_patterns.rules \
                        $(GRADE_KIT_DIR)/banned_cells.txt $(sort $(wildcard $(GRADE_KIT_DIR)/lib/*.lib))
 
 # Pictures of the grade's own layout

@@ -117,6 +117,33 @@ proc extract_for_timing {name} {
 }
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Islands on a 21.6 um grid put every register within about 15 um of one.
+# Unused spares keep the prefix, which the scan, scan-enable and clock-gating
+# checks leave out.
+set spare_prefix     spare_
+set spare_pitch      21.6
+set spare_flop_clock core_clk
+set spare_tie_high   TIEHIx1_ASAP7_75t_R
+set spare_tie_low    TIELOx1_ASAP7_75t_R
+set spare_mix {
+  {inv0  INVx2_ASAP7_75t_L}
+  {inv1  INVx2_ASAP7_75t_L}
+  {nand0 NAND2x1_ASAP7_75t_L}
+  {nand1 NAND2x1_ASAP7_75t_L}
+  {nor0  NOR2x1_ASAP7_75t_L}
+  {nor1  NOR2x1_ASAP7_75t_L}
+  {aoi22 AOI22x1_ASAP7_75t_L}
+  {oai22 OAI22x1_ASAP7_75t_L}
+  {xor   XOR2x1_ASAP7_75t_L}
+  {buf0  BUFx2_ASAP7_75t_L}
+  {buf1  BUFx4_ASAP7_75t_L}
+  {flop  SDFHx1_ASAP7_75t_R}
+}
+
+# -----------------------------------------------------------------------------
 # Timing
 # -----------------------------------------------------------------------------
 
