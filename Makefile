@@ -26,6 +26,10 @@ $(shell mkdir -p $(BUILD))
 comma := ,
 empty :=
 space := $(empty) $(empty)
+define newline
+
+
+endef
 
 # -----------------------------------------------------------------------------
 # Kit
@@ -73,6 +77,11 @@ IQ_DEPTH ?=
 
 RTL_FILES := rtl/rri_pkg.sv $(filter-out rtl/rri_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# A change taken as an ECO builds from a patched copy of the frozen RTL
+ifneq ($(RTL_COPY),)
+RTL_FILES := $(addprefix $(RTL_COPY)/,$(RTL_FILES))
+endif
+
 # Testbench, runs and macro models, as the design file states them
 BENCH_TOP      := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["bench"]["top"])')
 BENCH_FILES    := $(shell python3 -c 'import json, glob; [print(name) for entry in json.load(open("$(DESIGN_FILE)"))["bench"]["files"] for name in sorted(glob.glob(entry))]')
@@ -85,6 +94,11 @@ BENCH_PLUSARGS := python3 -c 'import json; [print(words) for words in json.load(
 # -----------------------------------------------------------------------------
 
 -include flow/flow.mk
+
+# A metal-only change adds its own stages on a grade's base
+ifneq ($(GRADE_LAYOUT_MK),)
+include $(GRADE_LAYOUT_MK)
+endif
 
 PLACED_DEF     ?= $(BUILD)/layout/3_place.def
 PLACED_NETLIST ?= $(BUILD)/layout/3_place.v
@@ -199,7 +213,7 @@ $(BENCH_DIR)/pass: $(BENCH_BIN) $(STAMPS)/bench-runs.hash
 # Scan shift and unknown outputs after reset
 # -----------------------------------------------------------------------------
 
-$(eval $(call content_stamp,scan,$(SCAN_NETLIST) tb/scan/scan_shift.py tb/scan/scan_shift_tb.sv $(BENCH_MODELS),$(SCAN_LIBS)))
+$(eval $(call content_stamp,scan,$(SCAN_NETLIST) tb/scan/scan_shift.py tb/scan/scan_shift_tb.sv $(BENCH_MODELS),$(strip $(SCAN_LIBS) $(SCAN_SHIFT_FLAGS))))
 $(eval $(call content_stamp,xcheck,$(XCHECK_RTL) $(BENCH_MODELS) $(XCHECK_FILES),$(BENCH_PERIOD)))
 
 .PHONY: scan xcheck
@@ -211,7 +225,7 @@ xcheck: $(XCHECK_DIR)/pass
 $(SCAN_DIR)/pass: $(STAMPS)/scan.hash
 	@rm -rf $(SCAN_DIR)
 	@python3 tb/scan/scan_shift.py --netlist $(SCAN_NETLIST) --out $(SCAN_DIR) \
-	  --liberty $(SCAN_LIBS) --models $(BENCH_MODELS) --threads $(THREADS)
+	  --liberty $(SCAN_LIBS) --models $(BENCH_MODELS) --threads $(THREADS) $(SCAN_SHIFT_FLAGS)
 	@touch $@
 
 # -----------------------------------------------------------------------------
@@ -236,7 +250,8 @@ early: $(PLACED_DEF)
 
 # The whole sign-off, outside CI: the project's own checks of what the
 # sign-off command does not measure, then the command itself in every mode
-# and corner, and then the same for the kit-update ECO and the 1 GHz grade.
+# and corner, and then the same for the kit-update ECO, the 1 GHz grade and
+# its metal-only revision 2. A grade adds its own checks in GRADE_OWN_CHECKS.
 # GRADE=1g signs off that grade alone. Each own check runs even after another
 # failed and leaves one line in $(OWN_DIR)/results.txt.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -252,10 +267,12 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(call own_check,port-skew,$(SUBMAKE) port-skew)
 	$(call own_check,views,$(SUBMAKE) views-tests)
 	$(call own_check,gate,$(SUBMAKE) gate-check)
+	$(foreach check,$(GRADE_OWN_CHECKS),$(call own_check,$(check),$(SUBMAKE) $(check))$(newline))
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(GRADE),,$(SUBMAKE) eco-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
-	$(SUBMAKE) GRADE=1g signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1;) \
+	$(SUBMAKE) GRADE=1g signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
+	$(SUBMAKE) GRADE=1g_meco signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1;) \
 	! grep -q '^FAIL' $(OWN_DIR)/results.txt && test $$status -eq 0
 
 # -----------------------------------------------------------------------------
@@ -303,7 +320,7 @@ ci:
 	$(call ci_check,bump-map,$(SUBMAKE) bump-check)
 	$(call ci_check,port-skew,$(SUBMAKE) port-skew)
 	$(call ci_check,scan,$(SUBMAKE) scan)
-	$(call ci_check,check-tests,$(SUBMAKE) check-tests timing-compare-tests)
+	$(call ci_check,check-tests,$(SUBMAKE) check-tests timing-compare-tests spare-tests)
 	$(call ci_check,eco-tests,$(SUBMAKE) kit-tests eco-results-tests eco-netlist-tests)
 	@! grep -q '^FAIL' $(CI_DIR)/results.txt
 

@@ -307,6 +307,8 @@ def main():
                         help="utilization band in percent, in place of the stage's")
     parser.add_argument("--banned", metavar="FILE",
                         help="cells that the layout must not hold, one a line, as the updated kit lists them")
+    parser.add_argument("--spare-prefix", metavar="PREFIX", default="",
+                        help="name prefix of unused spare cells, which the scan and clock-gating items leave out")
     arguments = parser.parse_args()
     band = arguments.band or (ROUTED_BAND if arguments.stage == "routed" else PLACED_BAND)
     results = Results()
@@ -348,8 +350,8 @@ def main():
             results.item("inputs", False, f"{arguments.banned} is missing or lists no cell")
             return 1
     check_thresholds(results, design, masters, banned)
-    check_gating(results, netlist)
-    check_scan(results, design, netlist)
+    check_gating(results, netlist, arguments.spare_prefix)
+    check_scan(results, design, netlist, arguments.spare_prefix)
     check_layers(results, design, layers)
     print(f"{'FAIL' if results.failed else 'PASS'}: {results.failed} of {results.count} items failed "
           f"on the {arguments.stage} DEF")
@@ -670,6 +672,14 @@ def is_flop(master):
     return re.match(r"(SDF|DFF|ASYNC_DFF)", master) is not None
 
 
+def is_spare(instance, prefix):
+    return bool(prefix) and instance.startswith(prefix)
+
+
+def spare_note(count, prefix):
+    return f", {count} spare flops {prefix}* left out" if prefix else ""
+
+
 # -----------------------------------------------------------------------------
 # Threshold mix
 # -----------------------------------------------------------------------------
@@ -738,8 +748,10 @@ def register_group(instance):
 # Flops reach a clock port through buffers, inverters and clock gates. The
 # share of those behind a gate is held to the RTL's own: every flop except the
 # registers that have no load enable and the groups under 8 bits.
-def check_gating(results, netlist):
-    flops = sorted(name for name, master in netlist.instances.items() if is_flop(master))
+def check_gating(results, netlist, spare_prefix=""):
+    flops = sorted(name for name, master in netlist.instances.items()
+                   if is_flop(master) and not is_spare(name, spare_prefix))
+    spares = sum(1 for name, master in netlist.instances.items() if is_flop(master) and is_spare(name, spare_prefix))
     groups = collections.defaultdict(list)
     unclocked, inverted, gated = [], [], set()
     for flop in flops:
@@ -774,14 +786,14 @@ def check_gating(results, netlist):
     results.item("clock gating", not faults and share >= floor - 1e-9,
                  f"{share:.1f} % of {len(flops)} flops behind {gate_count} clock gates, floor {floor:.1f} % "
                  f"({allowed} flops in registers without a load enable or under {GATED_GROUP_BITS} bits)"
-                 + ("; " + "; ".join(faults) if faults else ""))
+                 + spare_note(spares, spare_prefix) + ("; " + "; ".join(faults) if faults else ""))
 
 
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 
-def check_scan(results, design, netlist):
+def check_scan(results, design, netlist, spare_prefix=""):
     instances, masters = netlist.instances, netlist.masters
     loads, net_of = netlist.loads, netlist.net_of
 
@@ -806,8 +818,12 @@ def check_scan(results, design, netlist):
                         frontier.append(net_of[(instance, output[0])])
         return found
 
-    flops = {name for name, master in instances.items() if master.startswith("SDF")}
-    plain = [name for name, master in instances.items() if re.match(r"DFF|DHL", master)]
+    flops = {name for name, master in instances.items()
+             if master.startswith("SDF") and not is_spare(name, spare_prefix)}
+    plain = [name for name, master in instances.items()
+             if re.match(r"DFF|DHL", master) and not is_spare(name, spare_prefix)]
+    spares = sum(1 for name, master in instances.items()
+                 if re.match(r"SDF|DFF|DHL", master) and is_spare(name, spare_prefix))
     chains, faults, lockups = [], [], 0
     for index in range(SCAN_CHAINS):
         port_in, port_out = f"scan_in[{index}]", f"scan_out[{index}]"
@@ -865,7 +881,8 @@ def check_scan(results, design, netlist):
     balanced = lengths and max(lengths) - min(lengths) <= 1
     results.item("scan chains", not faults and balanced and len(chains) == SCAN_CHAINS,
                  "; ".join(faults[:3]) if faults else
-                 f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {lockups} lockup latches")
+                 f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {lockups} lockup latches"
+                 + spare_note(spares, spare_prefix))
 
     # The enable reaches every scan flop through a tree of buffers and pairs
     # of inverters
@@ -888,7 +905,7 @@ def check_scan(results, design, netlist):
     unreached = flops - reached
     results.item("scan enable", enable is not None and fanout <= SCAN_ENABLE_FANOUT and not unreached and not inverted,
                  f"scan_en drives {fanout} pins, its tree reaches {len(reached & flops)} of {len(flops)} scan flops"
-                 + (f", {len(inverted)} of them inverted" if inverted else ""))
+                 + (f", {len(inverted)} of them inverted" if inverted else "") + spare_note(spares, spare_prefix))
 
 
 # -----------------------------------------------------------------------------

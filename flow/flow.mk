@@ -31,12 +31,17 @@ LAYOUT_COMMON   := $(LAYOUT_FLOW)/common.tcl $(LAYOUT_FLOW)/settings.tcl
 # Routed stage that the final views take
 LAYOUT_FINAL_FROM ?= eco
 
-# Results that the rest of the build takes from the layout
-PLACED_DEF      := $(LAYOUT_DIR)/detail_place.def
-PLACED_NETLIST  := $(LAYOUT_DIR)/detail_place.v
-FINAL_DEF       := $(LAYOUT_DIR)/final.def
-FINAL_NETLIST   := $(LAYOUT_DIR)/final.v
-FINAL_GDS       := $(LAYOUT_DIR)/final.gds
+# Results that the rest of the build takes from the layout; a metal-only
+# change names its own
+PLACED_DEF      ?= $(LAYOUT_DIR)/detail_place.def
+PLACED_NETLIST  ?= $(LAYOUT_DIR)/detail_place.v
+FINAL_DEF       ?= $(LAYOUT_DIR)/final.def
+FINAL_NETLIST   ?= $(LAYOUT_DIR)/final.v
+FINAL_GDS       ?= $(LAYOUT_DIR)/final.gds
+LAYOUT_GOALS    ?= layout-final $(FINAL_GDS)
+
+# Floorplan and grid that the bump map is held to
+BUMP_LAYOUT_DIR ?= $(LAYOUT_DIR)
 
 # -----------------------------------------------------------------------------
 # Inputs and extra results of each stage
@@ -54,8 +59,8 @@ layout_inputs_detail_route := $(LAYOUT_DIR)/global_route.odb $(LAYOUT_SDC_DEPS)
 layout_inputs_eco          := $(LAYOUT_DIR)/detail_route.odb $(LAYOUT_SDC_DEPS)
 layout_inputs_final        := $(LAYOUT_DIR)/$(LAYOUT_FINAL_FROM).odb $(LAYOUT_SDC_DEPS)
 
-layout_extra_detail_place  := $(PLACED_NETLIST)
-layout_extra_final         := $(FINAL_NETLIST)
+layout_extra_detail_place  := $(LAYOUT_DIR)/detail_place.v
+layout_extra_final         := $(LAYOUT_DIR)/final.v
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -89,11 +94,11 @@ endef
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-.PHONY: layout layout-force layout-picture floorplan-check routed-check bump-check port-skew check-tests layout-clean \
-        timing-agree timing-compare-tests worst-paths
+.PHONY: layout layout-force layout-picture floorplan-check routed-check spare-check bump-check port-skew check-tests \
+        spare-tests layout-clean timing-agree timing-compare-tests worst-paths
 layout-force:
 
-layout: layout-final $(FINAL_GDS)
+layout: $(LAYOUT_GOALS)
 
 # -----------------------------------------------------------------------------
 # GDS
@@ -149,10 +154,24 @@ routed-check: $(FINAL_DEF)
 	python3 $(LAYOUT_FLOW)/check_floorplan.py --stage routed --def $< --settings $(LAYOUT_FLOW)/settings.tcl \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(ROUTED_CHECK_FLAGS)
 
+# Options of the scan chain trace, such as the prefix of unused spares that
+# the chains leave out; empty for rri
+SCAN_SHIFT_FLAGS ?=
+
+# Spare-cell islands of the grade's settings on the routed layout. No spare
+# has been used before a metal-only change, so every island must be whole.
+# A grade whose settings name no spares fails.
+SPARE_CHECK_FLAGS ?= --complete
+
+spare-check: $(FINAL_DEF)
+	python3 $(LAYOUT_FLOW)/check_spares.py --stage routed --def $< \
+	  --settings $(or $(LAYOUT_GRADE_TCL),$(LAYOUT_FLOW)/settings.tcl) --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	  $(SPARE_CHECK_FLAGS)
+
 # The sign-off's supply feed points against the bump map of this outline and
 # grid
-bump-check: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/power_grid.odb $(SIGNOFF_CONFIG)
-	python3 $(LAYOUT_FLOW)/bump_map.py $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/logs/power_grid.log \
+bump-check: $(BUMP_LAYOUT_DIR)/floorplan.def $(BUMP_LAYOUT_DIR)/power_grid.odb $(SIGNOFF_CONFIG)
+	python3 $(LAYOUT_FLOW)/bump_map.py $(BUMP_LAYOUT_DIR)/floorplan.def $(BUMP_LAYOUT_DIR)/logs/power_grid.log \
 	  --check $(SIGNOFF_CONFIG)
 
 # Clock arrival at the port registers, at the slow and the fast corner, on
@@ -223,3 +242,8 @@ check-tests: $(PLACED_DEF) $(LAYOUT_DIR)/cts.odb
 	PNR="$(PNR)" LAYOUT_SDC=$(LAYOUT_SDC) CHECK_DEF=$(PLACED_DEF) CHECK_PLACED_DIR=$(LAYOUT_DIR) \
 	  CHECK_TREE_DIR=$(LAYOUT_DIR) CHECK_TREE_STAGE=cts CHECK_WORK=$(BUILD)/chk/tests \
 	  python3 $(LAYOUT_FLOW)/tests/test_checks.py
+
+# The spare check and the spare exclusions of the scan checks on small
+# layouts written by the tests, so no layout run is needed
+spare-tests:
+	SPARE_WORK=$(BUILD)/spare_tests python3 $(LAYOUT_FLOW)/tests/test_spares.py

@@ -44,13 +44,25 @@ LAYOUT_GRADE_TCL    := flow/settings_1g.tcl
 LAYOUT_EXTRA_INPUTS  = $(LAYOUT_GRADE_TCL) flow/spares.tcl $(GRADE_KIT_DIR)/setRC.tcl $(GRADE_KIT_DIR)/rcx_patterns.rules \
                        $(GRADE_KIT_DIR)/banned_cells.txt $(sort $(wildcard $(GRADE_KIT_DIR)/lib/*.lib))
 
-# Pictures of the grade's own layout
+# Pictures of the grade's own layout, the routed one with its spare islands
 PICTURE_PNG         := doc/layout_1g.png
 PICTURE_ROUTED_PNG  := doc/layout_routed_1g.png
 PICTURE_ROUTED_DEF  := $(LAYOUT_DIR)/final.def
+PICTURE_ROUTED_FLAGS = --mark '$(SPARE_PREFIX)=spare cells'
 
-# No cell that the kit update bans may stand in the routed layout
-ROUTED_CHECK_FLAGS  := --banned $(GRADE_KIT_DIR)/banned_cells.txt
+# Unused spare cells keep the prefix that the layout settings give them. The
+# routed and scan checks leave them out, and no cell that the kit update bans
+# may stand in the routed layout.
+SPARE_PREFIX        := $(shell awk '$$1 == "set" && $$2 == "spare_prefix" { print $$3; exit }' $(LAYOUT_GRADE_TCL))
+ifeq ($(SPARE_PREFIX),)
+$(error $(LAYOUT_GRADE_TCL) sets no spare_prefix)
+endif
+
+ROUTED_CHECK_FLAGS  := --banned $(GRADE_KIT_DIR)/banned_cells.txt --spare-prefix $(SPARE_PREFIX)
+SCAN_SHIFT_FLAGS    := --spare-prefix $(SPARE_PREFIX)
+
+# The spares are checked with the grade's other own checks
+GRADE_OWN_CHECKS    := spare-check
 
 # The kit comes before synthesis and before any stage
 $(BUILD)/synth/rri.v: $(GRADE_KIT_DIR)/summary.txt

@@ -18,6 +18,10 @@ MACRO_ROLES = {"fakeram_32x46": "checkpoint RAM", "fakeregfile_64x64": "register
 MACRO_COLOURS = [0xF08C00, 0x2E9E44, 0x8E44AD, 0xC0392B]
 PIN_COLOUR = 0xD6007A
 DENSITY_COLOUR = (0x5B, 0x7F, 0xB5)
+MARK_COLOURS = [0x1F3B99, 0x00C0C0, 0x7B3F00, 0x606060]
+MARK_SIZE = 2.0
+MARK_JOIN = 4.0
+NET_COLOUR = 0xE3001B
 
 
 def block_macros(lef_paths):
@@ -29,6 +33,64 @@ def block_macros(lef_paths):
             if re.search(r"^\s*CLASS\s+BLOCK\b", match.group(2), re.M):
                 blocks.add(match.group(1))
     return blocks
+
+
+def parse_marks(arguments):
+    marks = []
+    for argument in arguments:
+        prefixes, equals, label = argument.partition("=")
+        prefixes = [prefix.replace("\\", "") for prefix in prefixes.split(",")]
+        if not equals or not label.strip() or not all(prefixes):
+            raise ValueError(f"--mark {argument!r} is not PREFIX[,PREFIX...]=LABEL")
+        marks.append((prefixes, label.strip()))
+    return marks
+
+
+def read_net_list(path):
+    names = []
+    with open(path) as listing:
+        for line in listing:
+            name = line.strip()
+            if name and name not in names:
+                names.append(name)
+    if not names:
+        raise ValueError(f"{path} names no net")
+    return names
+
+
+def def_net_names(path):
+    names = set()
+    with open(path) as design:
+        inside = False
+        for line in design:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            words = line.split(None, 2)
+            if len(words) > 1 and words[0] == "-":
+                names.add(words[1].replace("\\", ""))
+    return names
+
+
+# Cells of one mark closer than MARK_JOIN share a box, so that an island
+# reads as one box. Every box is grown to MARK_SIZE to stay visible.
+def mark_boxes(cells, dbu):
+    half_join = int(round(MARK_JOIN / 2 / dbu))
+    region = db.Region()
+    for box in cells:
+        region.insert(box.to_itype(dbu))
+    grown = region.sized(half_join)
+    boxes = []
+    for polygon in grown.each_merged():
+        box = polygon.bbox().enlarged(-half_join, -half_join).to_dtype(dbu)
+        centre = box.center()
+        half_width = max(box.width(), MARK_SIZE) / 2
+        half_height = max(box.height(), MARK_SIZE) / 2
+        boxes.append(db.DBox(centre.x - half_width, centre.y - half_height,
+                             centre.x + half_width, centre.y + half_height))
+    return boxes
 
 
 def die_sides(die, frame):
@@ -66,10 +128,20 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=MAX_WIDTH, help="longer side in pixels")
     parser.add_argument("--signal-layers", default="M2,M3,M4,M5,M6,M7")
+    parser.add_argument("--mark", action="append", default=[], metavar="PREFIX=LABEL",
+                        help="instances whose names start with PREFIX (several joined by commas) as boxes")
+    parser.add_argument("--nets", metavar="FILE", help="nets to draw over the density, one name a line")
+    parser.add_argument("--nets-label", default="listed nets")
     arguments = parser.parse_args()
     started = time.time()
 
-    for path in [arguments.def_path] + arguments.lef:
+    try:
+        marks = parse_marks(arguments.mark)
+    except ValueError as error:
+        print(f"ERROR: {error}")
+        return 1
+
+    for path in [arguments.def_path] + arguments.lef + ([arguments.nets] if arguments.nets else []):
         if not os.path.isfile(path):
             print(f"ERROR: {path} is missing")
             return 1
@@ -80,6 +152,13 @@ def main():
         print(f"ERROR: width {arguments.width} is outside 100 to {MAX_WIDTH} pixels")
         return 1
     signal_layers = arguments.signal_layers.split(",")
+    net_names = []
+    if arguments.nets:
+        try:
+            net_names = read_net_list(arguments.nets)
+        except ValueError as error:
+            print(f"ERROR: {error}")
+            return 1
 
     # Read DEF
     # Macros carry a FOREIGN line, so the reader is told to build them from
@@ -97,6 +176,10 @@ def main():
     config.produce_blockages = False
     config.produce_labels = False
     config.cell_outline_layer = "OUTLINE"
+    if marks:
+        config.instance_property_name = "name"
+    if net_names:
+        config.net_property_name = "net"
     options.lefdef_config = config
     layout = db.Layout()
     layout.read(arguments.def_path, options)
@@ -126,6 +209,53 @@ def main():
         print(f"ERROR: no macro (LEF CLASS BLOCK) is placed in {arguments.def_path}")
         return 1
 
+    # Marked instances
+    marked = [[] for _ in marks]
+    if marks:
+        for instance in top.each_inst():
+            name = instance.property("name")
+            if not name:
+                continue
+            for number, (prefixes, _) in enumerate(marks):
+                if name.startswith(tuple(prefixes)):
+                    marked[number].append(instance.cell.dbbox_per_layer(outline).transformed(instance.dcplx_trans))
+    for (prefixes, label), cells in zip(marks, marked):
+        if not cells:
+            print(f"ERROR: no instance in {arguments.def_path} starts with {' or '.join(prefixes)} ({label})")
+            return 1
+
+    # Listed nets
+    # The reader gives every wire its net's name, unescaped, so the list is
+    # matched after the same unescaping. A net that a change left without
+    # wires is still in the NETS section, and is counted apart.
+    net_wires = db.Region()
+    wires_by_net = {}
+    unrouted = []
+    if net_names:
+        wanted = {name.replace("\\", "") for name in net_names}
+        missing = sorted(wanted - def_net_names(arguments.def_path))
+        if missing:
+            print(f"ERROR: {len(missing)} of {len(net_names)} nets in {arguments.nets} are not in "
+                  f"{arguments.def_path}: {' '.join(missing[:10])}")
+            return 1
+        net_of_property = {}
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if "." in info.name or info.name == "OUTLINE":
+                continue
+            for shape in top.shapes(index).each():
+                identifier = shape.prop_id
+                if not identifier:
+                    continue
+                if identifier not in net_of_property:
+                    name = layout.properties_hash(identifier).get("net")
+                    net_of_property[identifier] = name if name in wanted else None
+                name = net_of_property[identifier]
+                if name is not None:
+                    net_wires.insert(shape.polygon)
+                    wires_by_net[name] = wires_by_net.get(name, 0) + 1
+        unrouted = sorted(wanted - set(wires_by_net))
+
     # Pins by die edge
     sides = die_sides(die_polygon, frame)
     pins = {}
@@ -153,7 +283,7 @@ def main():
     # Picture frame
     margin = 4.0
     # One legend entry a row, so that no label runs into the next marker
-    legend_rows = len(macros) + 2
+    legend_rows = len(macros) + len(marks) + (1 if net_names else 0) + 2
     legend_height = 5.0 * legend_rows + 2.0
     view_box = db.DBox(frame.left - margin, frame.bottom - margin - legend_height,
                        frame.right + margin, frame.top + margin)
@@ -210,6 +340,24 @@ def main():
             cell.shapes(layer).insert(box)
         legend.append((layer, f"{MACRO_ROLES.get(master, master)} ({master}) x{len(macros[master])}"))
 
+    # Marks and listed nets
+    mark_counts = []
+    for number, ((_, label), cells) in enumerate(zip(marks, marked)):
+        layer = picture.layer(30 + number, 0)
+        boxes = mark_boxes(cells, dbu)
+        for box in boxes:
+            cell.shapes(layer).insert(box)
+        grouping = ", boxes"
+        if len(boxes) < len(cells):
+            grouping = f" as {len(boxes)} boxes, cells within {MARK_JOIN:g} um joined,"
+        legend.append((layer, f"{label} x{len(cells)}{grouping} at least {MARK_SIZE:g} um"))
+        mark_counts.append((label, len(cells), len(boxes)))
+    net_layer = picture.layer(6, 0)
+    if net_names:
+        cell.shapes(net_layer).insert(net_wires)
+        without = f", {len(unrouted)} of them without wires" if unrouted else ""
+        legend.append((net_layer, f"{arguments.nets_label} x{len(wanted)}{without}"))
+
     # Pin markers
     # Each square lies inside the die against its edge, so that the markers
     # on the notch face do not appear to reach into the notch.
@@ -247,6 +395,10 @@ def main():
     add_box_layer(view, 2, 0xC8C8C8, 0x707070, 5)
     for number in range(len(macros)):
         add_box_layer(view, 10 + number, MACRO_COLOURS[number % len(MACRO_COLOURS)], 0x000000, 0)
+    if net_names:
+        add_box_layer(view, 6, NET_COLOUR, NET_COLOUR, 0, 2)
+    for number in range(len(marks)):
+        add_box_layer(view, 30 + number, MARK_COLOURS[number % len(MARK_COLOURS)], 0x000000, 0)
     add_box_layer(view, 3, PIN_COLOUR, PIN_COLOUR, 0)
     add_box_layer(view, 1, 0x000000, 0x000000, 1, 2)
     # Texts on a layer with a line width draw a dot at their origin
@@ -272,6 +424,12 @@ def main():
     print("macros: " + ", ".join(f"{master} {len(boxes)}" for master, boxes in sorted(macros.items())))
     print(f"signal pins {pin_count} ({counts}), {skipped} pin shapes on other layers skipped")
     print(f"signal wires {wires} on {arguments.signal_layers}")
+    for label, count, boxes in mark_counts:
+        print(f"marked {label}: {count} instances in {boxes} boxes")
+    if net_names:
+        print(f"{arguments.nets_label}: {len(wanted)} nets, {sum(wires_by_net.values())} wires")
+        if unrouted:
+            print(f"nets without wires: {' '.join(unrouted)}")
     if "off the die edge" in pins:
         print(f"WARNING: {len(pins['off the die edge'])} signal pins lie off the die edge")
     print(f"wrote {arguments.out} ({width} x {height} px) in {time.time() - started:.1f} s")

@@ -3,10 +3,11 @@
 # -----------------------------------------------------------------------------
 
 # Sourced by the placement stage of a grade that sets spare_pitch. Each
-# island is one row of the cells in spare_mix, centred on a point of a
-# square grid over the core's L. An island that would overlap a macro's halo
-# moves to the nearest place within a pitch where it is clear, and points
-# whose island would leave the L are dropped.
+# island holds the cells in spare_mix, centred on a point of a square grid
+# over the core's L, in one row or, where one row does not fit beside a
+# macro, folded into two. An island that would overlap a macro's halo takes
+# the nearest place within a pitch where it is clear, and points whose island
+# would leave the L are dropped.
 
 proc spare_macro_boxes {} {
   global macro_halo
@@ -20,54 +21,78 @@ proc spare_macro_boxes {} {
   return $boxes
 }
 
-# The island's row, from its centre, inside the core's L
-proc spare_island_fits {x y half_width} {
+# The island's rows, from the centre of its lower edge, inside the core's L
+proc spare_island_fits {x y half_width rows} {
   global core_margin row_height
   lassign [outline] width height corner_x corner_y
   set x0 [expr {$x - $half_width}]
   set x1 [expr {$x + $half_width}]
-  set y1 [expr {$y + $row_height}]
+  set y1 [expr {$y + $rows * $row_height}]
   if {$x0 < $core_margin || $y < $core_margin || $x1 > $width - $core_margin || $y1 > $height - $core_margin} {
     return 0
   }
   expr {!($x1 > $corner_x - $core_margin && $y1 > $corner_y - $core_margin)}
 }
 
-proc spare_island_clear {x y half_width boxes} {
+proc spare_island_clear {x y half_width rows boxes} {
   global row_height
+  set y1 [expr {$y + $rows * $row_height}]
   foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
-    if {$x + $half_width > $bx0 && $x - $half_width < $bx1 && $y + $row_height > $by0 && $y < $by1} {
+    if {$x + $half_width > $bx0 && $x - $half_width < $bx1 && $y1 > $by0 && $y < $by1} {
       return 0
     }
   }
   return 1
 }
 
-# Nearest centre, in steps of two sites and one row out to a pitch, at which
-# the island clears every halo and stays in the L
-proc spare_move_off_macros {x y half_width boxes} {
+# Nearest place, in steps of two sites and one row out to a pitch, at which
+# an island of one or two rows clears every halo and stays in the L. One row
+# is kept at equal distance. Returns x, y and the number of rows.
+proc spare_move_off_macros {x y shapes boxes} {
   global spare_pitch row_height
-  if {[spare_island_clear $x $y $half_width $boxes]} {
-    return [list $x $y]
-  }
   set step_x 0.108
-  set best {}
-  set best_distance inf
   set reach_x [expr {int($spare_pitch / $step_x)}]
   set reach_y [expr {int($spare_pitch / $row_height)}]
-  for {set i -$reach_x} {$i <= $reach_x} {incr i} {
-    for {set j -$reach_y} {$j <= $reach_y} {incr j} {
-      set distance [expr {abs($i) * $step_x + abs($j) * $row_height}]
-      if {$distance >= $best_distance} continue
-      set mx [expr {$x + $i * $step_x}]
-      set my [expr {$y + $j * $row_height}]
-      if {![spare_island_fits $mx $my $half_width] || ![spare_island_clear $mx $my $half_width $boxes]} continue
-      set best [list $mx $my]
-      set best_distance $distance
+  set best {}
+  set best_distance inf
+  foreach {rows half_width} $shapes {
+    for {set i -$reach_x} {$i <= $reach_x} {incr i} {
+      for {set j -$reach_y} {$j <= $reach_y} {incr j} {
+        set distance [expr {abs($i) * $step_x + abs($j) * $row_height}]
+        if {$distance >= $best_distance} continue
+        set mx [expr {$x + $i * $step_x}]
+        set my [expr {$y + $j * $row_height}]
+        if {![spare_island_fits $mx $my $half_width $rows]
+            || ![spare_island_clear $mx $my $half_width $rows $boxes]} continue
+        set best [list $mx $my $rows]
+        set best_distance $distance
+      }
     }
   }
   return $best
+}
+
+# The island's cells split into rows of about equal width
+proc spare_rows {kinds masters rows} {
+  set total 0
+  foreach kind $kinds {
+    set total [expr {$total + [[dict get $masters $kind] getWidth]}]
+  }
+  set groups {}
+  set group {}
+  set filled 0
+  foreach kind $kinds {
+    set width [[dict get $masters $kind] getWidth]
+    if {[llength $groups] < $rows - 1 && $filled + $width / 2.0 > $total / double($rows) * ([llength $groups] + 1)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $kind
+    set filled [expr {$filled + $width}]
+  }
+  lappend groups $group
+  return $groups
 }
 
 proc place_spare_islands {} {
@@ -76,9 +101,9 @@ proc place_spare_islands {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
 
-  # Masters and the island's width
+  # Masters, and the island as one row or folded into two
+  set kinds [concat tiehi tielo [lmap entry $spare_mix {lindex $entry 0}]]
   set masters {}
-  set width 0.0
   foreach entry [concat $spare_mix [list [list tiehi $spare_tie_high] [list tielo $spare_tie_low]]] {
     lassign $entry kind master_name
     set master [$db findMaster $master_name]
@@ -86,9 +111,19 @@ proc place_spare_islands {} {
       error "spare master $master_name is not in the libraries"
     }
     dict set masters $kind $master
-    set width [expr {$width + [to_microns [$master getWidth]]}]
   }
-  set half_width [expr {$width / 2}]
+  set shapes {}
+  foreach rows {1 2} {
+    set widest 0
+    foreach group [spare_rows $kinds $masters $rows] {
+      set width 0
+      foreach kind $group {
+        set width [expr {$width + [[dict get $masters $kind] getWidth]}]
+      }
+      set widest [expr {max($widest, $width)}]
+    }
+    lappend shapes $rows [expr {[to_microns $widest] / 2}]
+  }
 
   set clock_net [[$block findBTerm $spare_flop_clock] getNet]
   if {$clock_net eq "NULL"} {
@@ -99,10 +134,15 @@ proc place_spare_islands {} {
   lassign [outline] die_width die_height corner_x corner_y
   set boxes [spare_macro_boxes]
   set points {}
+  set one_row [lindex $shapes 1]
   for {set y [expr {$core_margin + $spare_pitch / 2}]} {$y < $die_height - $core_margin} {set y [expr {$y + $spare_pitch}]} {
     for {set x [expr {$core_margin + $spare_pitch / 2}]} {$x < $die_width - $core_margin} {set x [expr {$x + $spare_pitch}]} {
-      if {![spare_island_fits $x $y $half_width]} continue
-      set moved [spare_move_off_macros $x $y $half_width $boxes]
+      if {![spare_island_fits $x $y $one_row 1]} continue
+      if {[spare_island_clear $x $y $one_row 1 $boxes]} {
+        lappend points [list $x $y 1]
+        continue
+      }
+      set moved [spare_move_off_macros $x $y $shapes $boxes]
       if {![llength $moved]} {
         puts "spare grid point ([format %.2f $x], [format %.2f $y]) has no free place beside its macro"
         continue
@@ -111,26 +151,36 @@ proc place_spare_islands {} {
     }
   }
 
-  # One row of cells per island, left to right from its left end. Gate
-  # inputs go to the island's tie cells, outputs stay open, and the flop's
-  # clock joins the clock net so that the tree builder gives it a leaf.
+  # Rows of cells from the island's left edge. Gate inputs go to the
+  # island's tie cells, outputs stay open, and the flop's clock joins the
+  # clock net so that the tree builder gives it a leaf.
   set index 0
   set created 0
+  set folded 0
   foreach point $points {
-    lassign $point x y
+    lassign $point x y rows
     set prefix [format "%si%02d_" $spare_prefix $index]
-    set cursor [to_dbu [expr {$x - $half_width}]]
-    set row_y [to_dbu [expr {round(($y - $core_margin) / $row_height) * $row_height + $core_margin}]]
+    set half_width [dict get $shapes $rows]
+    set row_y [expr {round(($y - $core_margin) / $row_height) * $row_height + $core_margin}]
     set cells {}
-    foreach kind [concat tiehi tielo [lmap entry $spare_mix {lindex $entry 0}]] {
-      set master [dict get $masters $kind]
-      set inst [odb::dbInst_create $block $master "$prefix$kind"]
-      $inst setLocation $cursor $row_y
-      $inst setPlacementStatus PLACED
-      set cursor [expr {$cursor + [$master getWidth]}]
-      dict set cells $kind $inst
-      incr created
+    set row 0
+    foreach group [spare_rows $kinds $masters $rows] {
+      set cursor [to_dbu [expr {$x - $half_width}]]
+      foreach kind $group {
+        set master [dict get $masters $kind]
+        set inst [odb::dbInst_create $block $master "$prefix$kind"]
+        $inst setLocation $cursor [to_dbu [expr {$row_y + $row * $row_height}]]
+        $inst setPlacementStatus PLACED
+        set cursor [expr {$cursor + [$master getWidth]}]
+        dict set cells $kind $inst
+        incr created
+      }
+      incr row
     }
+    if {$rows > 1} {
+      incr folded
+    }
+
     set high [odb::dbNet_create $block "${prefix}high"]
     set low [odb::dbNet_create $block "${prefix}low"]
     [[dict get $cells tiehi] findITerm H] connect $high
@@ -166,5 +216,6 @@ proc place_spare_islands {} {
       set_dont_touch [get_nets [$net getName]]
     }
   }
-  puts [format "spare islands %d  cells %d  pitch %.1f um  island width %.2f um" $index $created $spare_pitch $width]
+  puts [format "spare islands %d (%d folded in two rows)  cells %d  pitch %.1f um  island width %.2f um" \
+    $index $folded $created $spare_pitch [expr {2 * $one_row}]]
 }

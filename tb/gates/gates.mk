@@ -18,7 +18,8 @@ GATE_RUN_branch    := +test=branch_cases +gate_recovery
 
 # Copy of the RTL with the R2 gate's enable held at 1
 GATE_MUTANT_DIR := $(GATE_DIR)/mutant
-GATE_MUTANT_RTL := $(patsubst rtl/%,$(GATE_MUTANT_DIR)/%,$(RTL_FILES))
+GATE_MUTANT_RTL := $(addprefix $(GATE_MUTANT_DIR)/,$(notdir $(RTL_FILES)))
+GATE_RENAME_RTL := $(filter %/rri_rename.sv,$(RTL_FILES))
 
 # $(call gate_sim,LOG,RTL_FILES,RUN)
 gate_sim = timeout $(GATE_TIMEOUT) $(GATE_SIM) --top rri_gate_tb $(2) $(BENCH_MODELS) $(BENCH_FILES) \
@@ -65,9 +66,9 @@ gate-mutant-copy:
 	@mkdir -p $(GATE_MUTANT_DIR)
 	@cp $(RTL_FILES) $(GATE_MUTANT_DIR)/
 	@sed -i "/u_r2_gate (/,/);/ s/\(\.en *\)(|r1_valid)/\1(1'b1)/" $(GATE_MUTANT_DIR)/rri_rename.sv
-	@test "$$(diff rtl/rri_rename.sv $(GATE_MUTANT_DIR)/rri_rename.sv | grep -c '^[<>]')" = 2 \
+	@test "$$(diff $(GATE_RENAME_RTL) $(GATE_MUTANT_DIR)/rri_rename.sv | grep -c '^[<>]')" = 2 \
 	  || { echo "FAIL the R2 gate mutant was not made in rri_rename.sv"; exit 1; }
-	@echo "mutant: rri_rename.sv line $$(diff rtl/rri_rename.sv $(GATE_MUTANT_DIR)/rri_rename.sv | sed -n '1s/c.*//p'), R2 gate enable held at 1"
+	@echo "mutant: rri_rename.sv line $$(diff $(GATE_RENAME_RTL) $(GATE_MUTANT_DIR)/rri_rename.sv | sed -n '1s/c.*//p'), R2 gate enable held at 1"
 
 $(addprefix gate-mutant-,$(GATE_RUNS)): gate-mutant-%: gate-mutant-copy
 	@rm -f $(GATE_DIR)/mutant_$*.log

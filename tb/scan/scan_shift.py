@@ -304,7 +304,11 @@ class Netlist:
 # Chain trace
 # -----------------------------------------------------------------------------
 
-def trace_chains(netlist, roles):
+def is_spare(name, prefix):
+    return bool(prefix) and name.startswith(prefix)
+
+
+def trace_chains(netlist, roles, spare_prefix=""):
     drivers = {}
     for cell, name, pins in netlist.instances:
         role = roles.get(cell)
@@ -341,6 +345,8 @@ def trace_chains(netlist, roles):
             if role["output"] not in pins or pins[role["output"]] != net:
                 raise CheckError(f"chain {index} leaves {name} on a pin other than {role['output']}")
             if role["role"] == "scan_flop":
+                if is_spare(name, spare_prefix):
+                    raise CheckError(f"chain {index} passes through the unused spare {name}")
                 if name in seen:
                     raise CheckError(f"{name} is on chains {seen[name]} and {index}")
                 seen[name] = index
@@ -355,10 +361,13 @@ def trace_chains(netlist, roles):
         lockups.reverse()
         chains.append({"index": index, "flops": flops, "lockups": lockups, "inverts": inverts})
 
-    scan_flops = [name for cell, name, _ in netlist.instances if roles[cell]["role"] == "scan_flop"]
+    # Unused spares stand on no chain and are not counted
+    scan_flops = [name for cell, name, _ in netlist.instances
+                  if roles[cell]["role"] == "scan_flop" and not is_spare(name, spare_prefix)]
     on_chains = {name for chain in chains for name, _ in chain["lockups"]}
     off_chains = [name for cell, name, _ in netlist.instances
-                  if roles[cell]["role"] in ("flop", "latch", "lockup") and name not in on_chains]
+                  if roles[cell]["role"] in ("flop", "latch", "lockup") and name not in on_chains
+                  and not is_spare(name, spare_prefix)]
     if off_chains:
         raise CheckError(f"{len(off_chains)} plain flops or latches are on no chain, such as {off_chains[0]}")
     total = sum(len(chain["flops"]) for chain in chains)
@@ -423,7 +432,7 @@ def write_chain_header(path, chains):
         handle.write(f"localparam bit [{len(chains) - 1}:0] CHAIN_INVERTED = {len(chains)}'b{inverted};\n")
 
 
-def write_chain_report(path, chains, scan_flop_count):
+def write_chain_report(path, chains, scan_flop_count, spare_note=""):
     with open(path, "w") as handle:
         handle.write(f"{'chain':>5} {'length':>6} {'inverted':>8} {'lockups':>7}  first flop / last flop\n")
         for chain in chains:
@@ -431,7 +440,8 @@ def write_chain_report(path, chains, scan_flop_count):
                          f"{len(chain['lockups']):>7}  {chain['flops'][0]} / {chain['flops'][-1]}\n")
             for name, clock in chain["lockups"]:
                 handle.write(f"{'':>30}lockup {name} on {clock}\n")
-        handle.write(f"total {sum(len(chain['flops']) for chain in chains)} of {scan_flop_count} scan flops\n")
+        handle.write(f"total {sum(len(chain['flops']) for chain in chains)} of {scan_flop_count} scan flops"
+                     f"{spare_note}\n")
 
 
 def main():
@@ -444,6 +454,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--spare-prefix", metavar="PREFIX", default="",
+                        help="name prefix of unused spare cells, which stand on no chain")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
@@ -475,8 +487,11 @@ def main():
         roles[cell] = role
 
     # Chains
-    chains, scan_flop_count = trace_chains(netlist, roles)
-    write_chain_report(os.path.join(arguments.out, "chains.txt"), chains, scan_flop_count)
+    chains, scan_flop_count = trace_chains(netlist, roles, arguments.spare_prefix)
+    spares = sum(1 for cell, name, _ in netlist.instances
+                 if roles[cell]["role"] in ("scan_flop", "flop") and is_spare(name, arguments.spare_prefix))
+    spare_note = f", {spares} spare flops {arguments.spare_prefix}* left out" if arguments.spare_prefix else ""
+    write_chain_report(os.path.join(arguments.out, "chains.txt"), chains, scan_flop_count, spare_note)
     with open(os.path.join(arguments.out, "chains.txt")) as handle:
         print(handle.read(), end="")
     write_chain_header(os.path.join(arguments.out, "scan_chains.svh"), chains)
