@@ -1283,3 +1283,103 @@ only moves slack around a loop, so it is judged by both halves of each loop.
 It cannot help ``dec_ready``, whose register is a port register held to the
 mean arrival. The flow must time as the sign-off does before it steers this
 work (``flow_timer signoff``).
+
+15 Spare cells and revision 2
+=============================
+
+15.1 Spare cells of the 1 GHz base
+----------------------------------
+
+The database of ``rri_1g`` is the one that goes forward, and a change after
+its masks can only be taken on metal. Its base therefore holds spare cells in
+islands of one fixed mix, listed below. Every spare is an RVT or LVT cell that
+the updated kit allows. An island is one row of 14 cells, 5.78 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Cells of an island
+     - Masters
+     - Inputs
+   * - 2 inverters, 2 NAND2, 2 NOR2
+     - INVx2, NAND2x1, NOR2x1 (LVT)
+     - Tied, NAND2 high and the others low
+   * - 1 AOI22, 1 OAI22, 1 XOR2
+     - AOI22x1, OAI22x1, XOR2x1 (LVT)
+     - Tied, AOI22 high and the others low
+   * - 2 buffers
+     - BUFx2, BUFx4 (LVT)
+     - Tied low
+   * - 1 scan flip-flop
+     - SDFHx1 (RVT)
+     - D, SI and SE tied low, CLK on a core_clk leaf
+   * - 2 tie cells
+     - TIEHIx1, TIELOx1 (RVT)
+     - None
+
+The islands are centred on a square grid of 21.6 um over the core's L, half a
+pitch in from its edges, so that a register is never more than about 15 um
+from one. An island that would overlap a macro's halo moves to the nearest
+clear place within a pitch, and one with no such place is left out. The
+islands are created after global placement, before repair, legalization and
+the clock tree. Outputs are left open. A tied clock pin would leave an
+unclocked register, so the flop's clock joins core_clk and the tree builder
+gives it a leaf. The placement stage keeps repair off the spare gates and
+their tie nets.
+
+Unused spares are named ``spare_iNN_KIND`` (island NN), and their tie nets
+``spare_iNN_high`` and ``spare_iNN_low``. The scan, scan-enable and
+clock-gating checks of the grade leave this prefix out. A spare that a change
+uses is renamed, so that the prefix always means unused.
+
+15.2 Revision 2
+---------------
+
+Revision 2 of the register port and rename sets ID to 0x5252_4902 and makes
+CTRL bit 2 ``bank_fixed``. The register-map rules are given in the interface
+specification (section 8.4). In the core domain ``bank_fixed`` is a register
+with a synchronous reset to 0 and the write enable of ``count_en``. While it
+is 1, the input of the ``bank_start`` register is held at 0. Bit 2 of the
+write data is registered with bits 0 and 1 on the request's gated reg_clk,
+so one register is added in each domain, and ``cfg_wdata[2]`` gets a port
+buffer. It crosses to the core domain as a qualified crossing, as bits 0 and
+1 do.
+
+The frozen RTL, testbench and scripts stay as they are. The RTL change is
+``eco/rev2_rtl.patch`` and the testbench and reference-model change is
+``eco/rev2_tb.patch``. Under ``GRADE=1g_meco`` make applies both to a copy in
+the build folder, synthesizes the copy and signs it off as ``rri_1g_meco``.
+
+15.3 The metal-only change
+--------------------------
+
+Revision 2 is taken on the tagged base by ``eco/meco.tcl``, which connects
+spare cells and changes wires and vias only. The logic that it adds stands in
+``eco/rev2_changes.tcl`` as gates on the base's nets. Each gate takes the
+nearest unused spare of its kind, and the two registers take island flops.
+The base's cones of the changed registers are kept, and each changed
+register's data pin moves to a spare gate's output, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Register
+     - Data in revision 2
+   * - ``read_data[0]``
+     - Old data and not (address is ID)
+   * - ``read_data[1]``
+     - Old data or (address is ID)
+   * - ``read_data[2]``
+     - Old data or (address is CTRL and ``bank_fixed``)
+   * - ``bank_start[1:0]``
+     - Old data and not ``bank_fixed``
+   * - ``bank_fixed``
+     - Core reset low and (write of CTRL ? ``request_wdata[2]`` : ``bank_fixed``)
+   * - ``request_wdata[2]``
+     - ``cfg_wdata[2]`` through a port buffer and a hold buffer
+
+The new registers join the scan chains between two flops of their own clock,
+each on a different chain of 950 flops. make runs the change only on a base
+whose database, DEF and GDS have the sums in ``eco/meco_base.sha256``.

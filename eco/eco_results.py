@@ -555,6 +555,44 @@ def check_unmoved(arguments):
 
 
 # -----------------------------------------------------------------------------
+# Metal-only change: base layers unchanged
+# -----------------------------------------------------------------------------
+
+# Every instance, macros, taps and filler included, keeps its master, place
+# and orientation. A metal-only change may rename the spares that it uses,
+# so instances are matched by master and place, and renames are counted.
+def check_base_layers(arguments):
+    name = "base layers"
+    try:
+        pre, post = read_designs(arguments.pre, arguments.post, "COMPONENTS")
+    except InputError as error:
+        return verdict(False, name, str(error))
+    if not pre.components:
+        return verdict(False, name, f"{arguments.pre} holds no instance")
+
+    # Master, x, y and orientation; the placement status is no mask
+    def key(entry):
+        return (entry[0],) + tuple(entry[2:])
+
+    before = collections.Counter(key(entry) for entry in pre.components.values())
+    after = collections.Counter(key(entry) for entry in post.components.values())
+    removed = before - after
+    added = after - before
+    renamed = sorted(name for name, entry in post.components.items()
+                     if name not in pre.components and key(entry) in before)
+    listed([f"removed or changed: {entry[0]} at {place_text(entry[1:])}" for entry in sorted(removed, key=str)],
+           LIST_LIMIT)
+    listed([f"added or changed: {entry[0]} at {place_text(entry[1:])}" for entry in sorted(added, key=str)],
+           LIST_LIMIT)
+    listed([f"renamed: {cell}" for cell in renamed], LIST_LIMIT)
+    passed = not removed and not added
+    return verdict(passed, name,
+                   f"{sum(before.values())} instances before, {sum(after.values())} after, "
+                   f"{sum(removed.values())} removed, moved or changed, {sum(added.values())} added; "
+                   f"{len(renamed)} renamed in place")
+
+
+# -----------------------------------------------------------------------------
 # Change record
 # -----------------------------------------------------------------------------
 
@@ -659,6 +697,11 @@ def main(argv=None):
     banned.add_argument("--gds", required=True)
     banned.add_argument("--top", default="rri")
     banned.set_defaults(run=check_banned)
+
+    layers = commands.add_parser("base-layers", help="every instance, filler included, where it was")
+    layers.add_argument("--pre", required=True, help="DEF of the base")
+    layers.add_argument("--post", required=True, help="DEF after the metal-only change")
+    layers.set_defaults(run=check_base_layers)
 
     for command, run, text in (("fixed", check_fixed, "every macro and pin where it was"),
                                ("unmoved", check_unmoved, "standard cells unmoved by the ECO"),

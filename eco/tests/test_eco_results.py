@@ -333,6 +333,70 @@ class Fixed(unittest.TestCase):
 
 
 # -----------------------------------------------------------------------------
+# Metal-only change: base layers
+# -----------------------------------------------------------------------------
+
+class BaseLayers(unittest.TestCase):
+    def check(self, pre_text, post_text):
+        pre = write("layers_pre.def", pre_text)
+        post = write("layers_post.def", post_text)
+        return run("base-layers", "--pre", pre, "--post", post)
+
+    def test_same_layout_passes(self):
+        code, output = self.check(grid_def(50, fill=5), grid_def(50, fill=5))
+        self.assertEqual(code, 0, output)
+        self.assertIn("56 instances before, 56 after, 0 removed, moved or changed, 0 added; 0 renamed",
+                      result_line(output))
+
+    def test_renamed_cell_in_place_passes(self):
+        post = edited(grid_def(50), "u_cell_7 INVx1", "eco_rev2_spare INVx1")
+        code, output = self.check(grid_def(50), post)
+        self.assertEqual(code, 0, output)
+        self.assertIn("1 renamed in place", result_line(output))
+        self.assertIn("  renamed: eco_rev2_spare", output)
+
+    def test_status_change_passes(self):
+        post = edited(grid_def(50), "u_cell_7 INVx1_ASAP7_75t_R + PLACED", "u_cell_7 INVx1_ASAP7_75t_R + FIXED")
+        code, output = self.check(grid_def(50), post)
+        self.assertEqual(code, 0, output)
+
+    def test_moved_cell_fails(self):
+        code, output = self.check(grid_def(50), grid_def(50, moved=[3]))
+        self.assertEqual(code, 1, output)
+        self.assertIn("1 removed, moved or changed, 1 added", result_line(output))
+
+    def test_resized_cell_fails(self):
+        post = edited(grid_def(50), "u_cell_7 INVx1_ASAP7_75t_R", "u_cell_7 INVx2_ASAP7_75t_R")
+        code, output = self.check(grid_def(50), post)
+        self.assertEqual(code, 1, output)
+        self.assertIn("  added or changed: INVx2_ASAP7_75t_R", output)
+
+    def test_removed_filler_fails(self):
+        code, output = self.check(grid_def(50, fill=5), grid_def(50, fill=4))
+        self.assertEqual(code, 1, output)
+        self.assertIn("1 removed, moved or changed, 0 added", result_line(output))
+
+    def test_added_cell_fails(self):
+        post = edited(grid_def(50), "COMPONENTS 51 ;", "COMPONENTS 52 ;")
+        post = edited(post, "END COMPONENTS", "    - eco_new BUFx2_ASAP7_75t_R + PLACED ( 1080 54000 ) N ;\nEND COMPONENTS")
+        code, output = self.check(grid_def(50), post)
+        self.assertEqual(code, 1, output)
+        self.assertIn("0 removed, moved or changed, 1 added", result_line(output))
+
+    def test_empty_base_fails(self):
+        empty = ("VERSION 5.8 ;\nDESIGN rri ;\nUNITS DISTANCE MICRONS 1000 ;\nCOMPONENTS 0 ;\nEND COMPONENTS\n"
+                 "END DESIGN\n")
+        code, output = self.check(empty, grid_def(5))
+        self.assertEqual(code, 1, output)
+        self.assertIn("holds no instance", result_line(output))
+
+    def test_truncated_def_fails(self):
+        text = grid_def(50)
+        code, output = self.check(grid_def(50), text[:len(text) // 2])
+        self.assertEqual(code, 1, output)
+
+
+# -----------------------------------------------------------------------------
 # Result 3: standard cells unmoved
 # -----------------------------------------------------------------------------
 

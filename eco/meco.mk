@@ -1,0 +1,68 @@
+# -----------------------------------------------------------------------------
+# meco.mk  Metal-only ECO of revision 2 on the 1 GHz base
+# -----------------------------------------------------------------------------
+
+# Included by the top Makefile after the layout fragment, under
+# GRADE=1g_meco (flow/grade_1g_meco.mk names LAYOUT_DIR, MECO_BASE_DIR and
+# the results).
+
+MECO_FLOW      := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+MECO_BASE_SUMS := $(MECO_FLOW)/meco_base.sha256
+MECO_INPUTS    := $(MECO_FLOW)/meco.tcl $(MECO_FLOW)/rev2_changes.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC_DEPS)
+MECO_RECORD    := runs/meco-changes.csv
+
+.PHONY: meco-base meco meco-record meco-results
+
+# -----------------------------------------------------------------------------
+# Base
+# -----------------------------------------------------------------------------
+
+# The grade's own flow builds the base, and the ECO runs only on a base whose
+# database, DEF and GDS have the tagged sums. The database is linked beside
+# the results, and the link changes only with the base's content.
+meco-base:
+	@$(SUBMAKE) GRADE=1g layout
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@sha256sum --quiet -c $(MECO_BASE_SUMS) || \
+	  { echo "the base in $(MECO_BASE_DIR) differs from the tagged base ($(MECO_BASE_SUMS)); the ECO does not run on it"; \
+	    exit 1; }
+	@cmp -s $(MECO_BASE_DIR)/final.odb $(LAYOUT_DIR)/base.odb || ln -f $(MECO_BASE_DIR)/final.odb $(LAYOUT_DIR)/base.odb
+	@echo "base: $(MECO_BASE_DIR) has the tagged sums"
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# As in the layout, the stage reruns when the content of what it reads
+# changes, the base and the updated kit included
+$(LAYOUT_DIR)/meco.inputs: meco-base $(MECO_INPUTS) layout-force
+	@{ sha256sum $(LAYOUT_DIR)/base.odb $(MECO_INPUTS) $(LAYOUT_EXTRA_INPUTS); \
+	   echo "router: $(PNR)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_DIR)/meco.odb $(LAYOUT_DIR)/meco.def $(LAYOUT_DIR)/meco.v $(LAYOUT_DIR)/meco_changes.csv &: $(LAYOUT_DIR)/meco.inputs
+	@echo "eco: meco ($(LAYOUT_DIR)/logs/meco.log)"
+	@LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	 LAYOUT_GRADE_TCL=$(LAYOUT_GRADE_TCL) \
+	 $(PNR) $(MECO_FLOW)/meco.tcl > $(LAYOUT_DIR)/logs/meco.log 2>&1 || \
+	 { tail -20 $(LAYOUT_DIR)/logs/meco.log; rm -f $(LAYOUT_DIR)/meco.odb $(LAYOUT_DIR)/meco.def; exit 1; }
+	@grep -h -E '^(register|gate|scan:|chain lengths|nets rerouted|router violations|antenna violations|meco +cells|worst slack|tns)' \
+	  $(LAYOUT_DIR)/logs/meco.log || true
+
+meco: $(FINAL_GDS)
+
+# -----------------------------------------------------------------------------
+# Change record and results
+# -----------------------------------------------------------------------------
+
+# The committed change record is the ECO's own, and the base layers of the
+# result are those of the base
+meco-record: $(LAYOUT_DIR)/meco_changes.csv
+	cp $< $(MECO_RECORD)
+
+meco-results: $(LAYOUT_DIR)/meco_changes.csv $(FINAL_DEF)
+	@status=0; \
+	cmp -s $(LAYOUT_DIR)/meco_changes.csv $(MECO_RECORD) || \
+	  { echo "FAIL $(MECO_RECORD) is not the change record of this ECO ($(LAYOUT_DIR)/meco_changes.csv)"; status=1; }; \
+	$(ECO_RESULTS_RUN) base-layers --pre $(MECO_BASE_DIR)/final.def --post $(FINAL_DEF) || status=1; \
+	exit $$status
