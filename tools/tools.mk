@@ -90,8 +90,10 @@ define equivalence
 	  grep -E 'Verdict|diagnosis|Found difference|PASS|pass' run.log || tail -20 run.log; exit $$status
 endef
 
+# The checker runs in the job's real folder, so a Liberty file given from
+# the project's root (a grade's updated kit) is named by its real path
 EQ_WALL_S ?= 3600
-EQ_LIBS    = $(SS_LIBS)
+EQ_LIBS    = $(foreach lib,$(SS_LIBS),$(if $(filter /%,$(lib)),$(lib),$(realpath $(lib))))
 
 $(BUILD)/equivalence/synth/pass: $(STAMPS)/equivalence-synth.hash
 	$(call equivalence,$(@D),$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
