@@ -233,10 +233,12 @@ $(SCAN_DIR)/pass: $(STAMPS)/scan.hash
 # -----------------------------------------------------------------------------
 
 # The hand-off views of every database with their tests: the 900 MHz
-# layout before and after the ECO, then the 1 GHz grade
+# layout before and after the ECO, then the 1 GHz grade and its metal-only
+# revision 2
 .PHONY: handoff
 handoff: views-tests
 	$(if $(GRADE),,$(SUBMAKE) GRADE=1g views-tests)
+	$(if $(GRADE),,$(SUBMAKE) GRADE=1g_meco views-tests)
 
 # -----------------------------------------------------------------------------
 # Sign-off

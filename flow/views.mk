@@ -4,7 +4,7 @@
 
 VIEWS_FLOW      := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 VIEWS_DIR       := $(BUILD)/views
-VIEWS_DATABASES := $(if $(GRADE),grade,pre post)
+VIEWS_DATABASES := $(if $(GRADE),$(or $(VIEWS_GRADE_DATABASE),grade),pre post)
 VIEWS_CORNERS   := SS TT FF
 VIEWS_MODES     := func shift
 VIEWS_TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -48,12 +48,31 @@ views_rules_grade   := $(GRADE_KIT_DIR)/rcx_patterns.rules
 views_kit_grade     := $(GRADE_KIT_DIR)/summary.txt
 views_spef_grade    := $(LAYOUT_DIR)/final.spef
 
+# The metal-only ECO on the 1 GHz base is timed like the grade on its own
+# stage, meco. It keeps the base's pins, outline and cells, so its abstract
+# is written from the base's DEF and must equal the grade's.
+views_source_meco   := $(LAYOUT_DIR)
+views_stage_meco    := meco
+views_common_meco   := $(VIEWS_FLOW)/common.tcl
+views_session_meco  := $(views_session_grade)
+views_rules_meco    := $(views_rules_grade)
+views_kit_meco      := $(views_kit_grade)
+views_spef_meco     := $(LAYOUT_DIR)/meco.spef
+views_abstract_meco  = $(MECO_BASE_DIR)/final.def
+views_base_lef_meco  = $(dir $(MECO_BASE_DIR))views/grade/rri.lef
+
+# Results of the stage that a database hands off, final unless
+# views_stage_DATABASE names another, and the DEF of its abstract
+views_result   = $(views_source_$(1))/$(or $(views_stage_$(1)),final)
+views_abstract = $(or $(views_abstract_$(1)),$(call views_result,$(1)).def)
+
 # Liberty of one corner, $(call views_liberty_DATABASE,CORNER). The updated
 # kit keeps the installed file names, uncompressed.
 views_liberty_pre   = $(call corner_libs,$(1)) $(MACRO_LIBS)
 views_liberty_post  = $(patsubst %.gz,%,$(addprefix $(ECO_KIT_DIR)/lib/,$(notdir $(call corner_libs,$(1))))) \
                       $(MACRO_LIBS)
 views_liberty_grade = $(call grade_corner_libs,$(1)) $(MACRO_LIBS)
+views_liberty_meco  = $(call views_liberty_grade,$(1))
 
 # Constraint file of each mode
 views_constraints_func  := $(SDC_FUNC)
@@ -98,19 +117,20 @@ $(VIEWS_MODEL_SDC): $(SDC_FILES)
 # -----------------------------------------------------------------------------
 
 define views_database
-$(VIEWS_DIR)/$(1)/rri.gds: $(views_source_$(1))/final.gds
+$(VIEWS_DIR)/$(1)/rri.gds: $(call views_result,$(1)).gds
 	@mkdir -p $$(@D)
 	@echo "views: $(1) gds"
 	@cp $$< $$@
 
-$(VIEWS_DIR)/$(1)/rri.lef: $(views_source_$(1))/final.def $(VIEWS_FLOW)/views_lef.py
+$(VIEWS_DIR)/$(1)/rri.lef: $(call views_abstract,$(1)) $(VIEWS_FLOW)/views_lef.py
 	@mkdir -p $$(@D)/logs
+	$(if $(views_abstract_$(1)),@echo "views: $(1) abstract from $$<")
 	@python3 $(VIEWS_FLOW)/views_lef.py --def $$< --tech-lef $(VIEWS_TECH_LEF) --macro rri \
 	  --top-layer $(VIEWS_TOP_LAYER) --out $$@ > $$(@D)/logs/lef.log 2>&1 || \
 	  { cat $$(@D)/logs/lef.log; rm -f $$@; exit 1; }
 	@sed 's/^/views: $(1) /' $$(@D)/logs/lef.log
 
-$(VIEWS_DIR)/$(1)/rri.v $(VIEWS_DIR)/$(1)/rri_physical.v &: $(views_source_$(1))/final.odb \
+$(VIEWS_DIR)/$(1)/rri.v $(VIEWS_DIR)/$(1)/rri_physical.v &: $(call views_result,$(1)).odb \
     $(VIEWS_FLOW)/views_netlist.tcl $(VIEWS_FLOW)/settings.tcl
 	@mkdir -p $$(@D)/logs
 	@echo "views: $(1) netlists ($$(@D)/logs/netlist.log)"
@@ -126,7 +146,7 @@ endef
 define views_parasitics
 ifeq ($(views_spef_$(1)),)
 $(addprefix $(VIEWS_DIR)/$(1)/,$(foreach corner,$(VIEWS_CORNERS),rri_$(corner).spef)) &: \
-    $(views_source_$(1))/final.odb $(VIEWS_FLOW)/views_spef.tcl $(views_kit_$(1))
+    $(call views_result,$(1)).odb $(VIEWS_FLOW)/views_spef.tcl $(views_kit_$(1))
 	@mkdir -p $$(@D)/logs
 	@echo "views: $(1) parasitics ($$(@D)/logs/spef.log)"
 	@VIEWS_DB=$$< VIEWS_DIR=$$(@D) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_RULES=$(views_rules_$(1)) \
@@ -143,12 +163,12 @@ endef
 
 # Timing model of one corner, on the database's extraction
 define views_corner
-$(VIEWS_DIR)/$(1)/rri_$(2).lib: $(VIEWS_DIR)/$(1)/rri_$(2).spef $(views_source_$(1))/final.odb \
+$(VIEWS_DIR)/$(1)/rri_$(2).lib: $(VIEWS_DIR)/$(1)/rri_$(2).spef $(call views_result,$(1)).odb \
     $(VIEWS_MODEL_SDC) $(VIEWS_FLOW)/views_timing.tcl $(views_common_$(1)) $(views_kit_$(1)) $(LAYOUT_GRADE_TCL)
 	@mkdir -p $$(@D)/logs
 	@echo "views: $(1) $(2) timing model ($$(@D)/logs/timing_$(2).log)"
 	@LAYOUT_DIR=$$(@D) LAYOUT_SDC=$(VIEWS_MODEL_SDC) LAYOUT_THREADS=$(VIEWS_THREADS) $(views_session_$(1)) \
-	 VIEWS_COMMON=$(views_common_$(1)) VIEWS_CORNER=$(2) VIEWS_DB=$(views_source_$(1))/final.odb \
+	 VIEWS_COMMON=$(views_common_$(1)) VIEWS_CORNER=$(2) VIEWS_DB=$(call views_result,$(1)).odb \
 	 VIEWS_LIBERTY="$$(call views_liberty_$(1),$(2))" VIEWS_SPEF=$$< VIEWS_OUTPUT=$$@ \
 	 $$(VIEWS_PNR) $(VIEWS_FLOW)/views_timing.tcl > $$(@D)/logs/timing_$(2).log 2>&1 || \
 	 { tail -20 $$(@D)/logs/timing_$(2).log; rm -f $$@; exit 1; }
@@ -157,7 +177,7 @@ endef
 
 # Constraints as the routed block reads them at the slow corner
 define views_mode
-$(VIEWS_DIR)/$(1)/rri_$(2).sdc: $(views_source_$(1))/final.odb $(VIEWS_DIR)/$(1)/rri_SS.spef $(SDC_FILES) \
+$(VIEWS_DIR)/$(1)/rri_$(2).sdc: $(call views_result,$(1)).odb $(VIEWS_DIR)/$(1)/rri_SS.spef $(SDC_FILES) \
     $(VIEWS_FLOW)/views_sdc.tcl $(views_kit_$(1))
 	@mkdir -p $$(@D)/logs
 	@echo "views: $(1) $(2) constraints ($$(@D)/logs/sdc_$(2).log)"
@@ -182,12 +202,20 @@ $(foreach database,$(VIEWS_DATABASES), \
 views: $(foreach database,$(VIEWS_DATABASES),$(call views_files,$(database)))
 	@ls -l $^ | awk '{ printf "views: %11d  %s\n", $$5, $$9 }'
 
+# Results of a database that the tests read: its folder, and where they are
+# not the final stage's own, its stage, the DEF of its abstract and the
+# abstract that it must equal
+views_test_results = VIEWS_SOURCE_$(1)=$(views_source_$(1))$(if $(views_stage_$(1)),\
+                       VIEWS_STAGE_$(1)=$(views_stage_$(1)))$(if $(views_abstract_$(1)),\
+                       VIEWS_ABSTRACT_$(1)=$(views_abstract_$(1)) VIEWS_TOP_LAYER=$(VIEWS_TOP_LAYER))$(if $(views_base_lef_$(1)),\
+                       VIEWS_BASE_LEF_$(1)=$(views_base_lef_$(1)))
+
 # The views held to each other and to the layout, each check also on a
 # broken copy made in VIEWS_WORK from the first database's views
 views-tests: private export VIEWS_DATABASES := $(VIEWS_DATABASES)
 views-tests: views
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(BUILD)/views_tests VIEWS_PNR="$(VIEWS_PNR)" VIEWS_THREADS=$(VIEWS_THREADS) \
 	  VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_MODES="$(VIEWS_MODES)" \
-	  $(foreach database,$(VIEWS_DATABASES),VIEWS_SOURCE_$(database)=$(views_source_$(database))) \
+	  $(foreach database,$(VIEWS_DATABASES),$(call views_test_results,$(database))) \
 	  $(foreach database,$(VIEWS_DATABASES),VIEWS_LIBERTY_$(database)="$(call views_liberty_$(database),SS)") \
 	  python3 $(VIEWS_FLOW)/tests/test_views.py -v
