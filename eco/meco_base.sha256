@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # meco_base.sha256  Sums of the tagged base of the 1 GHz grade
 # -----------------------------------------------------------------------------
-27849f8337f0783917f01d5b0f0430e9ca827758d7aeeeae77a29eaf2a634cdf  build/1g/layout/final.odb
-9b3b8354d7b13bf435cf52495f41a1399d445a6140ee884cd43ec94fe94c4e9a  build/1g/layout/final.def
-b08d4171184a0e018962074a08858ebe889c3fafce0da04691dbe6e3665705a4  build/1g/layout/final.gds
+2be1b84efb9797c6dae7c76bad1384c279e337b4501f0905710c5f9c3d515979  build/1g/layout/final.odb
+2fb5c09c1d3ae86418fa8fd573ae8940f24aa5498008900c2cc2087c58a8c9c1  build/1g/layout/final.def
+cd02224631153f70e35d42691a9bd3e6a3ca5bbdede1a2de330eecbea67c6104  build/1g/layout/final.gds

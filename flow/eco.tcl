@@ -34,6 +34,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin_eco
 repair_timing -setup -setup_margin $setup_margin_eco
+if {[info exists repair_port_buffers] && $repair_port_buffers} {
+  buffer_logic_ports $port_buffer $clock_ports
+}
 foreach inst $standing {
   $inst setPlacementStatus PLACED
 }

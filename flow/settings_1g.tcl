@@ -117,6 +117,15 @@ proc extract_for_timing {name} {
 }
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# A port whose repair buffer a later repair removes gets a kept buffer of its
+# own again (dec_valid[0] and dec_valid[1] met logic in the first layout with
+# spares)
+set repair_port_buffers 1
+
+# -----------------------------------------------------------------------------
 # Spare cells
 # -----------------------------------------------------------------------------
 
