@@ -311,6 +311,7 @@ ci:
 	@mkdir -p $(CI_DIR)
 	$(call ci_check,function,signoff run signoff/rri.toml --only lock$(comma)design$(comma)bench$(comma)mutants)
 	$(call ci_check,grade-design,{ $(SUBMAKE) GRADE=1g kit && signoff run signoff/rri_1g.toml --only design; })
+	$(call ci_check,revision-2-design,{ $(SUBMAKE) GRADE=1g_meco kit && signoff run signoff/rri_1g_meco.toml --only design; })
 	$(call ci_check,xcheck,$(SUBMAKE) xcheck)
 	$(call ci_check,gate,$(SUBMAKE) gate-check)
 	$(call ci_check,synthesis,$(SUBMAKE) synth)
