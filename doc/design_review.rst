@@ -388,3 +388,95 @@ test that answers it.
        ``rri``.
      - ``runs/rri-pre-eco.rst``, section 3 (the sums of route-192s rebuilt
        at commits ea10dd6 and 11905fa)
+
+6 Review of a power-recovery plan and of release 1.3
+=====================================================
+
+Two plans were read after release 1.2. A plan to cut the 1 GHz grade's cell
+power by 10% was withdrawn before it was filed, because the review showed
+that its goal had no measured basis. Its findings (21 to 25) are not taken up
+in release 1.3 and stand for a later power job. The plan of spare cells and a
+metal-only change (specification section 15) gave findings 26 to 30, each
+listed with its fix and the run or test that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 21
+     - The power goal averaged a mostly idle run, of which the busy window
+       is about 40%.
+     - Medium
+     - Not taken up in release 1.3. A power job measures the steady window
+       before it sets a bound.
+     - None
+   * - 22
+     - Leakage was overstated tenfold (BUFx24 figures quoted as BUFx2).
+     - Medium
+     - Not taken up in release 1.3. Threshold swaps serve leakage at SS
+       only.
+     - None
+   * - 23
+     - The cause of the 1,213 post-route hold buffers was misread.
+     - Medium
+     - Not taken up in release 1.3. The padding stays listed in the README.
+     - None
+   * - 24
+     - A locked power goal would pull against an unlocked setup floor.
+     - Low
+     - Not taken up in release 1.3.
+     - None
+   * - 25
+     - Nothing recorded supported a saving of 10%.
+     - Medium
+     - Not taken up in release 1.3. A power job records the breakdown first.
+     - None
+   * - 26
+     - Spare flops with tied clocks would be unclocked registers, and the own
+       scan checks would count them as flops on no chain.
+     - High
+     - The spare flop's clock joins core_clk before the tree, so the tree
+       builder gives it a leaf. Unused spares share the prefix ``spare_``,
+       which the own scan, scan-enable and clock-gating checks leave out under
+       the grade's setting.
+     - route-1gs and signoff-1gs (``runs/spare-base.rst``), ``make GRADE=1g
+       spare-check`` and ``spare-tests``
+   * - 27
+     - The ECO's start was not pinned to the masks.
+     - High
+     - The base is tagged with the SHA-256 sums of its database, DEF and GDS
+       (``eco/meco_base.sha256``), make refuses the ECO on another base, and
+       the [frozen] start is the base's final DEF with filler.
+     - signoff-1gs (sums rebuilt in a clean clone), meco-refusal
+       (``runs/meco-1.rst``)
+   * - 28
+     - The ECO's testbench change had no guard and no room for a run.
+     - High
+     - ``eco/rev2_tb.patch`` is its own file, written from the interface
+       specification (section 8.4) apart from the RTL patch. It changes only
+       the ID and CTRL bit 2 expectations and puts the ``bank_fixed`` cases
+       into existing runs.
+     - tb-r2 (``runs/meco-1.rst``, section 2: hunks, and the patched bench
+       on the frozen RTL)
+   * - 29
+     - Nothing held the sustained rate with the fixed bank start.
+     - Medium
+     - The workload run prints ``renames_fixed_per_cycle`` and
+       ``issues_fixed_per_cycle`` over a second steady window, which the
+       locked limits of ``rri_1g_meco`` hold at 4.0.
+     - meco-so-1 (goals)
+   * - 30
+     - The spare mix and stop rule covered setup only: ``cfg_wdata[2]`` needs
+       a port buffer, the new flops' input and scan paths are short hold
+       paths, and both new registers could fall into one chain.
+     - High
+     - Islands hold two buffers, and the write-data bit takes a port buffer
+       and a hold buffer. The reg_clk register joins a reg_clk stretch, and
+       the two registers go into two different chains of 950 flops. The stop
+       rule covers hold at FF and the scan rules.
+     - meco-1 (own scan shift and chain lengths), meco-so-1

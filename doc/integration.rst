@@ -363,3 +363,38 @@ The reorder buffer must do the following:
 * Free the old tag of every committed op with a destination, up to four a
   cycle. It never frees a tag of a flushed op, and never a tag that is already
   free.
+
+12 Revision 2 on the 1 GHz base
+===============================
+
+The database of ``rri_1g`` that goes forward is its base with spare-cell
+islands (specification section 15.1, ``runs/spare-base.rst``). Its
+database, DEF and GDS have the SHA-256 sums of ``eco/meco_base.sha256``.
+Revision 2 of the register port and rename is taken on that base by a change
+of wires and vias alone, as ``rri_1g_meco`` (``runs/meco-1.rst``). Its
+register-map change is listed below. The interface specification (section
+8.4) gives the rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Register
+     - Revision 1
+     - Revision 2
+   * - ID (0x00)
+     - 0x5252_4901
+     - 0x5252_4902
+   * - CTRL (0x01) bit 2
+     - Reads 0, writes ignored
+     - ``bank_fixed``, RW, reset 0: while it is 1, every group takes its
+       banks from bank 0
+
+Software tells the revisions apart by the ID. ``cfg_wdata[2]`` is now read,
+and 29 reserved ``cfg_wdata`` bits remain without an arc. Every cell, pin and
+the outline are the base's, so the LEF abstract, the pin placement and the
+power grid of revision 2 are those of the base, and ``make GRADE=1g_meco``
+writes the base's LEF beside the ECO's own GDS, netlists, SPEF, timing models
+and constraints in ``build/1g_meco/views/meco/``. The chip takes the
+revision 2 views where it takes revision 2, and no floorplan change follows.
+The islands keep 946 unused spares for a later change on metal.
