@@ -228,3 +228,19 @@ The tag ``v1.2`` marks commit 40215fa, which adds this record. The commits betwe
 records and the wording of the reason in ``signoff/pending``
 (``git diff --stat 7d99496 v1.2``), so the release runs stand for it. A
 checkout of main carries no tags.
+
+6 Beside a later lock
+=====================
+
+Release 1.3 adds ``rri_1g_meco.limits.toml`` to the lock. A clean checkout of
+40215fa (tag ``v1.2``), with the lock of 2026-12-25 beside it, fails the lock
+check on that file alone (``signoff lock``, run lock-v1.2):
+
+.. code-block:: text
+
+   fail files: 1 of 6 locked files are missing or changed: signoff/rri_1g_meco.limits.toml
+   pass pending: 0 pending rows are not on the locked list
+   LOCK FAIL
+
+Its databases still rebuild at the tag, and the runs of this record used the
+lock of five files listed in section 4.

@@ -44,3 +44,8 @@ signoff-1g,2026-12-24,signoff (updated kit),32,87137,42.2,0.0,11.5,-,0,12548.2,4
 rel-rri-1.2,2026-12-24,signoff --release (make signoff in one call),32,85201,40.6,0.0,8.5,-,0,12268.5,45.9
 rel-rri-eco-1.2,2026-12-24,signoff --release (updated kit; frozen logic listed),32,85502,16.7,0.0,7.0,-,0,12300.2,46.1
 rel-rri-1g-1.2,2026-12-24,signoff --release (updated kit),32,87137,42.2,0.0,11.5,-,0,12548.2,47.0
+route-1gs-a,2026-12-25,final (updated kit; spare islands of one row),32,88434,28.8,0.0,11.0,-,0,12715.2,47.6
+route-1gs-b,2026-12-25,final (updated kit; spare islands folded beside macros),32,87770,33.8,0.0,10.7,-,0,12570.8,47.1
+signoff-1gs-a,2026-12-25,signoff (updated kit; electrical failed; stopped after ir),32,87770,-,-,-,-,0,12570.8,47.1
+route-1gs,2026-12-25,final (updated kit; spares; port buffers kept),32,87806,33.4,0.0,10.7,-,0,12573.6,47.1
+meco-1,2026-12-25,metal-only ECO (revision 2),32,87806,33.4,0.0,9.2,-,0,12573.6,47.1

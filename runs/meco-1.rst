@@ -1,0 +1,283 @@
+..
+   ----------------------------------------------------------------------------
+   meco-1.rst  Revision 2 by a metal-only ECO on the 1 GHz base
+   ----------------------------------------------------------------------------
+
+================================================
+Revision 2 by a metal-only ECO on the 1 GHz base
+================================================
+
+1 Runs
+======
+
+Revision 2 (interface specification, section 8.4) is taken on the tagged
+base of the 1 GHz grade (``runs/spare-base.rst``) by ``eco/meco.tcl``, as the
+configuration ``rri_1g_meco``. Every layout session used eight threads. The
+runs of this record are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it ran
+   * - tb-r2
+     - The testbench patch on the patched and on the frozen RTL, with the
+       Makefile's bench build, in a scratch folder, and copies of it for
+       diagnosis (section 2).
+   * - meco-1
+     - ``make GRADE=1g_meco meco`` at commit 01e790d on the base of
+       route-1gs, then the own checks one by one (section 4). The same ECO
+       on the earlier base route-1gs-b took the same spares and made the
+       same change record; on route-1gs-a two gates took other islands.
+   * - meco-refusal
+     - The same with one comment line added to the base's final DEF, its
+       date kept (section 3.4).
+   * - meco-q1, meco-fn, meco-eq
+     - ``signoff run signoff/rri_1g_meco.toml --only ...`` on meco-1 in the
+       working checkout, each with its own ``--out``: design, structure,
+       crossings, frozen, constrained and slack (meco-q1, on the first ECO
+       of route-1gs-a); lock, bench, coverage, mutants and goals (meco-fn);
+       size, rtl, equiv and gatesim (meco-eq).
+
+2 Revision 2 as patches
+=======================
+
+``eco/rev2_rtl.patch`` changes ``rri_regport.sv``, ``rri_rename.sv`` and
+``rri.sv``: the ID, the third registered write-data bit, the ``bank_fixed``
+register with the write enable of ``count_en``, its read-back in CTRL, and
+the held ``bank_start``. ``eco/rev2_tb.patch`` was written from the interface
+specification by a different author. make applies both to a copy in
+``build/1g_meco/src`` (``eco/patch_copy.py``). The frozen RTL, testbench and
+scripts are unchanged, and the synthesis of the copy on the updated kit has
+71,780 cells (71,767 for the frozen RTL) and is proved equal to the patched
+RTL (``make GRADE=1g_meco equivalence``, verdict EQUIVALENT).
+
+The testbench patch has 33 hunks. It changes two expectations, the ID value
+and the CTRL read after a write of 0xFFFF_FFFC (now 0x4), and removes or
+loosens no check. What its hunks add is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - What it adds
+   * - Reference model
+     - ``bank_fixed``, cleared by a core reset, and ``bank_start`` held at 0
+       while it is 1. Coverage counts of recoveries with the bit set, of
+       groups held at bank 0 where the rotation would differ, and of skipped
+       banks and second-round picks with the held start.
+   * - CTRL writes
+     - The bench applies a CTRL write to the model in the core cycle of the
+       access, two core cycles after the cycle of the reg_clk edge that
+       registers the request, and checks that it is not acknowledged before.
+   * - ``workload``
+     - A second steady window with the bit set, printing
+       ``renames_fixed_per_cycle`` and ``issues_fixed_per_cycle``, then nine
+       writes flipping the bit during traffic, a drain and REPLAYS read at 0.
+   * - ``regport``
+     - 24 writes alternating 0x5 and 0x1 during random traffic, each read
+       back, and a write of 0x7 that reads back 0x5 and clears the counters.
+   * - ``reset_core``, ``reset_reg``
+     - The bit set before each domain's reset. CTRL reads 1 after a core
+       reset and keeps the bit across a reg reset.
+   * - ``rename_cases``, ``branch_cases``
+     - A bank-pressure round and four rounds of recoveries, nested ones
+       included, with the bit set.
+
+On the patched RTL all twelve runs pass (run tb-r2), and the workload run
+prints the figures below.
+
+.. code-block:: text
+
+   FIGURE renames_per_cycle 4.000
+   FIGURE issues_per_cycle 4.000
+   FIGURE cycles 2000
+   FIGURE renames_fixed_per_cycle 4.000
+   FIGURE issues_fixed_per_cycle 4.000
+
+On the frozen RTL the patched bench fails in every run, and only at the ID
+check, because each run reads ID in its first access:
+
+.. code-block:: text
+
+   register 00 reads 52524901, expected 52524902
+
+With the ID expectation set back in a diagnostic copy (not part of the
+patch), the six runs that write CTRL bit 2 fail first at its read-back
+(``register 01 reads 00000001, expected 00000005``) and then at tag checks,
+and the other six pass. The locked bench on the patched RTL fails every run at
+the ID alone.
+
+3 The metal-only ECO
+====================
+
+3.1 Logic and spares
+--------------------
+
+``eco/rev2_changes.tcl`` writes the logic that revision 2 adds as gates on the
+base's nets, and keeps the base's cones of the changed registers. Each gate
+takes the unused spare of its kind nearest the mean of its inputs' drivers,
+or nearest the register that it feeds where those lie far apart, and each new
+register the island flop nearest a base register of its function. The
+assignment of meco-1 is listed below, from ``build/1g_meco/layout/logs/
+meco.log``. Islands 04 and 05 lie beside the register port, 07 between it
+and the ``cfg_wdata`` pins, 12 north of it, and 20 beside ``bank_start``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 18 48
+
+   * - Gate or register
+     - Spare
+     - Distance
+     - Function
+   * - ``request_wdata[2]``
+     - i05 flop
+     - 9.2 um
+     - Write-data bit on the request's gated reg_clk
+   * - ``bank_fixed``
+     - i04 flop
+     - 12.3 um
+     - Core register, on its own core_clk leaf
+   * - ``wdata2_port``
+     - i07 buf0
+     - 16.6 um
+     - Port buffer of ``cfg_wdata[2]``
+   * - ``wdata2_hold``
+     - i05 buf0
+     - 8.0 um
+     - Hold buffer before the register
+   * - ``fixed_mux``
+     - i05 aoi22
+     - 7.9 um
+     - Write of CTRL ? bit 2 : ``bank_fixed``
+   * - ``fixed_keep``, ``fixed_next``
+     - i05 nand0, inv1
+     - 10.8, 0.3 um
+     - And the core reset (low active)
+   * - ``addr_high``, ``addr_low``, ``addr_id``
+     - i04 nand1, i05 nand1, i04 nor1
+     - 9.2, 9.9, 9.9 um
+     - Address is ID
+   * - ``read0_old_n``, ``read0_next``
+     - i04 inv0, nor0
+     - 6.9, 0.3 um
+     - ``read_data[0]``: old and not ID
+   * - ``read1_set_n``, ``read1_next``
+     - i05 nor0, inv0
+     - 20.1, 1.2 um
+     - ``read_data[1]``: old or ID
+   * - ``read2_old_n``, ``read2_next``
+     - i12 inv0, i04 oai22
+     - 8.1, 9.3 um
+     - ``read_data[2]``: old or (CTRL and ``bank_fixed``)
+   * - ``start0_keep`` to ``start1_next``
+     - i20 nand1, inv1, nand0, inv0
+     - 10.9 to 12.2 um
+     - ``bank_start[1:0]``: old and not ``bank_fixed``
+
+Island 04 and 05 gave up all their NOR2 gates and inverters but one, so
+``read1_set_n`` took island 05's last NOR2 at 20.1 um, and ``read2_old_n``
+went to island 12. No gate lacked a spare of its kind.
+
+3.2 Scan
+--------
+
+Each new register goes between two flops of its clock on a chain of 950
+flops, a different chain for each, where the detour is least:
+
+.. code-block:: text
+
+   scan: u_regport.request_wdata[2]$_DFF_P_ into chain 8 between
+         u_regport.cfg_rdata\[31\]$_DFF_P_ and u_regport.cfg_rdata\[30\]$_DFF_P_
+   scan: u_regport.bank_fixed$_SDFFE_PP0P_ into chain 7 between
+         u_regport.g_counter\[3\].value\[1\]$_SDFF_PP0_ and
+         u_regport.g_counter\[3\].value\[0\]$_SDFF_PP0_
+
+The reg_clk register stands in chain 8's reg_clk stretch, so no lockup latch
+is added, and the chains are six of 950 and six of 951 flops.
+
+3.3 Wires
+---------
+
+The ECO routed only the 48 nets whose pins changed (incremental global
+routing, then detailed routing), and changed no cell, place or filler:
+
+.. code-block:: text
+
+   nets rerouted: 48
+   router violations: 0
+   antenna violations: 0
+   meco           cells  87806  cell area   12573.6 um2  free L   26701.7 um2  utilization  47.1 %
+   worst slack max 33.4
+   worst slack min 9.2
+
+The change record ``runs/meco-changes.csv`` holds 20 spares used, 20 nets
+created (18 gate outputs and two QN nets), 5 data nets rewired, 37 tie
+inputs removed, 2 scan insertions and 48 nets rerouted. The picture
+``doc/layout_routed_1g_meco.png`` shows the rerouted nets and the used
+spares. The flow's timing of the changed endpoints, setup at SS and hold at
+FF in the functional mode, is listed below (ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Endpoint
+     - Setup
+     - Hold
+   * - ``read_data[0]``, ``[1]``, ``[2]``
+     - +172.8, +179.9, +97.1
+     - +123.1, +90.6, +73.2
+   * - ``bank_start[0]``, ``[1]``
+     - +288.4, +246.1
+     - +92.1, +101.5
+   * - ``bank_fixed`` data, scan input
+     - +495.8, +805.6
+     - +82.4, +17.2
+   * - ``request_wdata[2]`` data, scan input
+     - +5,850.2, +9,844.5 (reg_clk)
+     - +11.5, +15.2
+   * - Scan inputs after the new registers
+     - +9,805.3, +638.9
+     - +29.8, +66.8
+
+With the port buffer alone, the write-data bit met hold at FF by 1.0 ps, so a
+second spare buffer pads it, as a hold buffer pads bits 0 and 1 in the base.
+
+3.4 The base's sums
+-------------------
+
+make runs the ECO only on a base whose database, DEF and GDS have the sums in
+``eco/meco_base.sha256``. Run meco-refusal changed the base's DEF by one
+comment line:
+
+.. code-block:: text
+
+   build/1g/layout/final.def: FAILED
+   sha256sum: WARNING: 1 computed checksum did NOT match
+   the base in build/1g/layout differs from the tagged base (eco/meco_base.sha256); the ECO does not run on it
+   make: *** [eco/meco.mk:26: meco-base] Error 1
+
+4 Own checks
+============
+
+The own checks of meco-1, run one by one with ``make GRADE=1g_meco``, all
+passed:
+
+.. code-block:: text
+
+   PASS  spare count        946 spares in 69 islands (20 used)
+   PASS  register distance  16.89 um, limit 20 um
+   PASS  spare ties         1687 inputs on their island's tie nets, 67 flop clocks on the core_clk tree
+   PASS  utilization        47.1 % ... band 44 to 48 %
+   PASS  scan chains        12 chains of 950 to 951 flops, 4 lockup latches, 67 spare flops spare_* left out
+   PASS  scan enable        scan_en drives 1 pins, its tree reaches 11406 of 11406 scan flops
+   PASS bump map
+   PASS  base layers        584561 instances before, 584561 after, 0 removed, moved or changed, 0 added; 20 renamed in place
+   PASS: all 1561 port registers lie within the limit of their clock's mean at the slow corner
+   PASS: all 1561 port registers lie within the limit of their clock's mean at the fast corner
+   SCAN PASS
+   12 chains pass in four states
