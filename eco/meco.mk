@@ -34,8 +34,8 @@ meco-base:
 # -----------------------------------------------------------------------------
 
 # As in the layout, the stage reruns when the content of what it reads
-# changes, the base and the updated kit included
-$(LAYOUT_DIR)/meco.inputs: meco-base $(MECO_INPUTS) layout-force
+# changes, the base and the updated kit included, so the kit comes first
+$(LAYOUT_DIR)/meco.inputs: meco-base $(GRADE_KIT_DIR)/summary.txt $(MECO_INPUTS) layout-force
 	@{ sha256sum $(LAYOUT_DIR)/base.odb $(MECO_INPUTS) $(LAYOUT_EXTRA_INPUTS); \
 	   echo "router: $(PNR)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
