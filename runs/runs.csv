@@ -49,3 +49,4 @@ route-1gs-b,2026-12-25,final (updated kit; spare islands folded beside macros),3
 signoff-1gs-a,2026-12-25,signoff (updated kit; electrical failed; stopped after ir),32,87770,-,-,-,-,0,12570.8,47.1
 route-1gs,2026-12-25,final (updated kit; spares; port buffers kept),32,87806,33.4,0.0,10.7,-,0,12573.6,47.1
 meco-1,2026-12-25,metal-only ECO (revision 2),32,87806,33.4,0.0,9.2,-,0,12573.6,47.1
+signoff-1gs,2026-12-25,signoff (updated kit; spare base),32,87806,33.6,0.0,10.5,-,0,12573.6,47.1

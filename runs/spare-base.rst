@@ -155,3 +155,62 @@ the base's sums in ``eco/meco_base.sha256``:
    2be1b84efb9797c6dae7c76bad1384c279e337b4501f0905710c5f9c3d515979  build/1g/layout/final.odb
    2fb5c09c1d3ae86418fa8fd573ae8940f24aa5498008900c2cc2087c58a8c9c1  build/1g/layout/final.def
    cd02224631153f70e35d42691a9bd3e6a3ca5bbdede1a2de330eecbea67c6104  build/1g/layout/final.gds
+
+5 Recorded sign-off
+===================
+
+Run signoff-1gs built the kit, the synthesis, route-1gs and the 900 MHz
+layout from nothing in a clean clone at commit 01e790d, and the base's
+database, DEF and GDS came out with the sums above (``sha256sum -c
+eco/meco_base.sha256`` passed). The own checks and the sign-off passed:
+
+.. code-block:: text
+
+   PASS scan
+   PASS xcheck
+   PASS routed
+   PASS bump-map
+   PASS port-skew
+   PASS views
+   PASS gate
+   PASS spare-check
+   PASS  frozen       4 of 4 items passed, 453 s
+   PASS  electrical   13 of 13 items passed, 962 s
+   PASS  slack        36 of 36 items passed, 978 s
+   PASS  ir           2 of 2 items passed, 1614 s
+   PASS  clocks       16 of 16 items passed, 2489 s
+   SIGNOFF PASS rri_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are those of ``rri_1g`` in ``runs/signoff.csv``, beside signoff-1g
+of route-1g:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - signoff-1gs
+     - signoff-1g
+   * - Setup at SS, 1000 ps
+     - +33.6 ps
+     - +42.2 ps
+   * - Hold (FF)
+     - +10.5 ps
+     - +11.5 ps
+   * - Clock skew, port-register skew
+     - 44.3 ps, 20.8 ps
+     - 31.4 ps, 11.4 ps
+   * - Own port-register check, SS and FF (largest distance from the mean)
+     - 20.8 ps, 17.2 ps (issue ports)
+     - 11.5 ps, 8.2 ps
+   * - Power, IR drop
+     - 80.5 mW, 1.27 % (8.9 mV)
+     - 81.4 mW, 1.27 % (8.9 mV)
+   * - Cells placed, cell area
+     - 87,806, 12,573.6 um2
+     - 87,137, 12,548.2 um2
+
+The base is tagged ``rri-1g-base-1.3`` at commit 01e790d. The issue ports'
+registers spread further about their mean in this tree than in route-1g's
+(29.4 ps at SS across the 804 registers), and stay within the 30 ps bound of
+the mean.
