@@ -609,10 +609,9 @@ older branch that is still live, and it is handled in the same way.
 8.1 Ports
 ---------
 
-The register port is listed below. Every input is registered in reg_clk first,
-``cfg_wdata`` only in the two low bits that CTRL takes (three in revision 2,
-section 8.4), and the outputs are
-reg_clk registers.
+The register port is listed below. Every input is registered in reg_clk
+first, ``cfg_wdata`` only in the two low bits that CTRL takes (three in
+revision 2, section 8.4), and the outputs are reg_clk registers.
 
 .. list-table::
    :header-rows: 1

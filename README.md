@@ -9,7 +9,10 @@ in an issue queue with dependency and age matrices, reads operands from eight
 ports. It is one flat level, `rri`, on ASAP7 at 900 MHz in an L-shaped outline
 whose north-east notch belongs to the execution cluster's multiplier. A
 1 GHz grade, `rri_1g`, is the same RTL laid out again on the updated kit, in
-the same outline and with the same pins.
+the same outline and with the same pins. Its base holds spare-cell islands,
+and revision 2 of the register port and rename (ID 0x5252_4902, CTRL bit 2
+`bank_fixed`) is taken on that base by a change of wires and vias alone, as
+`rri_1g_meco`.
 
 ![Routed layout of rri after the kit-update ECO, run eco-2](doc/layout_routed.png)
 
@@ -19,8 +22,10 @@ macros at the south-west, the four register-file bank pairs south and west of
 the notch's inside corner, the pins on every edge and on the notch's south
 face (markers enlarged), and the free notch at the north-east.
 `doc/layout.png` shows the pre-ECO layout's placement density and clock trees,
-and `doc/layout_routed_1g.png` and `doc/layout_1g.png` the same views of the
-1 GHz grade (run route-1g).
+and `doc/layout_1g.png` the same view of the 1 GHz grade (run route-1g).
+`doc/layout_routed_1g.png` is the grade's base with its 69 spare islands
+(run route-1gs), and `doc/layout_routed_1g_meco.png` the nets and spares that
+revision 2 changed (run meco-1).
 
 ## Targets and measured results
 
@@ -86,6 +91,13 @@ sign-off's, cause by cause, in `runs/timing-agree.rst`.
 
 ## Release
 
+Release 1.3 (spare cells in the 1 GHz grade's base and revision 2 on metal)
+is not recorded. Its base and `rri_1g_meco` are recorded (runs signoff-1gs
+and meco-so-1, below), but the one call of `make signoff
+SIGNOFF_FLAGS=--release` over `rri`, `rri_eco`, `rri_1g` and `rri_1g_meco`
+from a clean checkout (about four and a half hours) has not been run, and no
+`v1.3` tag exists.
+
 Release 1.2 adds the 1 GHz grade, and is recorded in `runs/release-1.2.rst`
 and tagged `v1.2` at commit 40215fa, which adds that record. Run rel-1.2 was one call of `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone at commit 7d99496, with an empty
@@ -109,6 +121,10 @@ on its one listed miss, the frozen check's logic item (below), and its other
 29 checks passed. The figures of both release runs equal those in the table
 above. `make signoff` was not run in one call from a clean checkout for this
 release; its two halves were run in clean clones (signoff-192s, eco-so-2).
+
+Release 1.2 stays buildable at `v1.2` (commit 40215fa). Beside the current
+lock, which adds `rri_1g_meco.limits.toml`, its checkout fails the lock check
+on that file alone (`runs/release-1.2.rst`, section 6).
 
 Release 1.1 stays buildable at commit ef9a589: `make layout` and `make eco`
 there rebuild the databases with the sums of `runs/rri-pre-eco.rst`, and the
@@ -153,7 +169,15 @@ post-ECO layout. `rri_eco` is therefore not signed off by the command.
 SIGNOFF_FLAGS=--record` in a clean clone at commit 11905fa with the locked
 limits beside it, passed the seven own checks and ended in SIGNOFF PASS in
 both modes and every corner (29 checks passed), at 1000 ps on the updated
-kit, with the frozen ports, pins, pin order and outline of `rri`. Its first
+kit, with the frozen ports, pins, pin order and outline of `rri`. Its base with spare cells (run route-1gs, `runs/spare-base.rst`) is
+signed off too: run signoff-1gs, the same call in a clean clone at commit
+01e790d, rebuilt the base with the sums of `eco/meco_base.sha256`, passed the
+eight own checks, the spare check among them, and ended in SIGNOFF PASS (29
+checks passed). The base holds 966 spares in 69 islands, 1.10% of its
+instances, with every register within 16.9 um of an island, and is tagged
+`rri-1g-base-1.3` at commit 01e790d. Its first signed-off layout failed the
+electrical check on two ports whose buffers a repair had removed, which the
+flow now restores. Its first
 layout, route-1g-a, failed only the crossing check (a scan lockup latch read
 a synchronizer's first stage), which the scan stitching now prevents
 (`runs/route-1g.rst`, section 3). One attempt at the timing met 1000 ps, so
@@ -161,12 +185,35 @@ no macro moved, no useful skew was built and no RTL change is named.
 
 Items open, weaknesses and what was not done, stated plainly:
 
+- Release 1.3 is not recorded: the one-call release run over the four
+  configurations was not run, and `v1.3` does not exist.
+- `rri_1g_meco:equiv:registers` stands in `signoff/pending` with a reason
+  that starts with 'tool:'. The equivalence check leaves 11 of 11,436
+  registers undecided, the free list's population counts
+  (`u_freelist.pop_q`), because the ECO's netlist carries the base's
+  synthesis of those adder trees and the patched synthesis mapped them
+  otherwise, although the free list's RTL is unchanged. Patience 9 left the
+  same 11, and the project's own equivalence tool ended inconclusive at its
+  3,600 s budget, so no formal proof of the ECO's netlist against the
+  patched synthesis stands. The sign-off's rtl check proves the ECO's
+  netlist against the patched RTL except 34 points, the same counts, which
+  rest on 20,000 random cycles, gatesim passes, and the patched synthesis is
+  proved equal to the patched RTL.
+- The testbench patch times a CTRL write for an access two core cycles after
+  the cycle of the registering reg_clk edge, the RTL's own crossing; the
+  interface allows two to three, so a correct design one stage slower would
+  fail the write-during-traffic cases. Six of the twelve runs never set
+  `bank_fixed`, and a CTRL write held open across a reset is refused by the
+  bench rather than modelled.
+- Findings 21 to 25 of the review (a power-recovery plan that was not filed)
+  are not taken up in release 1.3 (`doc/design_review.rst`, section 6).
 - The 1 GHz grade's tree still clocks the issue queue's wakeup half and the
   free list's pick 45 to 53 ps later at launch than at capture. Useful skew
   was not built, since the grade met 1000 ps without it; it is the first
   lever for a faster bin (`runs/route-1g.rst`, section 5).
 - The grade's repair after detailed routing padded 1,213 endpoints that met
-  hold narrowly (the router does so under any hold margin of zero or more).
+  hold narrowly in route-1g, and inserted 1,218 hold buffers in the base
+  route-1gs (the router does so under any hold margin of zero or more).
   It was kept, because the stage scripts read the port budgets before the
   extracted wires and with both corners loaded, which reads the decode
   port's hold up to 7 ps better than the sign-off (`runs/timing-agree.rst`).
@@ -213,8 +260,9 @@ Items open, weaknesses and what was not done, stated plainly:
 ## Building and testing
 
 `make` builds and tests the hand-off views of the 900 MHz databases into
-`build/views/pre/` and `build/views/post/`, and of the 1 GHz grade into
-`build/1g/views/grade/`: GDS, a LEF abstract of the L with the notch free, a
+`build/views/pre/` and `build/views/post/`, of the 1 GHz grade into
+`build/1g/views/grade/`, and of its revision 2 into
+`build/1g_meco/views/meco/` (with the base's LEF): GDS, a LEF abstract of the L with the notch free, a
 Liberty timing model for SS, TT and FF (each written with that corner alone),
 the netlist with and without physical cells, SPEF for each corner and SDC
 for each mode. `doc/integration.rst` says how to use them.
@@ -224,7 +272,13 @@ its own copy of the updated kit, design file (`design_1g.json`),
 constraints (`constraints/rri_1g/`), layout settings (`flow/settings_1g.tcl`)
 and sign-off configuration (`signoff/rri_1g.toml`). Everything the two grades
 share keeps the 900 MHz behaviour by default, so `make layout` still rebuilds
-the recorded databases of release 1.1.
+the recorded databases of release 1.1. `GRADE=1g_meco` builds revision 2 in
+`build/1g_meco/`: make applies `eco/rev2_rtl.patch` and `eco/rev2_tb.patch`
+to a copy of the frozen RTL and testbench, synthesizes the copy, and runs the
+metal-only ECO (`eco/meco.tcl`, with the logic in `eco/rev2_changes.tcl`) on
+the grade's base, but only when the base has the sums of
+`eco/meco_base.sha256`; its sign-off configuration is
+`signoff/rri_1g_meco.toml`.
 
 The test command is `make ci`, which `.ci/run` calls after installing what a
 fresh machine lacks. It runs the sign-off command's function checks (lock,
@@ -234,9 +288,10 @@ configuration, the four-state X check, the clock-gate rule check
 final netlist against the RTL, the sign-off command's early run, the placed
 and routed floorplan checks (`flow/check_floorplan.py`), the bump map
 (`flow/bump_map.py`), the port register skew (`flow/port_skew.tcl`), the scan
-shift simulation (`tb/scan/`), the tests that break each own layout check
-and the timing comparison (`flow/tests/`), and the tests of the kit update, the ECO's netlist swap and
-the ECO result checks (`eco/tests/`).
+shift simulation (`tb/scan/`), the tests that break each own layout check,
+the spare check and the timing comparison (`flow/tests/`), the tests of the
+kit update, the ECO's netlist swap and the ECO result checks (`eco/tests/`),
+and the design check of `rri_1g_meco` on the patched copy.
 
 Other targets:
 
@@ -253,16 +308,20 @@ Other targets:
 | `make equivalence` | synthesized netlist against the RTL |
 | `make early` | sign-off early run on the placed DEF |
 | `make model` | the two Murphi models (`model/`), outside CI |
-| `make signoff` | the own checks and the whole sign-off of `rri`, then the ECO, its checks and the whole sign-off of `rri_eco`, then those of `rri_1g`, outside CI (about three and a half hours); `GRADE=1g` signs off the grade alone; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the own checks and the whole sign-off of `rri`, then the ECO, its checks and the whole sign-off of `rri_eco`, then those of `rri_1g` and `rri_1g_meco`, outside CI (about four and a half hours); `GRADE=1g` or `GRADE=1g_meco` signs off one configuration alone; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make GRADE=1g_meco meco`, `meco-record`, `meco-results` | the metal-only ECO of revision 2, its change record `runs/meco-changes.csv`, and the own result that the record is this ECO's and every base instance stands where it stood |
+| `make GRADE=1g spare-check`, `make spare-tests` | the spare islands (count by cell, distance from every register, tied inputs and open outputs), and the tests that break them |
 | `make timing-agree` | the flow's timing of a routed database against a sign-off run, endpoint by endpoint (`runs/timing-agree.rst`) |
 | `make worst-paths` | the worst setup paths of a stage by kind and unit, with their clock arrivals |
 | `make scan`, `make xcheck`, `make gate-check`, `make port-skew`, `make routed-check`, `make bump-check` | the own sign-off checks one by one |
+| `make equivalence` under `GRADE=1g_meco` | the synthesis of the patched copy against the patched RTL |
 | `make layout-picture`, `make layout-picture-routed` | the two layout pictures in `doc/` |
 
 The project needs these installed tools:
 
 - `signoff`, the machine's sign-off command, which judges the design from
-  `signoff/rri.toml`, `signoff/rri_eco.toml` and `signoff/rri_1g.toml` and
+  `signoff/rri.toml`, `signoff/rri_eco.toml`, `signoff/rri_1g.toml` and
+  `signoff/rri_1g_meco.toml` and
   the specification's limits in the matching `*.limits.toml` files;
 - the team's synthesis, layout, simulation and equivalence tools, whose
   versions and steps are in `tools/README.rst`;
@@ -289,7 +348,7 @@ layout repeats exactly at the pinned thread count of `tools/tools.mk`.
 | `model/` | Murphi models of register ownership and of the issue pipeline |
 | `constraints/` | SDC by mode (`func`, `shift`), the 1 GHz grade's in `rri_1g/` |
 | `flow/` | layout stages, floorplan check, pictures and hand-off views |
-| `eco/` | kit update, ECO stages and the ECO result checks |
+| `eco/` | kit update, ECO stages and the ECO result checks; revision 2's patches, change list and metal-only ECO |
 | `tools/` | tool layer: command lines, synthesis script, versions |
 | `signoff/` | sign-off configuration, limits and open items |
 | `doc/` | specification, interface, floorplan, clocking, integration notes, review table |
