@@ -235,6 +235,12 @@ Timing and congestion are expected to be hardest in three places. They are the
 wakeup broadcast down the queue's matrix columns, the 512-bit read crossbar at
 the inside corner, and the twelve-port map read.
 
+The base of the 1 GHz grade adds 69 spare-cell islands on a 21.6 um grid
+over the L (specification section 15.1), 107.6 um² of cells or 0.4 point of
+the L's utilization. Eleven islands beside the checkpoint macros are folded
+into two rows, so that they fit the 4.0 um channels between the macros'
+halos and reach the registers there.
+
 5 Pins
 ======
 
