@@ -60,6 +60,7 @@ set pool {}
 foreach inst [$block getInsts] {
   if {![regexp "^${spare_prefix}i(\\d+)_(.+)\$" [$inst getName] -> island kind]} continue
   if {$kind in {tiehi tielo}} continue
+  dict lappend pool $kind $inst
   regsub {^(inv|nand|nor|buf)\d$} $kind {\1} kind
   dict lappend pool $kind $inst
 }
@@ -90,7 +91,9 @@ proc take_spare {kind x y} {
       set best_distance $distance
     }
   }
-  dict set pool $kind [lsearch -all -inline -not -exact [dict get $pool $kind] $best]
+  dict for {other insts} $pool {
+    dict set pool $other [lsearch -all -inline -not -exact $insts $best]
+  }
 
   # The spare was kept from repair, and its connections now change
   $best setDoNotTouch 0
@@ -295,7 +298,10 @@ foreach entry $rev2_registers {
   lassign [take_spare flop $x $y] flop distance
   set spare_name [$flop getName]
   set island [island_of $flop]
-  $flop rename $name
+  # The base's register names escape their brackets, as the netlist's
+  # escaped names read back; a bare bracket would read as a bus bit, and the
+  # register's nets would lose their parasitics in the sign-off
+  $flop rename [string map {[ \\[ ] \\]} $name]
   record spare_used $name "register, [format %.1f $distance] um from $anchor" $spare_name [[$flop getMaster] getName] $island
   set qn [odb::dbNet_create $block "eco_rev2_[short_name $name]_qn"]
   [$flop findITerm QN] connect $qn

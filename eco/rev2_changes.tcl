@@ -45,7 +45,10 @@ set rev2_registers {
 #   u_regport._1505_/C   core reset, low active
 # The write-data bit gets a port buffer beside its pin and a second buffer
 # beside its register, which pads its hold at FF as the hold buffer of bits
-# 0 and 1 does in the base (the port buffer alone left 1.0 ps).
+# 0 and 1 does in the base (the port buffer alone left 1.0 ps). The island's
+# BUFx4 (kind buf1) drives bank_fixed over the 70 um to bank_start, where the
+# scan flop's QN alone gave a slew of 346 ps against the limit of 320 ps.
+# A kind with an index names that spare of the island; without it, either.
 set rev2_gates {
   {wdata2_port  buf   {A port:cfg_wdata[2]}  cfg_wdata[2]}
   {wdata2_hold  buf   {A gate:wdata2_port}  u_regport.request_wdata[1]$_DFF_P_}
@@ -66,10 +69,11 @@ set rev2_gates {
   {read2_old_n  inv   {A d:u_regport.read_data[2]$_DFF_P_}}
   {read2_next   oai22 {A1 gate:read2_old_n  A2 low  B1 pin:u_regport._1217_/Y  B2 q:u_regport.bank_fixed$_SDFFE_PP0P_}}
 
-  {start0_keep  nand  {A d:u_rename.bank_start[0]$_SDFFE_PP0P_  B q:u_regport.bank_fixed$_SDFFE_PP0P_}
+  {fixed_far    buf1  {A q:u_regport.bank_fixed$_SDFFE_PP0P_}  u_regport.bank_fixed$_SDFFE_PP0P_}
+  {start0_keep  nand  {A d:u_rename.bank_start[0]$_SDFFE_PP0P_  B gate:fixed_far}
    u_rename.bank_start[0]$_SDFFE_PP0P_}
   {start0_next  inv   {A gate:start0_keep}  u_rename.bank_start[0]$_SDFFE_PP0P_}
-  {start1_keep  nand  {A d:u_rename.bank_start[1]$_SDFFE_PP0P_  B q:u_regport.bank_fixed$_SDFFE_PP0P_}
+  {start1_keep  nand  {A d:u_rename.bank_start[1]$_SDFFE_PP0P_  B gate:fixed_far}
    u_rename.bank_start[1]$_SDFFE_PP0P_}
   {start1_next  inv   {A gate:start1_keep}  u_rename.bank_start[1]$_SDFFE_PP0P_}
 }

@@ -56,6 +56,9 @@ tie_removed,eco_rev2_read2_next/B1,from spare_i04_low,,,
 tie_removed,eco_rev2_read2_next/B2,from spare_i04_low,,,
 spare_used,eco_rev2_read2_next,"oai22, 9.3 um from its place",spare_i04_oai22,OAI22x1_ASAP7_75t_L,4
 net_created,eco_rev2_read2_next_y,output of eco_rev2_read2_next,,,
+tie_removed,eco_rev2_fixed_far/A,from spare_i04_low,,,
+spare_used,eco_rev2_fixed_far,"buf1, 0.9 um from its place",spare_i04_buf1,BUFx4_ASAP7_75t_L,4
+net_created,eco_rev2_fixed_far_y,output of eco_rev2_fixed_far,,,
 tie_removed,eco_rev2_start0_keep/A,from spare_i20_high,,,
 tie_removed,eco_rev2_start0_keep/B,from spare_i20_high,,,
 spare_used,eco_rev2_start0_keep,"nand, 10.9 um from its place",spare_i20_nand1,NAND2x1_ASAP7_75t_L,20
@@ -75,10 +78,10 @@ net_rewired,eco_rev2_read1_next_y,"D of u_regport.read_data[1]$_DFF_P_, was u_re
 net_rewired,eco_rev2_read2_next_y,"D of u_regport.read_data[2]$_DFF_P_, was u_regport._1148_",,,
 net_rewired,eco_rev2_start0_next_y,"D of u_rename.bank_start[0]$_SDFFE_PP0P_, was u_rename._03143_",,,
 net_rewired,eco_rev2_start1_next_y,"D of u_rename.bank_start[1]$_SDFFE_PP0P_, was u_rename._03145_",,,
-tie_removed,u_regport.request_wdata[2]$_DFF_P_/D,from spare_i05_low,,,
+tie_removed,u_regport.request_wdata\[2\]$_DFF_P_/D,from spare_i05_low,,,
 tie_removed,u_regport.bank_fixed$_SDFFE_PP0P_/D,from spare_i04_low,,,
-tie_removed,u_regport.request_wdata[2]$_DFF_P_/SI,from spare_i05_low,,,
-tie_removed,u_regport.request_wdata[2]$_DFF_P_/SE,from spare_i05_low,,,
+tie_removed,u_regport.request_wdata\[2\]$_DFF_P_/SI,from spare_i05_low,,,
+tie_removed,u_regport.request_wdata\[2\]$_DFF_P_/SE,from spare_i05_low,,,
 scan_inserted,u_regport.request_wdata[2]$_DFF_P_,chain 8 between u_regport.cfg_rdata\[31\]$_DFF_P_ and u_regport.cfg_rdata\[30\]$_DFF_P_,,,
 tie_removed,u_regport.bank_fixed$_SDFFE_PP0P_/SI,from spare_i04_low,,,
 tie_removed,u_regport.bank_fixed$_SDFFE_PP0P_/SE,from spare_i04_low,,,
@@ -86,7 +89,7 @@ scan_inserted,u_regport.bank_fixed$_SDFFE_PP0P_,chain 7 between u_regport.g_coun
 net_rerouted,eco_rev2_request_wdata_2_qn,3 pins,,,
 net_rerouted,clknet_leaf_28_core_clk,4 pins,,,
 net_rerouted,u_regport._0238_,13 pins,,,
-net_rerouted,eco_rev2_bank_fixed_qn,6 pins,,,
+net_rerouted,eco_rev2_bank_fixed_qn,5 pins,,,
 net_rerouted,spare_i07_low,17 pins,,,
 net_rerouted,cfg_wdata[2],1 pins,,,
 net_rerouted,eco_rev2_wdata2_port_y,2 pins,,,
@@ -106,7 +109,7 @@ net_rerouted,eco_rev2_addr_high_y,2 pins,,,
 net_rerouted,u_regport._0034_,5 pins,,,
 net_rerouted,u_regport._0033_,14 pins,,,
 net_rerouted,eco_rev2_addr_low_y,2 pins,,,
-net_rerouted,spare_i04_low,7 pins,,,
+net_rerouted,spare_i04_low,6 pins,,,
 net_rerouted,eco_rev2_addr_id_y,3 pins,,,
 net_rerouted,u_regport._0911_,2 pins,,,
 net_rerouted,eco_rev2_read0_old_n_y,2 pins,,,
@@ -119,6 +122,7 @@ net_rerouted,u_regport._1148_,2 pins,,,
 net_rerouted,eco_rev2_read2_old_n_y,2 pins,,,
 net_rerouted,u_regport._0300_,5 pins,,,
 net_rerouted,eco_rev2_read2_next_y,2 pins,,,
+net_rerouted,eco_rev2_fixed_far_y,3 pins,,,
 net_rerouted,spare_i20_high,5 pins,,,
 net_rerouted,u_rename._03143_,2 pins,,,
 net_rerouted,eco_rev2_start0_keep_y,2 pins,,,

@@ -30,7 +30,7 @@ revision 2 changed (run meco-1).
 ## Targets and measured results
 
 The table gives each target of the specification against the measurement of
-the three sign-off configurations. `rri` is the layout on the installed kit
+the four sign-off configurations. `rri` is the layout on the installed kit
 (run route-192s, tagged `rri-pre-eco-1.1` at commit f74ba92). `rri_eco` is
 that layout after the kit-update ECO (run eco-2), judged with the updated
 kit. The sign-off figures are those of the recorded runs signoff-192s
@@ -41,26 +41,32 @@ release runs of releases 1.1 and 1.2 repeat. `rri_1g` is the 1 GHz grade on the
 updated kit (run route-1g), and its figures are those of the recorded run
 signoff-1g (`make GRADE=1g signoff SIGNOFF_FLAGS=--record` in a clean clone
 at commit 11905fa, own checks included), which the release run of release
-1.2 repeats. Where the 1 GHz limit differs it is
-given in the grade's column. Runs are described in `runs/`.
+1.2 repeats. The grade's figures below are those of its base with spare
+cells (run route-1gs), recorded in signoff-1gs (`make GRADE=1g signoff
+SIGNOFF_FLAGS=--record` in a clean clone at commit 01e790d, own checks
+included); signoff-1g's are in `runs/route-1g.rst`. `rri_1g_meco` is
+revision 2 on that base by the metal-only ECO (run meco-1), recorded in
+meco-so-1 (`make GRADE=1g_meco signoff SIGNOFF_FLAGS=--record` in a clean
+clone at commit b92933b, own checks included). Where the 1 GHz limit differs
+it is given in the grade's column. Runs are described in `runs/`.
 
 | Target | Limit | rri (signoff-192s) | rri_eco (eco-so-2) | rri_1g (signoff-1g) |
 |---|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1111 ps (1000 ps for rri_1g), 33 ps uncertainty, 5% OCV | +40.6 ps | +16.7 ps | +42.2 ps at 1000 ps |
-| Hold at SS and FF | 8 ps uncertainty | +8.5 ps | +7.0 ps | +11.5 ps |
-| Clock skew | sign-off's bound | 40.9 ps | 36.1 ps | 31.4 ps |
-| Skew at port registers | 5% of the period or 30 ps | 19.8 ps; own check 20.3 ps (SS), 10.1 ps (FF) | 16.3 ps; own check 16.7 ps (SS), 11.4 ps (FF) | 11.4 ps; own check 11.5 ps (SS), 8.2 ps (FF) |
+| core_clk setup at SS, 0.63 V, 100 C | 1111 ps (1000 ps for rri_1g), 33 ps uncertainty, 5% OCV | +40.6 ps | +16.7 ps | +33.6 ps at 1000 ps |
+| Hold at SS and FF | 8 ps uncertainty | +8.5 ps | +7.0 ps | +10.5 ps |
+| Clock skew | sign-off's bound | 40.9 ps | 36.1 ps | 44.3 ps |
+| Skew at port registers | 5% of the period or 30 ps | 19.8 ps; own check 20.3 ps (SS), 10.1 ps (FF) | 16.3 ps; own check 16.7 ps (SS), 11.4 ps (FF) | 20.8 ps; own check 20.8 ps (SS), 17.2 ps (FF) |
 | Size | about 48,000 cells (first estimate), corrected to about 72,000 at IQ_DEPTH 32 | 71,929 cells | the same netlist, its 54 SLVT flops taken to their LVT twins | 71,747 cells, its own synthesis at 1000 ps on the updated kit |
 | Queue depth | 32 to 48, nearest the planned size | 32 | 32 | 32 |
 | Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | the same RTL | 4.000 and 4.000 over 2,000 cycles at 996 ps |
-| Utilization of the L | 46% | 45.9% routed (band 44 to 48%) | 46.1% | 47.0% |
-| SLVT share | at most 25% of cells | 5.4% | 5.3% | 11.0% |
+| Utilization of the L | 46% | 45.9% routed (band 44 to 48%) | 46.1% | 47.1% |
+| SLVT share | at most 25% of cells | 5.4% | 5.3% | 11.6% |
 | SLVT scan flops, flip-flops and clock gates | none after the ECO (updated kit) | 129, 0 and 76 | 0, 0 and 0 | 0, 0 and 0 |
 | Scan | 12 balanced chains | 12 chains of 950 and 951 flops, 6 lockup latches; shift passes in two and four states | the same, shift passes | 12 chains of 950 and 951 flops, 4 lockup latches; shift passes in two and four states |
 | Clock gating | the RTL's enables | 68.0% of 11,404 flops behind 150 gates, and every macro port | the same | 68.0% of 11,404 flops behind 150 gates, and every macro port |
 | Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | 100% and 95% (19 of 20) | 100% and 95% (19 of 20) |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
-| Static IR drop | 2% per rail | 1.16% (8.1 mV) at 73.0 mW | 1.16% (8.1 mV) at 73.4 mW | 1.27% (8.9 mV) at 81.4 mW, macros at 3.33 mW and 1.11 mW |
+| Static IR drop | 2% per rail | 1.16% (8.1 mV) at 73.0 mW | 1.16% (8.1 mV) at 73.4 mW | 1.27% (8.9 mV) at 80.5 mW, macros at 3.33 mW and 1.11 mW |
 | DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | clean | clean |
 | Router's own check | none | 0 markers | 0 markers | 0 markers |
 | Die area (goal of the frozen outline) | 36,956.0 to 36,956.5 um2 | 36,956.2 um2 | 36,956.2 um2 | 36,956.2 um2 |
