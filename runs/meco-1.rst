@@ -33,6 +33,18 @@ runs of this record are listed below.
    * - meco-refusal
      - The same with one comment line added to the base's final DEF, its
        date kept (section 3.4).
+   * - meco-so-1
+     - ``make GRADE=1g views``, ``make GRADE=1g_meco meco`` and ``make
+       GRADE=1g_meco signoff SIGNOFF_FLAGS=--record`` in a clean clone at
+       commit b92933b, with an empty HOME and the locked limits beside it
+       (section 5). A first try at commit 3ceb87a stopped when the machine's
+       disk filled, and judged nothing.
+   * - meco-2
+     - ``make GRADE=1g_meco meco`` at commit b80666a, with the two fixes of
+       section 5.
+   * - meco-fix
+     - ``signoff run signoff/rri_1g_meco.toml --only parasitics,electrical,
+       slack,frozen,structure,routing`` on meco-2 in the working checkout.
    * - meco-q1, meco-fn, meco-eq
      - ``signoff run signoff/rri_1g_meco.toml --only ...`` on meco-1 in the
        working checkout, each with its own ``--out``: design, structure,
@@ -173,6 +185,10 @@ and the ``cfg_wdata`` pins, 12 north of it, and 20 beside ``bank_start``.
      - i12 inv0, i04 oai22
      - 8.1, 9.3 um
      - ``read_data[2]``: old or (CTRL and ``bank_fixed``)
+   * - ``fixed_far`` (meco-2)
+     - i04 buf1
+     - 0.9 um
+     - BUFx4 that drives ``bank_fixed`` to ``bank_start``
    * - ``start0_keep`` to ``start1_next``
      - i20 nand1, inv1, nand0, inv0
      - 10.9 to 12.2 um
@@ -214,9 +230,10 @@ routing, then detailed routing), and changed no cell, place or filler:
    worst slack max 33.4
    worst slack min 9.2
 
-The change record ``runs/meco-changes.csv`` holds 20 spares used, 20 nets
-created (18 gate outputs and two QN nets), 5 data nets rewired, 37 tie
-inputs removed, 2 scan insertions and 48 nets rerouted. The picture
+The change record ``runs/meco-changes.csv`` (meco-2) holds 21 spares used,
+21 nets created (19 gate outputs and two QN nets), 5 data nets rewired, 38
+tie inputs removed, 2 scan insertions and 49 nets rerouted. Meco-1 used 20
+spares and rerouted 48 nets, without ``fixed_far``. The picture
 ``doc/layout_routed_1g_meco.png`` shows the rerouted nets and the used
 spares. The flow's timing of the changed endpoints, setup at SS and hold at
 FF in the functional mode, is listed below (ps).
@@ -264,8 +281,9 @@ comment line:
 4 Own checks
 ============
 
-The own checks of meco-1, run one by one with ``make GRADE=1g_meco``, all
-passed:
+The own checks were first run one by one with ``make GRADE=1g_meco`` on the
+same ECO of route-1gs-b, and all passed; meco-so-1 repeated them on route-1gs
+(section 5):
 
 .. code-block:: text
 
@@ -281,3 +299,67 @@ passed:
    PASS: all 1561 port registers lie within the limit of their clock's mean at the fast corner
    SCAN PASS
    12 chains pass in four states
+
+5 Recorded sign-off
+===================
+
+5.1 Run meco-so-1
+-----------------
+
+Run meco-so-1 built the kit, the synthesis, the base and the ECO from nothing
+in a clean clone at commit b92933b. The base came out with the tagged sums
+and the ECO with the committed change record of meco-1, and all nine own
+checks passed (scan, xcheck, routed, bump-map, port-skew, views, gate,
+spare-check, meco-results). The own scan shift passed in two and four
+states, with chains 7 and 8 at 951 flops, and the own port-register check
+read 20.8 ps at SS and 17.2 ps at FF. The sign-off then failed on four checks
+besides its listed equivalence item:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 359 s
+   PASS  mutants      2 of 2 items passed, 429 s
+   OPEN  equiv        5 of 6 items passed, 628 s
+   PASS  rtl          7 of 7 items passed, 630 s
+   FAIL  electrical   11 of 13 items passed, 713 s
+           fail slew/func/SS: 6 pins over; worst eco_rev2_start1_keep/B 0.3462 ns (at most 0.32),
+           eco_rev2_start0_keep/B 0.3461 ns (at most 0.32)
+   FAIL  parasitics   0 of 3 items passed, 715 s
+           fail SS: 5 of 88977 loaded nets have no or partial parasitics (unrouted or open?):
+           _02423_, eco_rev2_request_wdata_2_qn, eco_rev2_wdata2_hold_y, net6187, u_regport._0238_
+   PASS  slack        36 of 36 items passed, 718 s
+   ERROR power        0 of 1 items passed, 1220 s
+           error run: the parasitics do not fit the layout (instance
+           u_regport.request_wdata\[2\]$_DFF_P_:SI not found)
+
+5.2 Causes and fixes
+--------------------
+
+The five nets without parasitics are the clock, data, scan input, scan
+enable and output of the new write-data register. The ECO had renamed its
+spare flop ``u_regport.request_wdata[2]$_DFF_P_`` with bare brackets, while
+every register of the base is named with escaped brackets, so the DEF wrote
+a bus bit and the extraction and the power check could not find the
+register's pins. The ECO now escapes the brackets as the base does. The
+routing check and LVS had passed, since the wires themselves were whole.
+
+The slew misses are on the ``bank_fixed`` net, which the spare scan flop's QN
+(SDFHx1) drove over about 70 um from island 04 to the ``bank_start`` gates at
+island 20, 346 ps at SS against 320 ps. The island's BUFx4 beside the flop
+now drives the far gates (``fixed_far``). Neither fix moves a cell.
+
+Run meco-fix judged meco-2 with the fixed script:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 77 s
+   PASS  frozen       5 of 5 items passed, 244 s
+   PASS  electrical   13 of 13 items passed, 742 s
+   PASS  parasitics   3 of 3 items passed, 743 s
+   PASS  slack        36 of 36 items passed, 744 s
+   PASS  routing      6 of 6 items passed, 839 s
+
+Setup is +33.6 ps at SS at 1000 ps and hold +9.0 ps at FF, in both modes. The
+frozen check counts 21 cells added and 21 removed by name (the renamed
+spares), none resized or moved, and passes its base-layers item. A new
+recorded sign-off of meco-2 has not been run.

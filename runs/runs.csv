@@ -50,3 +50,7 @@ signoff-1gs-a,2026-12-25,signoff (updated kit; electrical failed; stopped after 
 route-1gs,2026-12-25,final (updated kit; spares; port buffers kept),32,87806,33.4,0.0,10.7,-,0,12573.6,47.1
 meco-1,2026-12-25,metal-only ECO (revision 2),32,87806,33.4,0.0,9.2,-,0,12573.6,47.1
 signoff-1gs,2026-12-25,signoff (updated kit; spare base),32,87806,33.6,0.0,10.5,-,0,12573.6,47.1
+meco-so-1,2026-12-25,signoff (revision 2 on metal; electrical parasitics power ir failed; equiv listed),32,87806,33.6,0.0,9.3,-,0,12573.6,47.1
+meco-2,2026-12-25,metal-only ECO (revision 2; name escaped; BUFx4 to bank_start),32,87806,33.4,0.0,9.1,-,0,12573.6,47.1
+meco-fix,2026-12-25,signoff --only (parasitics electrical slack frozen structure routing),32,87806,33.6,0.0,9.0,-,0,12573.6,47.1
+meco-fix2,2026-12-25,signoff --only (power ir lvs),32,87806,-,-,-,-,0,12573.6,47.1

@@ -47,34 +47,38 @@ SIGNOFF_FLAGS=--record` in a clean clone at commit 01e790d, own checks
 included); signoff-1g's are in `runs/route-1g.rst`. `rri_1g_meco` is
 revision 2 on that base by the metal-only ECO (run meco-1), recorded in
 meco-so-1 (`make GRADE=1g_meco signoff SIGNOFF_FLAGS=--record` in a clean
-clone at commit b92933b, own checks included). Where the 1 GHz limit differs
-it is given in the grade's column. Runs are described in `runs/`.
+clone at commit b92933b, own checks included), which ended in SIGNOFF FAIL
+on two faults of the ECO that were then fixed (below); figures of the fixed
+layout meco-2 are named by their partial runs meco-fix and meco-fix2. Where
+the 1 GHz limit differs it is given in the grade's column. Runs are described in `runs/`.
 
-| Target | Limit | rri (signoff-192s) | rri_eco (eco-so-2) | rri_1g (signoff-1g) |
-|---|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1111 ps (1000 ps for rri_1g), 33 ps uncertainty, 5% OCV | +40.6 ps | +16.7 ps | +33.6 ps at 1000 ps |
-| Hold at SS and FF | 8 ps uncertainty | +8.5 ps | +7.0 ps | +10.5 ps |
-| Clock skew | sign-off's bound | 40.9 ps | 36.1 ps | 44.3 ps |
-| Skew at port registers | 5% of the period or 30 ps | 19.8 ps; own check 20.3 ps (SS), 10.1 ps (FF) | 16.3 ps; own check 16.7 ps (SS), 11.4 ps (FF) | 20.8 ps; own check 20.8 ps (SS), 17.2 ps (FF) |
-| Size | about 48,000 cells (first estimate), corrected to about 72,000 at IQ_DEPTH 32 | 71,929 cells | the same netlist, its 54 SLVT flops taken to their LVT twins | 71,747 cells, its own synthesis at 1000 ps on the updated kit |
-| Queue depth | 32 to 48, nearest the planned size | 32 | 32 | 32 |
-| Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | the same RTL | 4.000 and 4.000 over 2,000 cycles at 996 ps |
-| Utilization of the L | 46% | 45.9% routed (band 44 to 48%) | 46.1% | 47.1% |
-| SLVT share | at most 25% of cells | 5.4% | 5.3% | 11.6% |
-| SLVT scan flops, flip-flops and clock gates | none after the ECO (updated kit) | 129, 0 and 76 | 0, 0 and 0 | 0, 0 and 0 |
-| Scan | 12 balanced chains | 12 chains of 950 and 951 flops, 6 lockup latches; shift passes in two and four states | the same, shift passes | 12 chains of 950 and 951 flops, 4 lockup latches; shift passes in two and four states |
-| Clock gating | the RTL's enables | 68.0% of 11,404 flops behind 150 gates, and every macro port | the same | 68.0% of 11,404 flops behind 150 gates, and every macro port |
-| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | 100% and 95% (19 of 20) | 100% and 95% (19 of 20) |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
-| Static IR drop | 2% per rail | 1.16% (8.1 mV) at 73.0 mW | 1.16% (8.1 mV) at 73.4 mW | 1.27% (8.9 mV) at 80.5 mW, macros at 3.33 mW and 1.11 mW |
-| DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | clean | clean |
-| Router's own check | none | 0 markers | 0 markers | 0 markers |
-| Die area (goal of the frozen outline) | 36,956.0 to 36,956.5 um2 | 36,956.2 um2 | 36,956.2 um2 | 36,956.2 um2 |
-| ECO changes | fewest edits | - | 205 swapped in place to LVT twins (129 scan flops, 76 clock gates), 301 buffers added, 0 resized, moved or removed | - |
-| No banned instance in the GDS | none of the 117 banned cells | - | 0 of 1,913,586 cell references | no banned cell in the layout (routed check) |
-| Macros and pins where they were | every macro and pin | - | 20 macros and 1,598 pins unchanged | - |
-| Standard cells unmoved | at least 90% | - | 100% (90,099 of 90,099) | - |
-| Frozen design (sign-off) | ports, logic, pins, pin order, outline | - | ports, pins, pin order and outline pass; logic open (tool item, below) | ports, pins, pin order and outline of `rri` pass (0 changes); logic not kept |
+| Target | Limit | rri (signoff-192s) | rri_eco (eco-so-2) | rri_1g (signoff-1gs) | rri_1g_meco (meco-so-1) |
+|---|---|---|---|---|---|
+| core_clk setup at SS, 0.63 V, 100 C | 1111 ps (1000 ps for rri_1g), 33 ps uncertainty, 5% OCV | +40.6 ps | +16.7 ps | +33.6 ps at 1000 ps | +33.6 ps at 1000 ps (meco-so-1; +33.6 ps on meco-2) |
+| Hold at SS and FF | 8 ps uncertainty | +8.5 ps | +7.0 ps | +10.5 ps | +9.3 ps (meco-so-1; +9.0 ps on meco-2) |
+| Clock skew | sign-off's bound | 40.9 ps | 36.1 ps | 44.3 ps | 44.3 ps |
+| Skew at port registers | 5% of the period or 30 ps | 19.8 ps; own check 20.3 ps (SS), 10.1 ps (FF) | 16.3 ps; own check 16.7 ps (SS), 11.4 ps (FF) | 20.8 ps; own check 20.8 ps (SS), 17.2 ps (FF) | 20.7 ps; own check 20.8 ps (SS), 17.2 ps (FF) |
+| Size | about 48,000 cells (first estimate), corrected to about 72,000 at IQ_DEPTH 32 | 71,929 cells | the same netlist, its 54 SLVT flops taken to their LVT twins | 71,747 cells, its own synthesis at 1000 ps on the updated kit | 71,760 cells, the synthesis of the patched RTL; the layout keeps the base's cells and uses 21 spares |
+| Queue depth | 32 to 48, nearest the planned size | 32 | 32 | 32 | 32 |
+| Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | the same RTL | 4.000 and 4.000 over 2,000 cycles at 996 ps | 4.000 and 4.000, and 4.000 and 4.000 with `bank_fixed` set |
+| Utilization of the L | 46% | 45.9% routed (band 44 to 48%) | 46.1% | 47.1% | 47.1% |
+| SLVT share | at most 25% of cells | 5.4% | 5.3% | 11.6% | 11.6% |
+| SLVT scan flops, flip-flops and clock gates | none after the ECO (updated kit) | 129, 0 and 76 | 0, 0 and 0 | 0, 0 and 0 | 0, 0 and 0 |
+| Scan | 12 balanced chains | 12 chains of 950 and 951 flops, 6 lockup latches; shift passes in two and four states | the same, shift passes | 12 chains of 950 and 951 flops, 4 lockup latches; shift passes in two and four states | 12 chains, six of 950 and six of 951 flops, the two new registers on chains 7 and 8; shift passes in two and four states |
+| Clock gating | the RTL's enables | 68.0% of 11,404 flops behind 150 gates, and every macro port | the same | 68.0% of 11,404 flops behind 150 gates, and every macro port | 68.0% of 11,406 flops behind 150 gates, and every macro port |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | 100% and 95% (19 of 20) | 100% and 95% (19 of 20) | 100% and 95% (19 of 20) |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
+| Static IR drop | 2% per rail | 1.16% (8.1 mV) at 73.0 mW | 1.16% (8.1 mV) at 73.4 mW | 1.27% (8.9 mV) at 80.5 mW, macros at 3.33 mW and 1.11 mW | 1.33% (9.3 mV) at 83.2 mW on meco-2 (meco-fix2); meco-so-1 could not measure it |
+| DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | clean | clean | clean |
+| Router's own check | none | 0 markers | 0 markers | 0 markers | 0 markers after the ECO |
+| Die area (goal of the frozen outline) | 36,956.0 to 36,956.5 um2 | 36,956.2 um2 | 36,956.2 um2 | 36,956.2 um2 | 36,956.2 um2 |
+| ECO changes | fewest edits | - | 205 swapped in place to LVT twins (129 scan flops, 76 clock gates), 301 buffers added, 0 resized, moved or removed | - | 21 spares used (19 gates, 2 flops), 49 nets rerouted; no cell added, resized or moved |
+| No banned instance in the GDS | none of the 117 banned cells | - | 0 of 1,913,586 cell references | no banned cell in the layout (routed check) | no banned cell in the layout (routed check) |
+| Macros and pins where they were | every macro and pin | - | 20 macros and 1,598 pins unchanged | - | the base's pins and outline (frozen check) |
+| Standard cells unmoved | at least 90% | - | 100% (90,099 of 90,099) | - | 100%: every instance of the base, filler included, in place (base layers) |
+| Frozen design (sign-off) | ports, logic, pins, pin order, outline | - | ports, pins, pin order and outline pass; logic open (tool item, below) | ports, pins, pin order and outline of `rri` pass (0 changes); logic not kept | ports, pins, pin order, outline and base layers of the tagged base pass |
+| Spare cells | islands of one mix, about 1% of instances, every register within about 20 um | - | - | 966 in 69 islands, 1.10% of instances, every register within 16.9 um | 945 left unused after 21 used |
+| Sustained rate with `bank_fixed` set (revision 2) | 4.0 | - | - | - | 4.000 and 4.000 over 2,000 cycles |
 
 The size row counts the synthesized standard cells of the frozen RTL as the
 sign-off counts them (the synthesis report's 71,949 holds the 20 macros). The
@@ -98,8 +102,9 @@ sign-off's, cause by cause, in `runs/timing-agree.rst`.
 ## Release
 
 Release 1.3 (spare cells in the 1 GHz grade's base and revision 2 on metal)
-is not recorded. Its base and `rri_1g_meco` are recorded (runs signoff-1gs
-and meco-so-1, below), but the one call of `make signoff
+is not recorded. Its base is signed off (run signoff-1gs), `rri_1g_meco`
+has one recorded run that failed and was fixed after (meco-so-1, below), and
+the one call of `make signoff
 SIGNOFF_FLAGS=--release` over `rri`, `rri_eco`, `rri_1g` and `rri_1g_meco`
 from a clean checkout (about four and a half hours) has not been run, and no
 `v1.3` tag exists.
@@ -189,10 +194,29 @@ a synchronizer's first stage), which the scan stitching now prevents
 (`runs/route-1g.rst`, section 3). One attempt at the timing met 1000 ps, so
 no macro moved, no useful skew was built and no RTL change is named.
 
+`rri_1g_meco` is not signed off. Run meco-so-1, `make GRADE=1g_meco signoff
+SIGNOFF_FLAGS=--record` in a clean clone at commit b92933b with the locked
+limits beside it, rebuilt the base with the tagged sums and the ECO with the
+committed change record, passed the nine own checks (the spare check and the
+ECO's change record and base layers among them) and 24 sign-off checks,
+among them frozen with base layers, slack in both modes and every corner,
+rtl, gatesim, goals with both fixed-start rates at 4.0, DRC and LVS. It ended
+in SIGNOFF FAIL on electrical (slew on the long `bank_fixed` net),
+parasitics, power and IR (the new write-data register named with bare
+brackets, so its nets lost their parasitics), with equiv open on its listed
+tool item (`runs/meco-1.rst`, section 5). The ECO now escapes the name and
+drives the far gates from the island's BUFx4. On that layout (meco-2) run
+meco-fix passed electrical, parasitics, slack, frozen, structure and
+routing, and run meco-fix2 passed power, IR (1.33%, 9.3 mV at 83.2 mW)
+and LVS. A new recorded sign-off of meco-2
+has not been run.
+
 Items open, weaknesses and what was not done, stated plainly:
 
 - Release 1.3 is not recorded: the one-call release run over the four
   configurations was not run, and `v1.3` does not exist.
+- `rri_1g_meco` has no passing recorded sign-off: meco-so-1 failed on the two
+  ECO faults above, which were fixed and checked by partial runs only.
 - `rri_1g_meco:equiv:registers` stands in `signoff/pending` with a reason
   that starts with 'tool:'. The equivalence check leaves 11 of 11,436
   registers undecided, the free list's population counts
