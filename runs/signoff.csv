@@ -31,6 +31,24 @@ rri_1g,setup_slack_ns,0.033585
 rri_1g,synth_cells,71747
 rri_1g,timed_endpoints,50312
 rri_1g,wire_length_um,895518
+rri_1g_meco,bench_cycles,2000
+rri_1g_meco,bench_issues_fixed_per_cycle,4
+rri_1g_meco,bench_issues_per_cycle,4
+rri_1g_meco,bench_renames_fixed_per_cycle,4
+rri_1g_meco,bench_renames_per_cycle,4
+rri_1g_meco,cell_area_um2,12573.6
+rri_1g_meco,core_area_um2,35313.9
+rri_1g_meco,die_area_um2,36956.2
+rri_1g_meco,excepted_endpoints,1004
+rri_1g_meco,exceptions,8
+rri_1g_meco,hold_slack_ns,0.009022
+rri_1g_meco,max_delays_ns,1
+rri_1g_meco,period_ns,1
+rri_1g_meco,power_mw,83.1896
+rri_1g_meco,setup_slack_ns,0.033594
+rri_1g_meco,synth_cells,71760
+rri_1g_meco,timed_endpoints,50320
+rri_1g_meco,wire_length_um,895927
 rri_eco,bench_cycles,2000
 rri_eco,bench_issues_per_cycle,4
 rri_eco,bench_renames_per_cycle,4
