@@ -11,7 +11,7 @@ MECO_BASE_SUMS := $(MECO_FLOW)/meco_base.sha256
 MECO_INPUTS    := $(MECO_FLOW)/meco.tcl $(MECO_FLOW)/rev2_changes.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC_DEPS)
 MECO_RECORD    := runs/meco-changes.csv
 
-.PHONY: meco-base meco meco-record meco-results
+.PHONY: meco-base meco meco-record meco-results count-proof
 
 # -----------------------------------------------------------------------------
 # Base
@@ -66,3 +66,39 @@ meco-results: $(LAYOUT_DIR)/meco_changes.csv $(FINAL_DEF)
 	  { echo "FAIL $(MECO_RECORD) is not the change record of this ECO ($(LAYOUT_DIR)/meco_changes.csv)"; status=1; }; \
 	$(ECO_RESULTS_RUN) base-layers --pre $(MECO_BASE_DIR)/final.def --post $(FINAL_DEF) || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Population counts of the free list
+# -----------------------------------------------------------------------------
+
+# The sign-off's equivalence check leaves some of the free list's population
+# counts (pop_q) undecided between the ECO's netlist, which carries the base's
+# synthesis, and the synthesis of the patched RTL: the two map the unchanged
+# count to different adder trees. This proof shows in both netlists that each
+# bank's seven pop_q registers load the count of its 64 free registers, as
+# the RTL's tree_count does, with the scan enable at 0; and it must fail on a
+# copy of the patched synthesis in which the adder that drives pop_q[15] has
+# its outputs swapped.
+COUNT_PROOF_DIR     := $(BUILD)/count_proof
+COUNT_PROOF_MUTATED := u_freelist.pop_q[15]$$_DFF_P_
+COUNT_PROOF_LIBS    := $(foreach lib,$(SS_LIBS),--liberty $(lib))
+COUNT_PROOF_ARGS    := --outputs 'u_freelist\.pop_q\[{}\]\$$_DFF_P_' --output-width 7 \
+                       --inputs 'u_freelist\.free\[{}\]\$$.*' --input-width 64 --groups 4 \
+                       --hold scan_en=0 $(COUNT_PROOF_LIBS)
+
+count-proof: $(LAYOUT_DIR)/meco.v $(SYNTH_NETLIST) $(MECO_FLOW)/prove_counts.py $(MECO_FLOW)/tests/mutate_driver.py
+	@rm -rf $(COUNT_PROOF_DIR)
+	@mkdir -p $(COUNT_PROOF_DIR)
+	@python3 $(MECO_FLOW)/prove_counts.py --netlist $(LAYOUT_DIR)/meco.v --netlist $(SYNTH_NETLIST) \
+	  $(COUNT_PROOF_ARGS) > $(COUNT_PROOF_DIR)/proof.log 2>&1; status=$$?; \
+	  sed 's/^/count-proof: /' $(COUNT_PROOF_DIR)/proof.log; test $$status -eq 0
+	@python3 $(MECO_FLOW)/tests/mutate_driver.py --netlist $(SYNTH_NETLIST) $(COUNT_PROOF_LIBS) \
+	  --register '$(COUNT_PROOF_MUTATED)' --out $(COUNT_PROOF_DIR)/mutated.v > $(COUNT_PROOF_DIR)/mutate.log 2>&1; \
+	  status=$$?; sed 's/^/count-proof: /' $(COUNT_PROOF_DIR)/mutate.log; test $$status -eq 0
+	@if python3 $(MECO_FLOW)/prove_counts.py --netlist $(COUNT_PROOF_DIR)/mutated.v $(COUNT_PROOF_ARGS) \
+	    > $(COUNT_PROOF_DIR)/mutated.log 2>&1; then \
+	  echo "count-proof: FAIL the proof passed the copy with a changed adder"; exit 1; \
+	fi; \
+	grep -E '^(FAIL|PROVED|PASS)' $(COUNT_PROOF_DIR)/mutated.log | sed 's/^/count-proof: changed copy: /'; \
+	grep -q -E '^FAIL .* group 2: (undecided|.*remainder)' $(COUNT_PROOF_DIR)/mutated.log || \
+	  { echo "count-proof: FAIL the changed copy did not fail in the group of pop_q[15]"; exit 1; }

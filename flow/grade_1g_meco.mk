@@ -46,8 +46,10 @@ GRADE_LAYOUT_MK := eco/meco.mk
 # Spares that the ECO used lose the prefix, so islands need not be whole
 SPARE_CHECK_FLAGS :=
 
-# The spares left, and the change record and base layers of the ECO
-GRADE_OWN_CHECKS := spare-check meco-results
+# The spares left, the change record and base layers of the ECO, and the
+# proof of the free list's population counts that the sign-off's equivalence
+# check leaves undecided
+GRADE_OWN_CHECKS := spare-check meco-results count-proof
 
 # Hand-off views of the ECO, with the abstract of its base (flow/views.mk)
 VIEWS_GRADE_DATABASE := meco
