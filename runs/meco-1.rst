@@ -42,6 +42,14 @@ runs of this record are listed below.
    * - meco-2
      - ``make GRADE=1g_meco meco`` at commit b80666a, with the two fixes of
        section 5.
+   * - meco-so-2
+     - ``make GRADE=1g views`` and ``make GRADE=1g_meco signoff
+       SIGNOFF_FLAGS=--record`` in a clean clone at commit 2cb2cc6, with an
+       empty HOME and the locked limits beside it, from 06:15 to 06:57 UTC on
+       2026-12-25 (section 5.3).
+   * - count-proof-1
+     - ``make GRADE=1g_meco count-proof`` at commit d6b8d79 in the clone of
+       meco-so-2, on its netlists (section 6).
    * - meco-fix
      - ``signoff run signoff/rri_1g_meco.toml --only parasitics,electrical,
        slack,frozen,structure,routing`` on meco-2 in the working checkout.
@@ -361,5 +369,97 @@ Run meco-fix judged meco-2 with the fixed script:
 
 Setup is +33.6 ps at SS at 1000 ps and hold +9.0 ps at FF, in both modes. The
 frozen check counts 21 cells added and 21 removed by name (the renamed
-spares), none resized or moved, and passes its base-layers item. A new
-recorded sign-off of meco-2 has not been run.
+spares), none resized or moved, and passes its base-layers item.
+
+5.3 Run meco-so-2
+-----------------
+
+Run meco-so-2 built the kit, both syntheses, the base and the ECO from
+nothing in a clean clone at commit 2cb2cc6. The base came out with the
+tagged sums and the ECO with the committed change record (21 spares, 49
+nets), and all nine own checks passed (scan, xcheck, routed, bump-map,
+port-skew, views, gate, spare-check, meco-results). The sign-off passed 28
+checks and left one open, its listed tool item:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 356 s
+   PASS  mutants      2 of 2 items passed, 411 s
+   PASS  rtl          7 of 7 items passed, 625 s
+   OPEN  equiv        5 of 6 items passed, 644 s
+           error registers: 11 of 11436 registers' next states are undecided: u_freelist.pop_q[10],
+           u_freelist.pop_q[11], u_freelist.pop_q[12], u_freelist.pop_q[15], u_freelist.pop_q[16] and 6 more
+   PASS  parasitics   3 of 3 items passed, 757 s
+   PASS  electrical   13 of 13 items passed, 757 s
+   PASS  slack        36 of 36 items passed, 760 s
+   PASS  power        4 of 4 items passed, 1034 s
+   PASS  ir           2 of 2 items passed, 1175 s
+   PASS  sdc          23 of 23 items passed, 2021 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF OPEN rri_1g_meco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +33.6 ps at SS (``u_freelist.free[30]`` to ``pop_q[6]``, a path of
+the base) and hold +9.0 ps at FF (``cfg_wdata[1]`` to its request register),
+in both modes. Clock skew is 44.3 ps and the port registers' 20.7 ps at SS;
+IR drop is 1.33% (9.3 mV) at 83.2 mW; the goals hold both fixed-start rates
+at 4.0 and the die and macro areas of the base. The frozen check counts 21
+cells added and 21 removed by name (the renamed spares), none resized or
+moved, and 51 nets rerouted by its own count, against the 49 of the change
+record (the difference of two nets was not traced), and passes ports, pins,
+pin order, outline and base layers. The run wrote the
+18 main figures to ``runs/signoff.csv``.
+
+6 The free list's population counts
+===================================
+
+The equivalence check compares the ECO's netlist, which carries the base's
+synthesis, with the synthesis of the patched RTL. The free list is the same
+RTL in both, but the two syntheses mapped each bank's population count
+(``pop_q``, seven bits that count 64 free registers) to different trees of
+full adders, and the check leaves 11 of the 28 bits undecided, here and with
+patience 9. The project's own equivalence tool was inconclusive at its
+3,600 s budget, and a SAT-based check of the cones alone with the open tools
+(a miter of the 28 next states over 281 inputs) stayed undecided after 15
+minutes, as did building its BDD.
+
+``eco/prove_counts.py`` proves the counts without comparing the trees: for
+each bank it rewrites the word-level statement, the sum of 2^k times the
+next state of ``pop_q[k]`` less the sum of the bank's 64 free registers,
+replacing each cell's output by its exact multilinear polynomial (from the
+Liberty function), outputs first and both outputs of a cell together, until
+only registers and ports remain. Over 0 and 1 a multilinear polynomial is
+zero everywhere only if every coefficient is, so a remainder of zero proves
+the statement for all 2^64 values, and a non-zero remainder names an input
+that breaks it. A register's value is taken in its data sense, the scan
+enable is held at 0 and its buffered copies enter as constants. Run
+count-proof-1 (20 seconds):
+
+.. code-block:: text
+
+   PROVED build/1g_meco/layout/meco.v group 0: u_freelist.pop_q[0]$_DFF_P_ .. u_freelist.pop_q[6]$_DFF_P_ = count of 64 registers; 346 nets rewritten, at most 125 terms
+   PROVED build/1g_meco/layout/meco.v group 1: ... pop_q[7] .. pop_q[13] ...; 336 nets rewritten, at most 121 terms
+   PROVED build/1g_meco/layout/meco.v group 2: ... pop_q[14] .. pop_q[20] ...; 347 nets rewritten, at most 122 terms
+   PROVED build/1g_meco/layout/meco.v group 3: ... pop_q[21] .. pop_q[27] ...; 338 nets rewritten, at most 121 terms
+   PROVED build/1g_meco/synth/rri.v group 0 to 3: 337, 342, 340 and 341 nets rewritten, at most 125 terms
+   PASS: every one of 8 groups proved (4 in each of 2 netlists)
+   mutate: u_freelist._21716_ (FAx1_ASAP7_75t_L, outputs CON and SN swapped), the driver of u_freelist.pop_q[15]$_DFF_P_/D
+   changed copy: FAIL build/1g_meco/count_proof/mutated.v group 2: undecided, more than 2000000 terms
+
+(The lines of the synthesis and of groups 1 to 3 are shortened here.) Both
+netlists therefore load into every ``pop_q`` bit the count that the RTL's
+``tree_count`` gives, so the 28 bits, the 11 undecided among them, agree
+between the two netlists whenever their free registers agree, which the
+check's other items prove. The proof does not judge the registers' clocks
+(the clocks item of the check does) nor any other register. On the copy with
+one adder's outputs swapped it fails, as the target requires; there the
+rewriting does not cancel and ends at its term budget, which the proof
+counts as a failure. Its 15 tests (``make count-tests``, in CI) give it
+small netlists with a wrong gate, swapped adder outputs, a free scan enable,
+a missing register, an unknown cell, a black box, an unparsed line and a
+missing Liberty file, and each fails; on the wrong gate it names the input
+at which the statement breaks.
+
+The item stays open in ``signoff/pending`` with its reason, which now names
+this proof as the own check that stands in. ``make GRADE=1g_meco signoff``
+runs it among the own checks from commit d6b8d79 on; the release run
+rel-1.3, at commit 1ad90ee, did not.

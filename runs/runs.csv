@@ -54,3 +54,5 @@ meco-so-1,2026-12-25,signoff (revision 2 on metal; electrical parasitics power i
 meco-2,2026-12-25,metal-only ECO (revision 2; name escaped; BUFx4 to bank_start),32,87806,33.4,0.0,9.1,-,0,12573.6,47.1
 meco-fix,2026-12-25,signoff --only (parasitics electrical slack frozen structure routing),32,87806,33.6,0.0,9.0,-,0,12573.6,47.1
 meco-fix2,2026-12-25,signoff --only (power ir lvs),32,87806,-,-,-,-,0,12573.6,47.1
+meco-so-2,2026-12-25,signoff (revision 2 on metal; OPEN on the listed equiv item),32,87806,33.6,0.0,9.0,-,0,12573.6,47.1
+count-proof-1,2026-12-25,own proof of the free list's population counts (8 of 8 groups),-,-,-,-,-,-,-,-,-

@@ -45,17 +45,17 @@ at commit 11905fa, own checks included), which the release run of release
 cells (run route-1gs), recorded in signoff-1gs (`make GRADE=1g signoff
 SIGNOFF_FLAGS=--record` in a clean clone at commit 01e790d, own checks
 included); signoff-1g's are in `runs/route-1g.rst`. `rri_1g_meco` is
-revision 2 on that base by the metal-only ECO (run meco-1), recorded in
-meco-so-1 (`make GRADE=1g_meco signoff SIGNOFF_FLAGS=--record` in a clean
-clone at commit b92933b, own checks included), which ended in SIGNOFF FAIL
-on two faults of the ECO that were then fixed (below); figures of the fixed
-layout meco-2 are named by their partial runs meco-fix and meco-fix2. Where
+revision 2 on that base by the metal-only ECO (runs meco-1 and meco-2),
+recorded in meco-so-2 (`make GRADE=1g_meco signoff SIGNOFF_FLAGS=--record`
+in a clean clone at commit 2cb2cc6, own checks included), which ended in
+SIGNOFF OPEN on its one listed tool item; the first recorded run, meco-so-1,
+failed on two faults of the ECO that were then fixed (below). Where
 the 1 GHz limit differs it is given in the grade's column. Runs are described in `runs/`.
 
-| Target | Limit | rri (signoff-192s) | rri_eco (eco-so-2) | rri_1g (signoff-1gs) | rri_1g_meco (meco-so-1) |
+| Target | Limit | rri (signoff-192s) | rri_eco (eco-so-2) | rri_1g (signoff-1gs) | rri_1g_meco (meco-so-2) |
 |---|---|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1111 ps (1000 ps for rri_1g), 33 ps uncertainty, 5% OCV | +40.6 ps | +16.7 ps | +33.6 ps at 1000 ps | +33.6 ps at 1000 ps (meco-so-1; +33.6 ps on meco-2) |
-| Hold at SS and FF | 8 ps uncertainty | +8.5 ps | +7.0 ps | +10.5 ps | +9.3 ps (meco-so-1; +9.0 ps on meco-2) |
+| core_clk setup at SS, 0.63 V, 100 C | 1111 ps (1000 ps for rri_1g), 33 ps uncertainty, 5% OCV | +40.6 ps | +16.7 ps | +33.6 ps at 1000 ps | +33.6 ps at 1000 ps |
+| Hold at SS and FF | 8 ps uncertainty | +8.5 ps | +7.0 ps | +10.5 ps | +9.0 ps |
 | Clock skew | sign-off's bound | 40.9 ps | 36.1 ps | 44.3 ps | 44.3 ps |
 | Skew at port registers | 5% of the period or 30 ps | 19.8 ps; own check 20.3 ps (SS), 10.1 ps (FF) | 16.3 ps; own check 16.7 ps (SS), 11.4 ps (FF) | 20.8 ps; own check 20.8 ps (SS), 17.2 ps (FF) | 20.7 ps; own check 20.8 ps (SS), 17.2 ps (FF) |
 | Size | about 48,000 cells (first estimate), corrected to about 72,000 at IQ_DEPTH 32 | 71,929 cells | the same netlist, its 54 SLVT flops taken to their LVT twins | 71,747 cells, its own synthesis at 1000 ps on the updated kit | 71,760 cells, the synthesis of the patched RTL; the layout keeps the base's cells and uses 21 spares |
@@ -68,7 +68,7 @@ the 1 GHz limit differs it is given in the grade's column. Runs are described in
 | Clock gating | the RTL's enables | 68.0% of 11,404 flops behind 150 gates, and every macro port | the same | 68.0% of 11,404 flops behind 150 gates, and every macro port | 68.0% of 11,406 flops behind 150 gates, and every macro port |
 | Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | 100% and 95% (19 of 20) | 100% and 95% (19 of 20) | 100% and 95% (19 of 20) |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
-| Static IR drop | 2% per rail | 1.16% (8.1 mV) at 73.0 mW | 1.16% (8.1 mV) at 73.4 mW | 1.27% (8.9 mV) at 80.5 mW, macros at 3.33 mW and 1.11 mW | 1.33% (9.3 mV) at 83.2 mW on meco-2 (meco-fix2); meco-so-1 could not measure it |
+| Static IR drop | 2% per rail | 1.16% (8.1 mV) at 73.0 mW | 1.16% (8.1 mV) at 73.4 mW | 1.27% (8.9 mV) at 80.5 mW, macros at 3.33 mW and 1.11 mW | 1.33% (9.3 mV) at 83.2 mW |
 | DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | clean | clean | clean |
 | Router's own check | none | 0 markers | 0 markers | 0 markers | 0 markers after the ECO |
 | Die area (goal of the frozen outline) | 36,956.0 to 36,956.5 um2 | 36,956.2 um2 | 36,956.2 um2 | 36,956.2 um2 | 36,956.2 um2 |
@@ -102,12 +102,12 @@ sign-off's, cause by cause, in `runs/timing-agree.rst`.
 ## Release
 
 Release 1.3 (spare cells in the 1 GHz grade's base and revision 2 on metal)
-is not recorded. Its base is signed off (run signoff-1gs), `rri_1g_meco`
-has one recorded run that failed and was fixed after (meco-so-1, below), and
-the one call of `make signoff
+is not recorded yet: its release run rel-1.3, one call of `make signoff
 SIGNOFF_FLAGS=--release` over `rri`, `rri_eco`, `rri_1g` and `rri_1g_meco`
-from a clean checkout (about four and a half hours) has not been run, and no
-`v1.3` tag exists.
+in a clean clone at commit 1ad90ee, had not ended at this commit, and no
+`v1.3` tag exists. Its base is signed off (run signoff-1gs), and
+`rri_1g_meco` is recorded SIGNOFF OPEN on its one listed tool item
+(meco-so-2, below).
 
 Release 1.2 adds the 1 GHz grade, and is recorded in `runs/release-1.2.rst`
 and tagged `v1.2` at commit 40215fa, which adds that record. Run rel-1.2 was one call of `make signoff
@@ -208,27 +208,35 @@ tool item (`runs/meco-1.rst`, section 5). The ECO now escapes the name and
 drives the far gates from the island's BUFx4. On that layout (meco-2) run
 meco-fix passed electrical, parasitics, slack, frozen, structure and
 routing, and run meco-fix2 passed power, IR (1.33%, 9.3 mV at 83.2 mW)
-and LVS. A new recorded sign-off of meco-2
-has not been run.
+and LVS. Run meco-so-2, the same call in a clean clone at commit 2cb2cc6,
+rebuilt the base with the tagged sums and meco-2's layout with the committed
+change record, passed the nine own checks and 28 sign-off checks, and ended
+in SIGNOFF OPEN: the equivalence check's registers item, listed below, is its
+only open item. Setup is +33.6 ps at 1000 ps, hold +9.0 ps at FF, in both
+modes; both fixed-start rates are 4.0 and the base layers unchanged
+(`runs/meco-1.rst`, section 5.3). `rri_1g_meco` is therefore recorded but not
+signed off by the command.
 
 Items open, weaknesses and what was not done, stated plainly:
 
-- Release 1.3 is not recorded: the one-call release run over the four
-  configurations was not run, and `v1.3` does not exist.
-- `rri_1g_meco` has no passing recorded sign-off: meco-so-1 failed on the two
-  ECO faults above, which were fixed and checked by partial runs only.
 - `rri_1g_meco:equiv:registers` stands in `signoff/pending` with a reason
   that starts with 'tool:'. The equivalence check leaves 11 of 11,436
   registers undecided, the free list's population counts
   (`u_freelist.pop_q`), because the ECO's netlist carries the base's
   synthesis of those adder trees and the patched synthesis mapped them
-  otherwise, although the free list's RTL is unchanged. Patience 9 left the
-  same 11, and the project's own equivalence tool ended inconclusive at its
-  3,600 s budget, so no formal proof of the ECO's netlist against the
-  patched synthesis stands. The sign-off's rtl check proves the ECO's
-  netlist against the patched RTL except 34 points, the same counts, which
-  rest on 20,000 random cycles, gatesim passes, and the patched synthesis is
-  proved equal to the patched RTL.
+  otherwise, although the free list's RTL is unchanged. Patience 9 and the
+  recorded run meco-so-2 left the same 11, and the project's own equivalence
+  tool ended inconclusive at its 3,600 s budget. The own proof `make
+  GRADE=1g_meco count-proof` (`eco/prove_counts.py`) stands in: rewriting
+  the word-level statement, the sum of 2^k times pop_q[k] less the sum of
+  the bank's 64 free registers, over the cells' exact polynomials leaves
+  zero in both the ECO's netlist and the patched synthesis, for all four
+  banks, in 20 seconds (run count-proof-1); it fails on a copy with one
+  adder's outputs swapped, and 15 tests on broken netlists run in CI. It
+  proves the 28 counts equal given equal free registers, which the check's
+  other items prove, and does not judge their clocks. It joined the own
+  checks of `rri_1g_meco` after the release run rel-1.3, which did not run
+  it (`runs/meco-1.rst`, section 6).
 - The testbench patch times a CTRL write for an access two core cycles after
   the cycle of the registering reg_clk edge, the RTL's own crossing; the
   interface allows two to three, so a correct design one stage slower would
@@ -340,6 +348,7 @@ Other targets:
 | `make model` | the two Murphi models (`model/`), outside CI |
 | `make signoff` | the own checks and the whole sign-off of `rri`, then the ECO, its checks and the whole sign-off of `rri_eco`, then those of `rri_1g` and `rri_1g_meco`, outside CI (about four and a half hours); `GRADE=1g` or `GRADE=1g_meco` signs off one configuration alone; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make GRADE=1g_meco meco`, `meco-record`, `meco-results` | the metal-only ECO of revision 2, its change record `runs/meco-changes.csv`, and the own result that the record is this ECO's and every base instance stands where it stood |
+| `make GRADE=1g_meco count-proof`, `make count-tests` | the own proof that each bank's `pop_q` in the ECO's netlist and in the patched synthesis loads the count of its 64 free registers, with its failure on a changed copy, and the tests on broken netlists |
 | `make GRADE=1g spare-check`, `make spare-tests` | the spare islands (count by cell, distance from every register, tied inputs and open outputs), and the tests that break them |
 | `make timing-agree` | the flow's timing of a routed database against a sign-off run, endpoint by endpoint (`runs/timing-agree.rst`) |
 | `make worst-paths` | the worst setup paths of a stage by kind and unit, with their clock arrivals |
