@@ -409,6 +409,23 @@ record (the difference of two nets was not traced), and passes ports, pins,
 pin order, outline and base layers. The run wrote the
 18 main figures to ``runs/signoff.csv``.
 
+The ECO's results of meco-so-2 have the same SHA-256 sums as meco-2's in the
+working checkout (commit b80666a), so the stage repeats exactly; the base's
+are those of ``eco/meco_base.sha256``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - SHA-256
+   * - ``build/1g_meco/layout/meco.odb``
+     - 1170edbb791d99433529f3e7e2106ef68f1acae7edd6c42fdc5d7285508f3e0a
+   * - ``build/1g_meco/layout/meco.def``
+     - 8db0226bb3ef5852a445dcbf8e220de0ad68a5e7f48c32b4800150c1c2dcadd9
+   * - ``build/1g_meco/layout/meco.gds``
+     - d9cbc897b8e0cb9c90ee0d2a966a4b1f0ca16a3f5b6bbffd8737e3319f786988
+
 6 The free list's population counts
 ===================================
 
