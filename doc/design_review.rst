@@ -469,7 +469,7 @@ listed with its fix and the run or test that answers it.
      - The workload run prints ``renames_fixed_per_cycle`` and
        ``issues_fixed_per_cycle`` over a second steady window, which the
        locked limits of ``rri_1g_meco`` hold at 4.0.
-     - meco-so-1 (goals)
+     - meco-so-1 and meco-so-2 (goals: both rates 4.0)
    * - 30
      - The spare mix and stop rule covered setup only: ``cfg_wdata[2]`` needs
        a port buffer, the new flops' input and scan paths are short hold
@@ -479,4 +479,5 @@ listed with its fix and the run or test that answers it.
        and a hold buffer. The reg_clk register joins a reg_clk stretch, and
        the two registers go into two different chains of 950 flops. The stop
        rule covers hold at FF and the scan rules.
-     - meco-1 (own scan shift and chain lengths), meco-so-1
+     - meco-1 (own scan shift and chain lengths), meco-so-1 and meco-so-2
+       (hold +9.0 ps at FF in both modes)

@@ -240,8 +240,9 @@ the chip's analysis runs, one corner a session. A session with several
 corners loaded can give the fast corner the slow clock-to-output, which hides
 hold misses. Each model here is written in a session with its corner alone.
 At FF the partition's own worst hold slack is +8.5 ps at 900 MHz (run
-signoff-192s), +7.0 ps after the kit update (eco-so-2) and +11.5 ps at
-1 GHz (signoff-1g). A flat analysis of a parent with this netlist and its
+signoff-192s), +7.0 ps after the kit update (eco-so-2), +11.5 ps at
+1 GHz (signoff-1g), +10.5 ps on the 1 GHz base with spare cells
+(signoff-1gs) and +9.0 ps with revision 2 on metal (meco-so-2). A flat analysis of a parent with this netlist and its
 SPEF, which was not run here, can read hold inside a block a few picoseconds
 worse than the block alone; that is the margin left for it.
 
