@@ -126,11 +126,15 @@ def parse_expr(text):
 
 
 def expr_pins(tree):
-    if tree[0] == 'id':
-        return {tree[1]}
-    if tree[0] == 'const':
-        return set()
-    return set().union(*(expr_pins(t) for t in tree[1:]))
+    """Pins that a function reads, sorted, so that cones are built and
+    rewritten in the same order in every run."""
+    def walk(node):
+        if node[0] == 'id':
+            return {node[1]}
+        if node[0] == 'const':
+            return set()
+        return set().union(*(walk(t) for t in node[1:]))
+    return sorted(walk(tree))
 
 
 class Cell:
@@ -554,22 +558,22 @@ class Cones:
         return net
 
     def source(self, net):
-        """Input nets of a net's driver and a builder of its polynomial, or
-        (set(), None) for a cut point, which is recorded."""
+        """Input nets of a net's driver, sorted, and a builder of its
+        polynomial, or ([], None) for a cut point, which is recorded."""
         if net in self.hold:
-            return set(), lambda: poly_const(self.hold[net])
+            return [], lambda: poly_const(self.hold[net])
         driver = self.netlist.driver.get(net)
         if driver is None:
             if net in self.netlist.unknown and net not in self.netlist.inputs:
                 inst, cell_name = self.netlist.unknown[net]
                 raise ValueError(f"net {net} meets {inst}, whose cell {cell_name} is not in the Liberty")
             self.cuts.add(net)
-            return set(), None
+            return [], None
         if driver[0] == 'const':
-            return set(), lambda: poly_const(driver[1])
+            return [], lambda: poly_const(driver[1])
         if driver[0] == 'net':
             sig = driver[1]
-            nets = {sig[1]} if sig[0] == 'net' else set()
+            nets = [sig[1]] if sig[0] == 'net' else []
             return nets, lambda: self.signal(sig)
         _, inst, pin = driver
         cell = self.cell(inst)
@@ -578,7 +582,7 @@ class Cones:
             tree = self.tree(cell.name, cell.outputs[pin])
             pins = self.netlist.instances[inst][1]
             used = {p: pins.get(p) for p in expr_pins(tree)}
-            nets = {s[1] for s in used.values() if s is not None and s[0] == 'net'}
+            nets = sorted({s[1] for s in used.values() if s is not None and s[0] == 'net'})
             return nets, lambda: poly_of(tree, {p: self.signal(s) for p, s in used.items()})
         if kind == 'ff':
             # The register's data-sense value is a cut point; its output pin
@@ -590,9 +594,9 @@ class Cones:
             if self.data_polarity(cell):
                 stored = poly_not(stored)
             tree = self.tree(cell.name, cell.outputs[pin])
-            return set(), lambda: poly_of(tree, {var1: stored, var2: poly_not(stored)})
+            return [], lambda: poly_of(tree, {var1: stored, var2: poly_not(stored)})
         self.cuts.add(f"{kind} {inst}/{pin}")
-        return set(), lambda: poly_var(f"{kind} {inst}/{pin}")
+        return [], lambda: poly_var(f"{kind} {inst}/{pin}")
 
     def next_state(self, inst):
         """Polynomial of a register's next state, in its data sense."""
