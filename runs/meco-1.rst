@@ -50,6 +50,10 @@ runs of this record are listed below.
    * - count-proof-1
      - ``make GRADE=1g_meco count-proof`` at commit d6b8d79 in the clone of
        meco-so-2, on its netlists (section 6).
+   * - count-proof-2
+     - The same with the proof's files of commit d443eda (cones in sorted
+       order, so that a run repeats exactly) in the clone of the release run
+       rel-1.3, on its netlists, after the call (``runs/release-1.3.rst``).
    * - meco-fix
      - ``signoff run signoff/rri_1g_meco.toml --only parasitics,electrical,
        slack,frozen,structure,routing`` on meco-2 in the working checkout.
@@ -476,7 +480,9 @@ a missing register, an unknown cell, a black box, an unparsed line and a
 missing Liberty file, and each fails; on the wrong gate it names the input
 at which the statement breaks.
 
-The item stays open in ``signoff/pending`` with its reason, which now names
+Run count-proof-2 gave the same lines on the release run's netlists, whose
+patched synthesis has the same SHA-256 sum as meco-so-2's. The item stays
+open in ``signoff/pending`` with its reason, which now names
 this proof as the own check that stands in. ``make GRADE=1g_meco signoff``
 runs it among the own checks from commit d6b8d79 on; the release run
 rel-1.3, at commit 1ad90ee, did not.

@@ -56,3 +56,8 @@ meco-fix,2026-12-25,signoff --only (parasitics electrical slack frozen structure
 meco-fix2,2026-12-25,signoff --only (power ir lvs),32,87806,-,-,-,-,0,12573.6,47.1
 meco-so-2,2026-12-25,signoff (revision 2 on metal; OPEN on the listed equiv item),32,87806,33.6,0.0,9.0,-,0,12573.6,47.1
 count-proof-1,2026-12-25,own proof of the free list's population counts (8 of 8 groups),-,-,-,-,-,-,-,-,-
+count-proof-2,2026-12-25,own proof of the free list's population counts on the release's netlists (8 of 8 groups),-,-,-,-,-,-,-,-,-
+rel-rri-1.3,2026-12-25,signoff --release (make signoff in one call),32,85201,40.6,0.0,8.5,-,0,12268.5,45.9
+rel-rri-eco-1.3,2026-12-25,signoff --release (updated kit; frozen logic listed),32,85502,16.7,0.0,7.0,-,0,12300.2,46.1
+rel-rri-1g-1.3,2026-12-25,signoff --release (updated kit; base with spare cells),32,87806,33.6,0.0,10.5,-,0,12573.6,47.1
+rel-rri-1g-meco-1.3,2026-12-25,signoff --release (revision 2 on metal; equiv registers listed),32,87806,33.6,0.0,9.0,-,0,12573.6,47.1

@@ -102,12 +102,23 @@ sign-off's, cause by cause, in `runs/timing-agree.rst`.
 ## Release
 
 Release 1.3 (spare cells in the 1 GHz grade's base and revision 2 on metal)
-is not recorded yet: its release run rel-1.3, one call of `make signoff
-SIGNOFF_FLAGS=--release` over `rri`, `rri_eco`, `rri_1g` and `rri_1g_meco`
-in a clean clone at commit 1ad90ee, had not ended at this commit, and no
-`v1.3` tag exists. Its base is signed off (run signoff-1gs), and
-`rri_1g_meco` is recorded SIGNOFF OPEN on its one listed tool item
-(meco-so-2, below).
+is recorded in `runs/release-1.3.rst` and tagged `v1.3` at the commit that
+adds that record. Run rel-1.3 was one call of `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone at commit 1ad90ee, with an empty
+build folder and the locked limits beside it, from 07:04 to 10:26 UTC on
+2026-12-25. It built every database from nothing, with the SHA-256 sums of
+the recorded ones (the grade's base those of `eco/meco_base.sha256`, the
+ECO's those of meco-so-2), and ran the own checks and the release run of
+each configuration in turn. `rri` (rel-rri-1.3) and `rri_1g`
+(rel-rri-1g-1.3) ended in SIGNOFF PASS with the lock and record checks;
+`rri_eco` (rel-rri-eco-1.3) ended in SIGNOFF FAIL on the frozen check's
+logic item and `rri_1g_meco` (rel-rri-1g-meco-1.3) on the equivalence
+check's registers item, its listed misses (below), with all their other
+checks passed. Every own check passed, and the figures of the four runs
+equal those in the table above. The call's status is therefore a failure,
+from those two listed misses alone. The own population-count proof that
+stands in for the second joined the own checks after that commit; run
+count-proof-2 ran it on the call's netlists afterwards, and it passed.
 
 Release 1.2 adds the 1 GHz grade, and is recorded in `runs/release-1.2.rst`
 and tagged `v1.2` at commit 40215fa, which adds that record. Run rel-1.2 was one call of `make signoff
@@ -231,12 +242,15 @@ Items open, weaknesses and what was not done, stated plainly:
   the word-level statement, the sum of 2^k times pop_q[k] less the sum of
   the bank's 64 free registers, over the cells' exact polynomials leaves
   zero in both the ECO's netlist and the patched synthesis, for all four
-  banks, in 20 seconds (run count-proof-1); it fails on a copy with one
+  banks, in 20 seconds (runs count-proof-1 and, on the release run's
+  netlists, count-proof-2); it fails on a copy with one
   adder's outputs swapped, and 15 tests on broken netlists run in CI. It
   proves the 28 counts equal given equal free registers, which the check's
   other items prove, and does not judge their clocks. It joined the own
-  checks of `rri_1g_meco` after the release run rel-1.3, which did not run
-  it (`runs/meco-1.rst`, section 6).
+  checks of `rri_1g_meco` after the commit of the release run rel-1.3,
+  which therefore did not run it (`runs/meco-1.rst`, section 6). The
+  release run left the same 11 undecided and so failed the item under the
+  release bars.
 - The testbench patch times a CTRL write for an access two core cycles after
   the cycle of the registering reg_clk edge, the RTL's own crossing; the
   interface allows two to three, so a correct design one stage slower would
@@ -261,8 +275,9 @@ Items open, weaknesses and what was not done, stated plainly:
   the ECO swapped, so it sees every register behind a swapped gate as changed
   (11,501 changes). The same check of the same two layouts with the installed
   Liberty passed all five items (run eco-frozen-diag). Tried again in the
-  release run rel-rri-eco-1.2 (signoff 1.6d, commit 7d99496), the item stayed
-  open with the same 11,501 changes. With the 205 swaps listed under
+  release runs rel-rri-eco-1.2 (signoff 1.6d, commit 7d99496) and
+  rel-rri-eco-1.3 (signoff 1.6d, commit 1ad90ee), the item stayed open with
+  the same 11,501 changes. With the 205 swaps listed under
   `frozen.except` (run eco-frozen-except, a scratch configuration), 11,296
   changes remained, the registers and latches that the swapped cells feed or
   clock, so no exception is kept (`runs/eco-2.rst`, section 6). The run's equiv and rtl
