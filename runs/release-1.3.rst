@@ -289,7 +289,7 @@ files, and its checkout fails beside this lock on the new limits file alone
 5 Tag
 =====
 
-The tag ``v1.3`` marks the commit that adds this record. Between 1ad90ee and
+The tag ``v1.3`` marks commit 1c95eff, which adds this record. Between 1ad90ee and
 it, commits d6b8d79 and d443eda add the own population-count proof with its
 tests, its make targets and its place among the own checks of
 ``rri_1g_meco``; they change no source, constraint, layout script or

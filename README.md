@@ -102,8 +102,8 @@ sign-off's, cause by cause, in `runs/timing-agree.rst`.
 ## Release
 
 Release 1.3 (spare cells in the 1 GHz grade's base and revision 2 on metal)
-is recorded in `runs/release-1.3.rst` and tagged `v1.3` at the commit that
-adds that record. Run rel-1.3 was one call of `make signoff
+is recorded in `runs/release-1.3.rst` and tagged `v1.3` at commit 1c95eff,
+which adds that record. Run rel-1.3 was one call of `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone at commit 1ad90ee, with an empty
 build folder and the locked limits beside it, from 07:04 to 10:26 UTC on
 2026-12-25. It built every database from nothing, with the SHA-256 sums of
