@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# rri_common.sdc  Margins, port environment and clock crossings
+# rri_common.sdc  Margins, port environment and reset pins
 # -----------------------------------------------------------------------------
 
 # Units are those of the ASAP7 Liberty: ps and fF
@@ -40,20 +40,3 @@ set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 
 # No hold relation exists between an asynchronous pin and the synchronizer
 set_false_path -hold -from $reset_ports
-
-# -----------------------------------------------------------------------------
-# Register port crossings (reg_clk and core_clk are asynchronous)
-# -----------------------------------------------------------------------------
-
-set core_clock [get_clocks core_clk]
-set reg_clock  [get_clocks reg_clk]
-
-# The request and the acknowledge flag pass two-flop synchronizers, and the
-# request fields and read data are held stable by the handshake while the
-# other side samples them, so each crossing wire only needs a bounded delay
-set_max_delay 1000 -ignore_clock_latency -from $reg_clock  -to $core_clock
-set_max_delay 1000 -ignore_clock_latency -from $core_clock -to $reg_clock
-
-# The two clocks have no phase relation, so no hold check applies across them
-set_false_path -hold -from $reg_clock  -to $core_clock
-set_false_path -hold -from $core_clock -to $reg_clock

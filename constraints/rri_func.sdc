@@ -9,8 +9,26 @@
 create_clock -name core_clk -period 1111  [get_ports core_clk]
 create_clock -name reg_clk  -period 10000 [get_ports reg_clk]
 
-# Margins, port environment and crossings
+# Margins, port environment and reset pins
 source [file join [file dirname [info script]] rri_common.sdc]
+
+# -----------------------------------------------------------------------------
+# Register port crossings
+# -----------------------------------------------------------------------------
+
+set core_clock [get_clocks core_clk]
+set reg_clock  [get_clocks reg_clk]
+
+# In this mode the two clocks come from unrelated sources. The request and the
+# acknowledge flag pass two-flop synchronizers, and the handshake holds the
+# request fields and read data stable while the other side samples them, so
+# each crossing wire only needs a bounded delay
+set_max_delay 1000 -ignore_clock_latency -from $reg_clock  -to $core_clock
+set_max_delay 1000 -ignore_clock_latency -from $core_clock -to $reg_clock
+
+# The two clocks have no phase relation, so no hold check applies across them
+set_false_path -hold -from $reg_clock  -to $core_clock
+set_false_path -hold -from $core_clock -to $reg_clock
 
 # -----------------------------------------------------------------------------
 # Test controls

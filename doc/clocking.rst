@@ -108,7 +108,9 @@ crosses.
      - ``rri_sync`` on reg_clk
 
 The timing exceptions for the crossings are listed below. Each carries its
-reason in the constraints too.
+reason in the constraints too. The exceptions between the two clocks apply in
+func mode alone, because in shift mode both clocks come from one source
+(section 5).
 
 .. list-table::
    :header-rows: 1
@@ -118,13 +120,13 @@ reason in the constraints too.
      - Paths
      - Reason
    * - Maximum delay of 1.0 ns ignoring clock latency, and a false path for
-       hold
+       hold (func only)
      - Every path between a reg_clk register and a core_clk register, both
        ways
-     - The clocks are asynchronous. Single bits end on a synchronizer, and
+     - The clocks are asynchronous in func mode. Single bits end on a synchronizer, and
        the 1.0 ns bound keeps each bit of a qualified bus well inside its
        window of 2.2 ns or 20 ns.
-   * - The same bound
+   * - The same bound and the false path for hold (both modes)
      - From ``core_rst_n`` and ``reg_rst_n`` to the first synchronizer stage
      - The pins are asynchronous and end on a synchronizer.
    * - Case analysis on ``scan_en``
@@ -155,6 +157,15 @@ the other has a lockup latch between them, transparent while the launching
 clock is low, so the data are held for half a cycle against the skew of the
 two trees. This works only because both clocks come from one source in shift
 mode.
+
+The shift constraints therefore time the two clocks as one source. Both have
+a 10 ns period with the rising edge at 0 and the falling edge at 5 ns, and no
+clock group, false path or delay bound stands between them. Every chain hop
+keeps its setup and hold check over both clock trees, the hop from a lockup
+latch to the first flop of the other clock included. That hop is launched
+when the latch opens at the falling edge of the launching clock and is
+captured at the next rising edge of the other clock, so it has half a period
+of setup and of hold, less the difference of the two trees' insertion delays.
 
 No chain ends on the first stage of a synchronizer. That stage can go
 metastable when it captures an asynchronous input, and it would then drive
@@ -200,8 +211,10 @@ core_clk period and the core_clk port budgets. Both are listed below.
      - 1.0 ns
      - 1.0 ns
 
-Uncertainty, derates, the port environment and the crossing exceptions come
-from the shared ``constraints/rri_common.sdc``, which both grades source. The
+Uncertainty, derates, the port environment and the reset pins' exceptions
+come from the shared ``constraints/rri_common.sdc``, which every mode of both
+grades sources. The crossing exceptions stand in each grade's func
+constraints alone. The
 qualified buses of section 3 are used at least two core cycles after the edge
 that loads them, 2.0 ns in this grade, and the 1.0 ns bound lies inside that
 window.

@@ -230,6 +230,12 @@ phase, because the chains pass between the two clocks through lockup latches.
 The shift budgets are 4 ns in and out. In func mode ``scan_en`` must be held
 at 0.
 
+The shift constraints (``rri_shift.sdc``) declare both clocks at 10 ns with
+the same waveform and set no clock group, false path or delay bound between
+them. A parent must time its own shift mode the same way, with both clock
+pins on one source, so that the hops between the two clocks keep their hold
+checks. The asynchronous clock groups of section 8 belong to func mode alone.
+
 8 Timing models
 ===============
 
@@ -260,17 +266,17 @@ that reads the models still covers each one.
      - In the models
      - Covered at the parent by
    * - ``set_max_delay 1000 -ignore_clock_latency`` between ``reg_clk`` and
-       ``core_clk``, both ways (the ``cfg_`` request, acknowledge and data
+       ``core_clk``, both ways, in func mode only (the ``cfg_`` request, acknowledge and data
        crossings inside ``u_regport``)
      - Left out. The paths start and end on registers inside the partition.
      - The partition's own sign-off, which times them in the path-delay
        group at every corner. The bound ignores clock latency, so it does
-       not depend on the parent's tree. The parent declares ``core_clk`` and
-       ``reg_clk`` asynchronous (``set_clock_groups -asynchronous``), so it
-       times no path of its own between them.
+       not depend on the parent's tree. In its func mode the parent declares
+       ``core_clk`` and ``reg_clk`` asynchronous (``set_clock_groups
+       -asynchronous``), so it times no path of its own between them.
    * - ``set_false_path -hold`` between ``reg_clk`` and ``core_clk``
      - Left out, as above
-     - The same clock groups at the parent
+     - The same clock groups at the parent, in func mode
    * - ``set_max_delay 1000 -ignore_clock_latency`` and
        ``set_false_path -hold`` from ``core_rst_n`` and ``reg_rst_n``
      - Each reset pin has setup and hold arcs against the clock of its

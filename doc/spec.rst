@@ -1089,9 +1089,11 @@ the period less the budget less the setup uncertainty.
      - 5967 ps
 
 The reset pins are asynchronous. Each path from a reset pin to its
-synchronizer, and each path between the two clocks, is bounded by a maximum
-delay of 1.0 ns (the specification's limit) with no hold check. The crossings
-and their windows are described in the clocking specification (section 3).
+synchronizer, and in func mode each path between the two clocks, is bounded by
+a maximum delay of 1.0 ns (the specification's limit) with no hold check. In
+shift mode both clocks come from one source, in phase, so every path between
+them keeps its setup and hold check. The crossings and their windows are
+described in the clocking specification (section 3).
 
 12 Verification
 ===============

@@ -9,10 +9,14 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 10000 [get_ports core_clk]
-create_clock -name reg_clk  -period 10000 [get_ports reg_clk]
+# The tester drives both clock pins from one source, in phase, so the two
+# clocks are timed as one: no clock group, false path or delay bound stands
+# between them, and each chain hop through a lockup latch keeps its setup and
+# hold check over both trees
+create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
+create_clock -name reg_clk  -period 10000 -waveform {0 5000} [get_ports reg_clk]
 
-# Margins, port environment and crossings
+# Margins, port environment and reset pins
 source [file join [file dirname [info script]] .. rri_common.sdc]
 
 # -----------------------------------------------------------------------------
