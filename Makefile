@@ -69,6 +69,22 @@ include flow/grade_$(GRADE).mk
 endif
 
 # -----------------------------------------------------------------------------
+# Patched copy
+# -----------------------------------------------------------------------------
+
+# The RTL and testbench stay as frozen, and every change after freeze is a
+# patch in eco/ that make applies to a copy in the grade's build folder. The
+# copy is made when make reads this file, because the design file names the
+# copy's testbench and the bench file list is taken from it as make starts.
+FROZEN_SOURCES := $(sort $(wildcard rtl/*.sv)) tb/rri_ref_pkg.sv tb/rri_tb.sv
+SOURCE_PATCHES ?= eco/mend_rtl.patch eco/mend_tb.patch
+RTL_COPY       := $(BUILD)/src
+
+ifneq ($(shell python3 eco/patch_copy.py --out $(RTL_COPY) $(addprefix --patch ,$(SOURCE_PATCHES)) $(FROZEN_SOURCES) >&2 && echo ok),ok)
+$(error the patched copy in $(RTL_COPY) could not be made)
+endif
+
+# -----------------------------------------------------------------------------
 # Design
 # -----------------------------------------------------------------------------
 
@@ -77,10 +93,7 @@ IQ_DEPTH ?=
 
 RTL_FILES := rtl/rri_pkg.sv $(filter-out rtl/rri_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# A change taken as an ECO builds from a patched copy of the frozen RTL
-ifneq ($(RTL_COPY),)
 RTL_FILES := $(addprefix $(RTL_COPY)/,$(RTL_FILES))
-endif
 
 # Testbench, runs and macro models, as the design file states them
 BENCH_TOP      := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["bench"]["top"])')
@@ -233,8 +246,7 @@ $(SCAN_DIR)/pass: $(STAMPS)/scan.hash
 # -----------------------------------------------------------------------------
 
 # The hand-off views of every database with their tests: the 900 MHz
-# layout before and after the ECO, then the 1 GHz grade and its metal-only
-# revision 2
+# layout before and after the ECO, then the 1 GHz grade and revision 2
 .PHONY: handoff
 handoff: views-tests
 	$(if $(GRADE),,$(SUBMAKE) GRADE=1g views-tests)
@@ -253,7 +265,7 @@ early: $(PLACED_DEF)
 # The whole sign-off, outside CI: the project's own checks of what the
 # sign-off command does not measure, then the command itself in every mode
 # and corner, and then the same for the kit-update ECO, the 1 GHz grade and
-# its metal-only revision 2. A grade adds its own checks in GRADE_OWN_CHECKS.
+# revision 2 in the 1 GHz grade. A grade adds its own checks in GRADE_OWN_CHECKS.
 # GRADE=1g signs off that grade alone. Each own check runs even after another
 # failed and leaves one line in $(OWN_DIR)/results.txt.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.

@@ -1,20 +1,20 @@
 {
   "top": "rri",
   "files": [
-    "rtl/rri_pkg.sv",
-    "rtl/rri.sv",
-    "rtl/rri_ckpt.sv",
-    "rtl/rri_clock_gate.sv",
-    "rtl/rri_dispatch.sv",
-    "rtl/rri_freelist.sv",
-    "rtl/rri_iq.sv",
-    "rtl/rri_operand.sv",
-    "rtl/rri_regfile.sv",
-    "rtl/rri_regport.sv",
-    "rtl/rri_rename.sv",
-    "rtl/rri_sram_ckpt.sv",
-    "rtl/rri_sram_rf.sv",
-    "rtl/rri_sync.sv"
+    "build/src/rtl/rri_pkg.sv",
+    "build/src/rtl/rri.sv",
+    "build/src/rtl/rri_ckpt.sv",
+    "build/src/rtl/rri_clock_gate.sv",
+    "build/src/rtl/rri_dispatch.sv",
+    "build/src/rtl/rri_freelist.sv",
+    "build/src/rtl/rri_iq.sv",
+    "build/src/rtl/rri_operand.sv",
+    "build/src/rtl/rri_regfile.sv",
+    "build/src/rtl/rri_regport.sv",
+    "build/src/rtl/rri_rename.sv",
+    "build/src/rtl/rri_sram_ckpt.sv",
+    "build/src/rtl/rri_sram_rf.sv",
+    "build/src/rtl/rri_sync.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,8 +44,8 @@
   "bench": {
     "top": "rri_tb",
     "files": [
-      "tb/rri_ref_pkg.sv",
-      "tb/rri_tb.sv"
+      "build/src/tb/rri_ref_pkg.sv",
+      "build/src/tb/rri_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -67,7 +67,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "tb/rri_ref_pkg.sv",
+  "model": "build/src/tb/rri_ref_pkg.sv",
   "macros": [
     "fakeregfile_64x64",
     "fakeram_32x46"

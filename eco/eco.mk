@@ -67,11 +67,6 @@ $(ECO_SYNTH): $(SYNTH_NETLIST) $(ECO_FLOW)/swap_netlist.py kit
 eco-netlist-tests:
 	ECO_TEST_WORK=$(BUILD)/eco_netlist_tests python3 $(ECO_FLOW)/tests/test_swap_netlist.py
 
-# The population-count proof of revision 2's ECO (eco/meco.mk, count-proof)
-# on a small netlist and its broken copies
-count-tests:
-	COUNT_TEST_WORK=$(BUILD)/count_tests python3 $(ECO_FLOW)/tests/test_prove_counts.py
-
 $(ECO_GDS): $(ECO_DEF) $(LAYOUT_FLOW)/stream_gds.py
 	@echo "eco: gds ($(ECO_DIR)/logs/gds.log)"
 	@rm -f $@

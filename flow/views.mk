@@ -48,19 +48,6 @@ views_rules_grade   := $(GRADE_KIT_DIR)/rcx_patterns.rules
 views_kit_grade     := $(GRADE_KIT_DIR)/summary.txt
 views_spef_grade    := $(LAYOUT_DIR)/final.spef
 
-# The metal-only ECO on the 1 GHz base is timed like the grade on its own
-# stage, meco. It keeps the base's pins, outline and cells, so its abstract
-# is written from the base's DEF and must equal the grade's.
-views_source_meco   := $(LAYOUT_DIR)
-views_stage_meco    := meco
-views_common_meco   := $(VIEWS_FLOW)/common.tcl
-views_session_meco  := $(views_session_grade)
-views_rules_meco    := $(views_rules_grade)
-views_kit_meco      := $(views_kit_grade)
-views_spef_meco     := $(LAYOUT_DIR)/meco.spef
-views_abstract_meco  = $(MECO_BASE_DIR)/final.def
-views_base_lef_meco  = $(dir $(MECO_BASE_DIR))views/grade/rri.lef
-
 # Results of the stage that a database hands off, final unless
 # views_stage_DATABASE names another, and the DEF of its abstract
 views_result   = $(views_source_$(1))/$(or $(views_stage_$(1)),final)
@@ -72,7 +59,6 @@ views_liberty_pre   = $(call corner_libs,$(1)) $(MACRO_LIBS)
 views_liberty_post  = $(patsubst %.gz,%,$(addprefix $(ECO_KIT_DIR)/lib/,$(notdir $(call corner_libs,$(1))))) \
                       $(MACRO_LIBS)
 views_liberty_grade = $(call grade_corner_libs,$(1)) $(MACRO_LIBS)
-views_liberty_meco  = $(call views_liberty_grade,$(1))
 
 # Constraint file of each mode
 views_constraints_func  := $(SDC_FUNC)

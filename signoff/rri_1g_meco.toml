@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# rri_1g_meco.toml  Sign-off of revision 2 on the 1 GHz base
+# rri_1g_meco.toml  Sign-off of revision 2 in the 1 GHz grade
 # -----------------------------------------------------------------------------
 
 include  = "signoff/rri_1g_meco.limits.toml"
@@ -9,11 +9,10 @@ design   = "design_1g_meco.json"
 # time-out is tripled
 patience = 3
 
-# The metal-only ECO's layout, without its suffix; -D layout=PATH judges
-# another. The netlist is the synthesis of the patched RTL (revision 2) with
-# the updated kit's Liberty, to which the ECO's netlist is proved equal.
+# The final layout, without its suffix; -D layout=PATH judges another. The
+# design is revision 2, a patched copy of the frozen RTL.
 [vars]
-layout = "build/1g_meco/layout/meco"
+layout = "build/1g_meco/layout/final"
 
 [files]
 synth = "build/1g_meco/synth/rri.v"
@@ -43,16 +42,16 @@ lib  = ["build/1g_meco/kit/lib/*_FF_nldm_*.lib"]
 rcx  = "build/1g_meco/kit/rcx_patterns.rules"
 
 # -----------------------------------------------------------------------------
-# Frozen base
+# Frozen outline
 # -----------------------------------------------------------------------------
 
-# Revision 2 is taken on metal alone, so every instance of the tagged base
-# stands where it stood, filler included, and the ports, pins, their order and
-# the outline are the base's. The logic changes by the ECO's spare gates.
+# Revision 2 drops into the same core floorplan as the 900 MHz layout, so its
+# ports, pins, their order on each edge and the outline stay that layout's.
+# The logic is not kept: revision 2 has its own synthesis and layout.
 [frozen]
-start  = "build/1g/layout/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
-reason = "a change after masks is taken on wires and vias alone, on the tagged base of the 1 GHz grade (eco/meco_base.sha256); its DEF with filler is the start"
+start  = "build/layout/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "every grade and revision drops into the same core floorplan, so revision 2 keeps the ports, pins, pin order and outline of the routed 900 MHz layout"
 
 # -----------------------------------------------------------------------------
 # Modes
