@@ -752,8 +752,8 @@ entries and 0 live checkpoints.
 --------------
 
 Revision 2 of the register port and rename is the register-map change that
-the 1 GHz grade takes on metal after its base (configuration ``rri_1g_meco``,
-specification section 15). The frozen RTL is revision 1. Revision 2 differs
+the 1 GHz grade carries as ``rri_1g_meco`` (specification section 15).
+``rri``, ``rri_eco`` and ``rri_1g`` are revision 1. Revision 2 differs
 from it only in the two registers below, and every other rule of this
 document holds for both.
 

@@ -31,8 +31,9 @@ checkpoint and flushes the younger ops. A request and acknowledge register
 port on its own clock gives configuration, event counters and debug reads of
 the map.
 
-The sustained rate is four renames and four issues a cycle when the ops have no
-bank conflicts. The main sizes are listed below.
+The sustained rate is four renames and four issues a cycle for a stream of ALU
+and branch ops whose sources read no bank more than twice in a group, also
+after a replay. The main sizes are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -331,18 +332,30 @@ and it is freed when the op commits.
 4.3 Bank choice
 ---------------
 
-Valid lanes with a destination take banks in lane order from a rotating start,
+A destination takes a register of the bank whose number is the issue port of
+its op. R1 binds the group's ops to ports by the rule that dispatch applies in
+R2 (section 6.1), so every op issued on port p writes bank p, and ops granted
+in one cycle never book one bank for one result cycle, whichever groups they
+come from. This bound choice is taken when every bound bank of the group's
+destinations has a free register and no two destinations are bound to one
+port. Each destination then takes the lowest free index of its bank.
+
+Otherwise the group takes banks in lane order from a rotating start,
 ``bank_start``. The first round gives one register from each bank that has at
 least one free register, in the order start, start+1, start+2, start+3 (mod 4),
 skipping empty banks. A second round is needed only when destinations remain,
 which happens only when some bank is empty. It gives the second register of
 each bank with at least two free, in the same order. Within a bank the lowest
 free index is taken first, then the second lowest. ``bank_start`` advances by 1
-after every group that has at least one destination and is not flushed.
+after every group that has at least one destination and is not flushed,
+whichever choice the group took.
 
-For example, with ``bank_start`` = 2 and bank 3 empty, a group of four
-destinations takes banks 2, 0 and 1 in the first round and the second free
-register of bank 2 in the second round.
+For example, a group of a branch and three ALU ops binds the branch to port 0
+and the ALU ops to ports 1, 2 and 3, so its three destinations take banks 1, 2
+and 3. With ``bank_start`` = 2 and bank 3 empty, a group of four ALU
+destinations falls back to the rotating start and takes banks 2, 0 and 1 in
+the first round and the second free register of bank 2 in the second round.
+Two multiplies in one group share port 3, so that group also falls back.
 
 The free list gives, for each bank, the lowest and second-lowest free index and
 whether the bank has at least one and at least two free registers. These come
@@ -829,8 +842,12 @@ they hold still for a core access under way when the reg domain resets. The
 registered request crosses to core_clk through ``rri_sync``. The core-side
 acknowledge flag follows the synchronized request one cycle late and is held
 low in a core reset. The access is performed in the one cycle in which the
-synchronized request is high and the flag is still low, and it loads the
-core read-data register. The flag crosses back through an
+synchronized request is high, the flag is still low and the core domain is
+not in reset, and it loads the core read-data register. A core reset clears
+the flag while the host may still hold the request, so the access is gated
+with the reset. The read data of an access that came before the reset then
+stays in the register while its acknowledge crosses, and a request still held
+after the reset is performed once, after it. The flag crosses back through an
 ``rri_sync`` on reg_clk, and ``cfg_ack`` is a reg_clk register that follows
 the synchronized flag. ``cfg_ack`` is held low while the core domain is in
 reset as seen in reg_clk, through a third ``rri_sync`` of ``core_rst_n`` on
@@ -892,8 +909,11 @@ the pin rises. What each reset does alone is listed below.
        core domain is otherwise unaffected.
 
 No port accepts a transfer while the logic behind it is in reset.
-``dec_ready`` is low in every cycle of a core reset and in the first cycle
-after it, because it is a registered output with reset value 0. Register file
+``dec_ready``, ``rob_valid`` and every ``iss*_valid`` are registers cleared by
+the synchronized core reset and gated with it at the pin, so they are low in
+every cycle of a core reset, the first included, and ``dec_ready`` also in the
+first cycle after it. ``cfg_ack`` is gated with the synchronized reg reset in
+the same way. Register file
 contents and checkpoint rows are not reset. An architectural register's value is
 undefined until an op writes it. Only the valid, ready and acknowledge outputs
 are defined in and after reset. Data fields are defined only with their valid
@@ -1240,7 +1260,7 @@ updated kit.
 ========================
 
 The core adds a top bin at 1 GHz. The partition then has a second
-implementation, ``rri_1g``, of the same top module on the frozen RTL, in the
+implementation, ``rri_1g``, of the same top module and RTL, in the
 outline and with the pins of ``rri``, so that either grade drops into the
 same core floorplan. It is synthesized and laid out on the updated kit of
 section 13, so it holds no xp33 cell, no SLVT flip-flop, scan flop or clock
@@ -1348,40 +1368,30 @@ so one register is added in each domain, and ``cfg_wdata[2]`` gets a port
 buffer. It crosses to the core domain as a qualified crossing, as bits 0 and
 1 do.
 
-The frozen RTL, testbench and scripts stay as they are. The RTL change is
-``eco/rev2_rtl.patch`` and the testbench and reference-model change is
-``eco/rev2_tb.patch``. Under ``GRADE=1g_meco`` make applies both to a copy in
-the build folder, synthesizes the copy and signs it off as ``rri_1g_meco``.
+Revision 2 is laid out as the 1 GHz grade is, with the grade's kit,
+constraints, layout settings and spare islands, and signed off as
+``rri_1g_meco``.
 
-15.3 The metal-only change
---------------------------
+15.3 Sources after freeze
+-------------------------
 
-Revision 2 is taken on the tagged base by ``eco/meco.tcl``, which connects
-spare cells and changes wires and vias only. The logic that it adds stands in
-``eco/rev2_changes.tcl`` as gates on the base's nets. Each gate takes the
-nearest unused spare of its kind, and the two registers take island flops.
-The base's cones of the changed registers are kept, and each changed
-register's data pin moves to a spare gate's output, as listed below.
+The frozen RTL and testbench stay as they are, and each change after freeze is
+a patch in ``eco/`` that make applies to a copy in the grade's build folder.
+The copies are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 70
 
-   * - Register
-     - Data in revision 2
-   * - ``read_data[0]``
-     - Old data and not (address is ID)
-   * - ``read_data[1]``
-     - Old data or (address is ID)
-   * - ``read_data[2]``
-     - Old data or (address is CTRL and ``bank_fixed``)
-   * - ``bank_start[1:0]``
-     - Old data and not ``bank_fixed``
-   * - ``bank_fixed``
-     - Core reset low and (write of CTRL ? ``request_wdata[2]`` : ``bank_fixed``)
-   * - ``request_wdata[2]``
-     - ``cfg_wdata[2]`` through a port buffer and a hold buffer
+   * - Configurations
+     - Patches, in order
+   * - ``rri``, ``rri_eco``, ``rri_1g``
+     - ``mend_rtl.patch``, ``mend_tb.patch``
+   * - ``rri_1g_meco``
+     - ``mend_rtl.patch``, ``rev2_rtl.patch``, ``mend_tb.patch``,
+       ``rev2_tb.patch``
 
-The new registers join the scan chains between two flops of their own clock,
-each on a different chain of 950 flops. make runs the change only on a base
-whose database, DEF and GDS have the sums in ``eco/meco_base.sha256``.
+``mend_rtl.patch`` holds the bank choice of section 4.3, the access gating of
+section 8 and the outputs gated with the reset of section 9.1, and
+``mend_tb.patch`` the testbench and reference model that go with them.
+``rev2_rtl.patch`` and ``rev2_tb.patch`` hold revision 2.
