@@ -308,22 +308,55 @@ endef
 
 define ci_check
 	@echo "-- $(1)"; \
+	start=$$(date +%s); \
 	if $(2) > $(CI_DIR)/$(1).log 2>&1; then \
-	  echo "PASS $(1)" | tee -a $(CI_DIR)/results.txt; \
+	  echo "PASS $(1) $$(($$(date +%s) - start)) s" | tee -a $(CI_DIR)/results.txt; \
 	else \
-	  echo "FAIL $(1)" | tee -a $(CI_DIR)/results.txt; tail -40 $(CI_DIR)/$(1).log; \
+	  echo "FAIL $(1) $$(($$(date +%s) - start)) s" | tee -a $(CI_DIR)/results.txt; tail -40 $(CI_DIR)/$(1).log; \
 	fi
 endef
 
 SUBMAKE := $(MAKE) --no-print-directory
 
-.PHONY: ci
+# The sign-off command's function checks of one configuration, in a folder
+# of their own.  $(call ci_function,CONFIG,FOLDER)
+CI_FUNCTION_CHECKS := lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage
+ci_function = signoff run $(1) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff/$(2)
+
+# -----------------------------------------------------------------------------
+# CI groups
+# -----------------------------------------------------------------------------
+
+# The function checks of each configuration need only the sources, so they
+# run beside the build, which takes the layout's pinned threads; the groups
+# share no file. Each group's jobs run one after another.
+CI_GROUPS := ci-function ci-revision-2 ci-build
+
+.PHONY: ci $(CI_GROUPS)
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	$(call ci_check,function,signoff run signoff/rri.toml --only lock$(comma)design$(comma)bench$(comma)mutants)
-	$(call ci_check,grade-design,{ $(SUBMAKE) GRADE=1g kit && signoff run signoff/rri_1g.toml --only design; })
-	$(call ci_check,revision-2-design,{ $(SUBMAKE) GRADE=1g_meco kit && signoff run signoff/rri_1g_meco.toml --only design; })
+	@status=0; \
+	$(MAKE) --no-print-directory ci-function > $(CI_DIR)/ci-function.out 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-revision-2 > $(CI_DIR)/ci-revision-2.out 2>&1 & revision=$$!; \
+	$(MAKE) --no-print-directory ci-build || status=1; \
+	wait $$function || status=1; \
+	wait $$revision || status=1; \
+	cat $(CI_DIR)/ci-function.out $(CI_DIR)/ci-revision-2.out; \
+	test $$status -eq 0
+	@sort -k2 $(CI_DIR)/results.txt
+	@! grep -q '^FAIL' $(CI_DIR)/results.txt
+
+ci-function:
+	$(call ci_check,function,$(call ci_function,signoff/rri.toml,function))
+
+# Revision 2 is simulated on the patched copy that make writes when it reads
+# the grade
+ci-revision-2:
+	$(call ci_check,revision-2,{ $(SUBMAKE) GRADE=1g_meco kit && $(call ci_function,signoff/rri_1g_meco.toml,revision-2); })
+
+ci-build:
+	$(call ci_check,grade-design,{ $(SUBMAKE) GRADE=1g kit && signoff run signoff/rri_1g.toml --only design --out $(CI_DIR)/signoff/grade-design; })
 	$(call ci_check,xcheck,$(SUBMAKE) xcheck)
 	$(call ci_check,gate,$(SUBMAKE) gate-check)
 	$(call ci_check,synthesis,$(SUBMAKE) synth)
@@ -337,7 +370,6 @@ ci:
 	$(call ci_check,scan,$(SUBMAKE) scan)
 	$(call ci_check,check-tests,$(SUBMAKE) check-tests timing-compare-tests spare-tests)
 	$(call ci_check,eco-tests,$(SUBMAKE) kit-tests eco-results-tests eco-netlist-tests count-tests)
-	@! grep -q '^FAIL' $(CI_DIR)/results.txt
 
 # -----------------------------------------------------------------------------
 # Protocol models
