@@ -372,6 +372,79 @@ def liberty_model(path):
 
 
 # -----------------------------------------------------------------------------
+# Constraints of the two modes
+# -----------------------------------------------------------------------------
+
+CLOCKS = ("core_clk", "reg_clk")
+EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path")
+
+# Func keeps the bounds of the register port crossings, both ways
+FUNC_CROSSINGS = [f"{command} from {source} to {target}"
+                  for command in ("set_max_delay -ignore_clock_latency 1000", "set_false_path -hold")
+                  for source, target in (CLOCKS, CLOCKS[::-1])]
+
+
+def sdc_commands(path):
+    """Commands of a written SDC, each on one line."""
+    with open(path) as file:
+        text = file.read().replace("\\\n", " ")
+    return [line.strip() for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
+
+
+def sdc_clocks(commands):
+    """{name: (period, waveform)} of the created clocks."""
+    clocks = {}
+    for command in commands:
+        if command.split()[0] != "create_clock":
+            continue
+        name = re.search(r"-name\s+(\S+)", command).group(1)
+        period = float(re.search(r"-period\s+(\S+)", command).group(1))
+        waveform = re.search(r"-waveform\s+\{([^}]*)\}", command)
+        clocks[name] = (period, tuple(float(edge) for edge in waveform.group(1).split()) if waveform
+                        else (0.0, period / 2))
+    return clocks
+
+
+def clock_crossings(commands):
+    """Clock groups, and exceptions from one clock to another, one line each."""
+    crossings = []
+    for command in commands:
+        name = command.split()[0]
+        if name == "set_clock_groups":
+            crossings.append(command)
+        if name not in EXCEPTIONS:
+            continue
+        head, _, tail = command.partition(" -to ")
+        flags = re.findall(r"\s(-(?:setup|hold|rise|fall|ignore_clock_latency))\b", head)
+        value = re.search(r"\]\s+(-?[\d.]+)\s*$", command)
+        words = " ".join([name] + flags + ([f"{float(value.group(1)):g}"] if value else []))
+        for source in re.findall(r"get_clocks\s+\{?([\w$]+)", head):
+            for target in re.findall(r"get_clocks\s+\{?([\w$]+)", tail):
+                if source != target:
+                    crossings.append(f"{words} from {source} to {target}")
+    return crossings
+
+
+def mode_faults(path, mode):
+    """Func bounds the crossings. Shift times both clocks as one source, with
+    one period and waveform and nothing between them."""
+    commands = sdc_commands(path)
+    clocks = sdc_clocks(commands)
+    faults = [f"{mode}: no clock {name}" for name in CLOCKS if name not in clocks]
+    if faults:
+        return faults
+    crossings = clock_crossings(commands)
+    if mode == "shift":
+        if clocks[CLOCKS[0]] != clocks[CLOCKS[1]]:
+            faults.append("shift: " + " and ".join(f"{name} {clocks[name][0]:g} ps {clocks[name][1]}"
+                                                   for name in CLOCKS))
+        faults += [f"shift: {crossing}" for crossing in crossings]
+    else:
+        faults += [f"{mode}: no {crossing}" for crossing in FUNC_CROSSINGS if crossing not in crossings]
+    return faults
+
+
+# -----------------------------------------------------------------------------
 # Text edits for broken copies
 # -----------------------------------------------------------------------------
 
@@ -776,6 +849,39 @@ class ViewTests(unittest.TestCase):
         print(f"reference_renamed.sdc: {faults}")
         self.assertTrue(any("not found" in fault for fault in faults), faults)
 
+
+    def test_shift_times_clocks_as_one_source(self):
+        for database in DATABASES:
+            for mode in MODES:
+                with self.subTest(database=database, mode=mode):
+                    path = view(database, f"rri_{mode}.sdc")
+                    commands = sdc_commands(path)
+                    print(f"\n{database} {mode}: clocks {sdc_clocks(commands)}, "
+                          f"crossings {clock_crossings(commands)}")
+                    self.assertEqual(mode_faults(path, mode), [])
+
+        with open(view(FIRST, "rri_shift.sdc")) as file:
+            shift = file.read()
+        held = write("shift_hold_false.sdc",
+                     shift + "set_false_path -hold -from [get_clocks {reg_clk}] -to [get_clocks {core_clk}]\n")
+        faults = mode_faults(held, "shift")
+        print(f"shift_hold_false.sdc: {faults}")
+        self.assertEqual(faults, ["shift: set_false_path -hold from reg_clk to core_clk"])
+
+        edited, count = re.subn(r"(create_clock -name reg_clk -period )\S+", r"\g<1>20000.0000", shift)
+        self.assertEqual(count, 1)
+        faults = mode_faults(write("shift_reg_slow.sdc", edited), "shift")
+        print(f"shift_reg_slow.sdc: {faults}")
+        self.assertEqual(len(faults), 1)
+
+        with open(view(FIRST, "rri_func.sdc")) as file:
+            func = file.read()
+        edited, count = re.subn(r"set_false_path -hold\\\n\s+-from \[get_clocks \{core_clk\}\]\\\n"
+                                r"\s+-to \[get_clocks \{reg_clk\}\]\n", "", func)
+        self.assertEqual(count, 1)
+        faults = mode_faults(write("func_hold_checked.sdc", edited), "func")
+        print(f"func_hold_checked.sdc: {faults}")
+        self.assertEqual(faults, ["func: no set_false_path -hold from core_clk to reg_clk"])
 
 if __name__ == "__main__":
     unittest.main()
