@@ -334,17 +334,26 @@ the grade's base, but only when the base has the sums of
 `signoff/rri_1g_meco.toml`.
 
 The test command is `make ci`, which `.ci/run` calls after installing what a
-fresh machine lacks. It runs the sign-off command's function checks (lock,
-design, bench and mutants), the design check of the 1 GHz grade's
-configuration, the four-state X check, the clock-gate rule check
-(`tb/gates/`), synthesis, the layout to GDS, the equivalence check of the
-final netlist against the RTL, the sign-off command's early run, the placed
-and routed floorplan checks (`flow/check_floorplan.py`), the bump map
-(`flow/bump_map.py`), the port register skew (`flow/port_skew.tcl`), the scan
-shift simulation (`tb/scan/`), the tests that break each own layout check,
-the spare check and the timing comparison (`flow/tests/`), the tests of the
-kit update, the ECO's netlist swap and the ECO result checks (`eco/tests/`),
-and the design check of `rri_1g_meco` on the patched copy.
+fresh machine lacks. It runs three groups of jobs side by side, each group's
+jobs one after another:
+
+- the sign-off command's function checks of `rri` (lock, design, bench,
+  mutants and coverage);
+- the same checks of revision 2 (`rri_1g_meco`) on its patched copy of the
+  RTL and testbench, after `make GRADE=1g_meco kit`;
+- the design check of the 1 GHz grade's configuration, the four-state X
+  check, the clock-gate rule check (`tb/gates/`), synthesis, the layout to
+  GDS, the equivalence check of the final netlist against the RTL, the
+  sign-off command's early run, the placed and routed floorplan checks
+  (`flow/check_floorplan.py`), the bump map (`flow/bump_map.py`), the port
+  register skew (`flow/port_skew.tcl`), the scan shift simulation
+  (`tb/scan/`), the tests that break each own layout check, the spare check
+  and the timing comparison (`flow/tests/`), and the tests of the kit update,
+  the ECO's netlist swap and the ECO result checks (`eco/tests/`).
+
+Each job leaves one line in `build/ci/results.txt`, PASS or FAIL with its
+seconds, and any FAIL fails the run. The two function groups need only the
+sources and use the cores that the layout's pinned thread count leaves.
 
 Other targets:
 
