@@ -20,8 +20,12 @@ source [file join [file dirname [info script]] rri_common.sdc]
 # Test controls
 # -----------------------------------------------------------------------------
 
-# Shift mode: every scan flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: every scan flop takes its scan input and every clock gate is
+# open. The layout flow may set RRI_SCAN_FREE to leave the enable free, as in
+# its functional timing, when it repairs hold in this mode
+if {![info exists ::env(RRI_SCAN_FREE)]} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # -----------------------------------------------------------------------------
 # Port budgets from the mean clock arrival

@@ -115,10 +115,13 @@ proc load_stage_corners {stage} {
 # the shift paths are timed and repaired with the functional paths. An
 # object that the SDC names and the netlist lacks stops the stage, because
 # the constraint on it would otherwise be dropped with only a warning.
-proc read_constraints {} {
+proc read_constraints {{path {}}} {
   global platform_dir min_routing_layer max_routing_layer min_clock_routing_layer
+  if {$path eq ""} {
+    set path $::env(LAYOUT_SDC)
+  }
   set ::env(RRI_SCAN_FREE) 1
-  tee -quiet -variable messages [list read_sdc $::env(LAYOUT_SDC)]
+  tee -quiet -variable messages [list read_sdc $path]
   puts -nonewline $messages
   set unmatched [lsearch -all -inline -regexp [split $messages \n] {not found|does nothing}]
   if {[llength $unmatched]} {
@@ -130,6 +133,25 @@ proc read_constraints {} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                      -clock $min_clock_routing_layer-$max_routing_layer
   apply_flow_timer
+}
+
+# The shift constraints stand beside the functional ones of the grade
+proc shift_constraints {} {
+  set path [regsub {func\.sdc$} $::env(LAYOUT_SDC) shift.sdc]
+  if {$path eq $::env(LAYOUT_SDC) || ![file exists $path]} {
+    error "no shift constraints beside $::env(LAYOUT_SDC)"
+  }
+  return $path
+}
+
+# The loaded constraints give way to those of another mode. Deleting a clock
+# also deletes the exceptions and port delays that name it.
+proc switch_constraints {path} {
+  foreach clock [all_clocks] {
+    delete_clock $clock
+  }
+  read_constraints $path
+  set_propagated_clock [all_clocks]
 }
 
 # Under the sign-off's timer, the router must time the inputs of a gate that

@@ -33,6 +33,16 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin_eco
+
+# In shift both clocks come from one source, so a reg_clk launch meets a
+# core_clk capture behind the longer core_clk tree. These paths are hold-false
+# in func, so their hold is repaired here under the shift constraints.
+switch_constraints [shift_constraints]
+puts [format "shift hold worst slack before repair %.1f" [worst_slack -min]]
+repair_timing -hold -hold_margin $hold_margin_eco
+puts [format "shift hold worst slack after repair %.1f" [worst_slack -min]]
+switch_constraints $::env(LAYOUT_SDC)
+
 repair_timing -setup -setup_margin $setup_margin_eco
 if {[info exists repair_port_buffers] && $repair_port_buffers} {
   buffer_logic_ports $port_buffer $clock_ports
