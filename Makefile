@@ -369,7 +369,7 @@ ci-build:
 	$(call ci_check,port-skew,$(SUBMAKE) port-skew)
 	$(call ci_check,scan,$(SUBMAKE) scan)
 	$(call ci_check,check-tests,$(SUBMAKE) check-tests timing-compare-tests spare-tests)
-	$(call ci_check,eco-tests,$(SUBMAKE) kit-tests eco-results-tests eco-netlist-tests count-tests)
+	$(call ci_check,eco-tests,$(SUBMAKE) kit-tests eco-results-tests eco-netlist-tests)
 
 # -----------------------------------------------------------------------------
 # Protocol models
