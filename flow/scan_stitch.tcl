@@ -121,16 +121,24 @@ proc order_chain {flops} {
   lappend chain $last
 
   # Nor may a first stage stand right before a change of clock, where the
-  # lockup latch would read it as a second load: it trades places with the
-  # flop before it
+  # lockup latch would read it as a second load: the nearest earlier flop of
+  # its clock that is no first stage moves to the end of the stretch
   for {set index 0} {$index < [llength $chain] - 1} {incr index} {
     set flop [lindex $chain $index]
     if {![lindex $flop 4] || [lindex $flop 3] eq [lindex $chain $index+1 3]} continue
-    set earlier [lindex $chain $index-1]
-    if {$index == 0 || [lindex $earlier 3] ne [lindex $flop 3] || [lindex $earlier 4]} {
+    for {set earlier [expr {$index - 1}]} {$earlier >= 0} {incr earlier -1} {
+      set candidate [lindex $chain $earlier]
+      if {[lindex $candidate 3] ne [lindex $flop 3]} {
+        set earlier -1
+        break
+      }
+      if {![lindex $candidate 4]} break
+    }
+    if {$earlier < 0} {
       error "no flop of its clock can take the place of [lindex $flop 0] before a change of clock"
     }
-    set chain [lreplace $chain $index-1 $index $flop $earlier]
+    set moved [lindex $chain $earlier]
+    set chain [linsert [lreplace $chain $earlier $earlier] $index $moved]
   }
   return $chain
 }

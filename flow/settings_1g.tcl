@@ -91,10 +91,13 @@ proc read_corner_liberty {flavours} {
   }
 }
 
-proc read_constraints {} {
+proc read_constraints {{path {}}} {
   global kit_dir min_routing_layer max_routing_layer min_clock_routing_layer
+  if {$path eq ""} {
+    set path $::env(LAYOUT_SDC)
+  }
   set ::env(RRI_SCAN_FREE) 1
-  tee -quiet -variable messages [list read_sdc $::env(LAYOUT_SDC)]
+  tee -quiet -variable messages [list read_sdc $path]
   puts -nonewline $messages
   set unmatched [lsearch -all -inline -regexp [split $messages \n] {not found|does nothing}]
   if {[llength $unmatched]} {
