@@ -155,21 +155,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   incr start $length
 }
 
-# A synchronizer's first stage that is the only flop of its clock in a
-# column would stand before a change of clock wherever it went. It trades
-# chains with the nearest flop of its clock that is no first stage, from a
-# column that holds others of that clock, so every chain keeps its length.
+# A synchronizer's first stage whose column holds no other flop of its clock
+# that is no first stage would stand before a change of clock wherever it
+# went. It trades chains with the nearest flop of its clock that is no first
+# stage, from a column that holds others of that clock, so every chain keeps
+# its length.
 proc lone_first_stages {members} {
   set lone {}
   set index 0
   foreach column $members {
     set counts {}
+    set plain {}
     foreach flop $column {
       dict incr counts [lindex $flop 3]
+      if {![lindex $flop 4]} {
+        dict incr plain [lindex $flop 3]
+      }
     }
     if {[dict size $counts] > 1} {
       foreach flop $column {
-        if {[lindex $flop 4] && [dict get $counts [lindex $flop 3]] == 1} {
+        if {[lindex $flop 4] && ![dict exists $plain [lindex $flop 3]]} {
           lappend lone [list $index $flop]
         }
       }

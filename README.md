@@ -320,18 +320,28 @@ Liberty timing model for SS, TT and FF (each written with that corner alone),
 the netlist with and without physical cells, SPEF for each corner and SDC
 for each mode. `doc/integration.rst` says how to use them.
 
+The frozen RTL (`rtl/`) and testbench (`tb/rri_tb.sv`, `tb/rri_ref_pkg.sv`)
+stay as they are. Every configuration builds from a copy in its build folder
+to which make applies the patches of `eco/`: `mend_rtl.patch` and
+`mend_tb.patch` for `rri`, `rri_eco` and `rri_1g`, and after them
+`rev2_rtl.patch`, `rev2_tb.patch` and `mend_rev2_tb.patch` for
+`rri_1g_meco` (`doc/spec.rst`, section 15.3).
+
 `GRADE=1g` on any target below builds the 1 GHz grade in `build/1g/`, from
 its own copy of the updated kit, design file (`design_1g.json`),
 constraints (`constraints/rri_1g/`), layout settings (`flow/settings_1g.tcl`)
 and sign-off configuration (`signoff/rri_1g.toml`). Everything the two grades
-share keeps the 900 MHz behaviour by default, so `make layout` still rebuilds
-the recorded databases of release 1.1. `GRADE=1g_meco` builds revision 2 in
-`build/1g_meco/`: make applies `eco/rev2_rtl.patch` and `eco/rev2_tb.patch`
-to a copy of the frozen RTL and testbench, synthesizes the copy, and runs the
-metal-only ECO (`eco/meco.tcl`, with the logic in `eco/rev2_changes.tcl`) on
-the grade's base, but only when the base has the sums of
-`eco/meco_base.sha256`; its sign-off configuration is
-`signoff/rri_1g_meco.toml`.
+share keeps the 900 MHz behaviour by default. `GRADE=1g_meco` builds
+revision 2 in `build/1g_meco/` in the same way as the grade, with
+`design_1g_meco.json` and `signoff/rri_1g_meco.toml`.
+
+The metal-only ECO that took revision 2 onto the grade's earlier base
+(`eco/meco.tcl`, `eco/meco.mk`, `eco/rev2_changes.tcl`, `eco/meco_base.sha256`),
+its own proof of the population counts (`eco/prove_counts.py`,
+`eco/tests/test_prove_counts.py`, `eco/tests/mutate_driver.py`) and its
+change record `runs/meco-changes.csv` stay in the tree outside the build and
+CI. They run at commit 33515a7, where `make GRADE=1g_meco meco` and `make
+GRADE=1g_meco count-proof` build and prove that ECO (`runs/meco-1.rst`).
 
 The test command is `make ci`, which `.ci/run` calls after installing what a
 fresh machine lacks. It runs three groups of jobs side by side, each group's
@@ -371,13 +381,10 @@ Other targets:
 | `make early` | sign-off early run on the placed DEF |
 | `make model` | the two Murphi models (`model/`), outside CI |
 | `make signoff` | the own checks and the whole sign-off of `rri`, then the ECO, its checks and the whole sign-off of `rri_eco`, then those of `rri_1g` and `rri_1g_meco`, outside CI (about four and a half hours); `GRADE=1g` or `GRADE=1g_meco` signs off one configuration alone; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make GRADE=1g_meco meco`, `meco-record`, `meco-results` | the metal-only ECO of revision 2, its change record `runs/meco-changes.csv`, and the own result that the record is this ECO's and every base instance stands where it stood |
-| `make GRADE=1g_meco count-proof`, `make count-tests` | the own proof that each bank's `pop_q` in the ECO's netlist and in the patched synthesis loads the count of its 64 free registers, with its failure on a changed copy, and the tests on broken netlists |
 | `make GRADE=1g spare-check`, `make spare-tests` | the spare islands (count by cell, distance from every register, tied inputs and open outputs), and the tests that break them |
 | `make timing-agree` | the flow's timing of a routed database against a sign-off run, endpoint by endpoint (`runs/timing-agree.rst`) |
 | `make worst-paths` | the worst setup paths of a stage by kind and unit, with their clock arrivals |
 | `make scan`, `make xcheck`, `make gate-check`, `make port-skew`, `make routed-check`, `make bump-check` | the own sign-off checks one by one |
-| `make equivalence` under `GRADE=1g_meco` | the synthesis of the patched copy against the patched RTL |
 | `make layout-picture`, `make layout-picture-routed` | the two layout pictures in `doc/` |
 
 The project needs these installed tools:
