@@ -83,7 +83,7 @@
 +  int               storm_group;
 +  int               storm_dst;
 +  int               storm_port0;
-+  int               storm_bank0 [$];
++  int               storm_hist [$];
 +  bit               storm_conflict;
 +
 +  // Outputs in the first cycle of a core reset
@@ -93,49 +93,74 @@
    int               cover_discarded_take;
    int               cover_wait_low;
  
-@@ -556,6 +569,41 @@
+@@ -556,6 +569,66 @@
      return int'(span) + LANES <= 120;
    endfunction
  
 +  // Conflict streams: four ops a group, every ALU op with a destination and
 +  // no source. Stream 1 has four ALU ops in every group; stream 2 has a
 +  // branch in lane 0 of one group of three and in lane 1 of the next. Lane 0
-+  // of a group of four ALU ops is bound to port 0 and writes x28..x31 in
-+  // turn, so the last three of them lie in bank 0; the other destinations
-+  // cycle through x0..x27. The conflict group is the next group of four ALU
-+  // ops after storm_conflict is set: its lane 0 reads two of those three
-+  // registers and its lane 1 the third.
++  // of a group of four ALU ops writes x28..x31 in turn, the other
++  // destinations cycle through x0..x27. The conflict group is the next group
++  // of four ALU ops after storm_conflict is set: its lane 0 reads two
++  // registers of one bank and its lane 1 a third, taken from the
++  // destinations of the groups two to seven back that neither the group
++  // before nor the conflict group writes, by the reference's map, bank 0
++  // first.
 +  function automatic void storm_next(output lane_op_t [3:0] lanes);
 +    int kind;
-+    int last;
-+    bit conflict;
-+    kind     = (storm_mode == 2) ? storm_group % 3 : 2;
-+    last     = storm_bank0.size() - 1;
-+    conflict = storm_conflict && kind == 2 && last >= 2;
++    int n;
++    int r;
++    bit seen;
++    int src [$];
++    bit taken [ARCH_REGS];
++    kind = (storm_mode == 2) ? storm_group % 3 : 2;
 +    for (int k = 0; k < LANES; k++) begin
 +      if ((kind == 0 && k == 0) || (kind == 1 && k == 1)) begin
 +        lanes[k] = branch(-1, 1'b0);
 +      end else if (kind == 2 && k == 0) begin
-+        lanes[k] = conflict ? alu(28 + storm_port0 % 4, storm_bank0[last], storm_bank0[last-1])
-+                            : fill(28 + storm_port0 % 4);
++        lanes[k] = fill(28 + storm_port0 % 4);
 +        storm_port0++;
 +      end else begin
-+        lanes[k]  = (conflict && k == 1) ? alu(storm_dst, storm_bank0[last-2], -1) : fill(storm_dst);
++        lanes[k]  = fill(storm_dst);
 +        storm_dst = (storm_dst + 1) % 28;
 +      end
 +    end
-+    if (kind == 2) begin
-+      storm_bank0.push_back(int'(lanes[0].dst));
-+      if (storm_bank0.size() > 3) void'(storm_bank0.pop_front());
++    n = storm_hist.size() / LANES;
++    if (storm_conflict && kind == 2 && n >= 7) begin
++      for (int a = 0; a < ARCH_REGS; a++) taken[a] = 1'b0;
++      for (int i = (n - 1) * LANES; i < n * LANES; i++) begin
++        if (storm_hist[i] >= 0) taken[storm_hist[i]] = 1'b1;
++      end
++      for (int k = 0; k < LANES; k++) begin
++        if (lanes[k].dst_en) taken[lanes[k].dst] = 1'b1;
++      end
++      for (int b = 0; b < BANKS && src.size() < 3; b++) begin
++        src.delete();
++        for (int i = (n - 1) * LANES - 1; i >= (n - 7) * LANES && src.size() < 3; i--) begin
++          r    = storm_hist[i];
++          seen = 1'b0;
++          foreach (src[j]) if (src[j] == r) seen = 1'b1;
++          if (r >= 0 && !taken[r] && !seen && int'(model.map[r][7:6]) == b) src.push_back(r);
++        end
++      end
++      if (src.size() == 3) begin
++        lanes[0]       = alu(int'(lanes[0].dst), src[0], src[1]);
++        lanes[1]       = alu(int'(lanes[1].dst), src[2], -1);
++        storm_conflict = 1'b0;
++      end
 +    end
-+    if (conflict) storm_conflict = 1'b0;
++    for (int k = 0; k < LANES; k++) begin
++      storm_hist.push_back(lanes[k].dst_en ? int'(lanes[k].dst) : -1);
++    end
++    while (storm_hist.size() > 8 * LANES) void'(storm_hist.pop_front());
 +    storm_group++;
 +  endfunction
 +
    // Picks what the front end presents in a cycle with no group waiting
    function automatic void next_group();
      lane_op_t [3:0] lanes;
-@@ -589,6 +637,12 @@
+@@ -589,6 +662,12 @@
        return;
      end
  
@@ -148,7 +173,7 @@
      if (workload_mode) begin
        for (int k = 0; k < LANES; k++) begin
          lanes[k] = alu(4 * (workload_group % 8) + k, 4 * ((workload_group + 7) % 8) + k,
-@@ -1182,7 +1236,7 @@
+@@ -1182,7 +1261,7 @@
    // Inputs while the core domain is in reset carry random values, which the
    // partition must ignore
    function automatic void reset_pins();
@@ -157,7 +182,7 @@
      for (int k = 0; k < LANES; k++) begin
        dec_uid[k*UID_W +: UID_W]      = UID_W'(random_word());
        dec_opcode[k*OPC_W +: OPC_W]   = OPC_W'(random_word());
-@@ -1348,6 +1402,18 @@
+@@ -1348,6 +1427,18 @@
      was_running   = running;
      running       = pin && core_pin_history[0] && core_pin_history[1];
  
@@ -176,7 +201,7 @@
      // Registered outputs reset at the previous edge
      if (in_reset_last && cycle > 4) begin
        if (dec_ready !== 1'b0 || rob_valid !== '0 ||
-@@ -1566,6 +1632,9 @@
+@@ -1566,6 +1657,9 @@
        if (cfg_ack === 1'b1 && !core_pin_at_reg[2]) begin
          fail("cfg_ack high while the core domain is in reset");
        end
@@ -186,7 +211,7 @@
        if (cfg_ack === 1'b1 && !reg_pin_at_reg[2]) begin
          fail("cfg_ack high while the register domain is in reset");
        end
-@@ -1761,6 +1830,267 @@
+@@ -1761,6 +1855,267 @@
      mix_gap_percent        = 8;
    endtask
  
@@ -215,7 +240,7 @@
 +      commit_mode   = COMMIT_FULL;
 +      storm_mode    = stream;
 +      storm_group   = 0;
-+      storm_bank0.delete();
++      storm_hist.delete();
 +      workload_mode = 1'b0;
 +      front_stop    = 1'b0;
 +      wait_cycles(300);
@@ -454,7 +479,7 @@
    // Sustained workload: four ALU ops a group, no bank conflicts
    task automatic run_workload();
      logic [31:0] data;
-@@ -1791,6 +2121,7 @@
+@@ -1791,6 +2146,7 @@
        fail($sformatf("sustained rate below 4.0: first bubble in cycle %0d (%s)",
                       window_first_bubble, window_bubble));
      end
@@ -462,7 +487,7 @@
      workload_mode = 1'b0;
      check_drained(ARCH_REGS);
      cfg_read(8'h07, data);
-@@ -2059,6 +2390,37 @@
+@@ -2059,6 +2415,37 @@
      end
    endfunction
  
@@ -500,7 +525,7 @@
    // Rename cases: chains, frees at recovery events, bank pressure
    task automatic run_rename_cases();
      // Cross-group chains at full rate
-@@ -2101,12 +2463,12 @@
+@@ -2101,12 +2488,12 @@
      // write x0..x30 and the others x31, which leaves the committed map in bank 0; then
      // commits are held until bank 0 runs empty.
      for (int round = 0; round < 2; round++) begin
@@ -515,7 +540,7 @@
        put_knob(KNOB_COMMIT, COMMIT_FULL);
        put_drain();
        wait_script();
-@@ -2169,13 +2531,13 @@
+@@ -2169,13 +2556,13 @@
      front_stop        = 1'b0;
      for (int bank = 0; bank < BANKS; bank++) begin
        for (int round = 0; round < 2; round++) begin
@@ -531,7 +556,7 @@
            put_knob(KNOB_COMMIT, COMMIT_FULL);
            put_drain();
            wait_script();
-@@ -2261,13 +2623,52 @@
+@@ -2261,13 +2648,52 @@
                                      int floor_free, bit branch_inside);
      for (int groups = 1; groups <= 240; groups++) begin
        if (shape_try(free_now, start, target, floor_free, groups) &&
@@ -585,7 +610,7 @@
    // Free-list cases. For each bank in turn the committed map is moved to the
    // bank's 31 highest registers, so that its last free registers lie in the
    // middle of the bank. With commits held, groups bring this bank to 3 free
-@@ -2287,6 +2688,7 @@
+@@ -2287,6 +2713,7 @@
      int             base;
      int             stale_base;
      int             waited;
@@ -593,7 +618,7 @@
      bit             short_case;
      bit             found;
      bit             branch_inside;
-@@ -2306,12 +2708,12 @@
+@@ -2306,12 +2733,12 @@
        short_case = (round % 2 == 1);
  
        // Committed map into the next bank, then to the top of the home bank
@@ -608,7 +633,7 @@
        wait_script();
        commit_mode = COMMIT_FULL;
        put_drain();
-@@ -2336,6 +2738,7 @@
+@@ -2336,6 +2763,7 @@
              target[others[low]]           = short_case ? 2 : 3;
              target[others[3 - one - low]] = -1;
              found = shape_plan(free_now, int'(model.bank_start), target, 8, short_case);
@@ -616,7 +641,7 @@
            end
          end
        end
-@@ -2353,10 +2756,7 @@
+@@ -2353,10 +2781,7 @@
        branch_inside = shape_sizes[last] < LANES;
        wrong         = put_wrong(fill(0), fill(1), fill(2), fill(3));
        for (int g = 0; g <= last; g++) begin
@@ -628,7 +653,7 @@
          if (g == last && branch_inside) begin
            lanes[shape_sizes[g]] = branch(-1, 1'b1);
            put_group_wrong(lanes[0], lanes[1], lanes[2], lanes[3], wrong, 1);
-@@ -2610,6 +3010,14 @@
+@@ -2610,6 +3035,14 @@
      lanes = '0;
      for (int k = 0; k < length; k++) lanes[k] = mul(9, 9, -1);
      lanes[length] = alu(21, 9, -1);
@@ -643,7 +668,7 @@
      put_knob(KNOB_MARK, 0);
      put_group(lanes[0], lanes[1], lanes[2], lanes[3]);
      put_gap(shift);
-@@ -2872,6 +3280,14 @@
+@@ -2872,6 +3305,14 @@
      next_uid               = UID_W'(seed * 37);
      script_pos             = 0;
      workload_mode          = 1'b0;
@@ -658,7 +683,7 @@
      random_on              = 1'b0;
      front_stop             = 1'b1;
      recent_pos             = 0;
-@@ -2934,8 +3350,15 @@
+@@ -2934,8 +3375,15 @@
        "workload":       run_workload();
        "random":         run_random();
        "regport":        run_regport();
