@@ -73,7 +73,7 @@
            if (serial >= 0) begin
 --- a/tb/rri_tb.sv
 +++ b/tb/rri_tb.sv
-@@ -257,6 +257,19 @@
+@@ -257,6 +257,20 @@
  
    // Coverage of the decode link
    int               cover_withdrawn;
@@ -84,6 +84,7 @@
 +  int               storm_dst;
 +  int               storm_port0;
 +  int               storm_hist [$];
++  int               storm_serial;
 +  bit               storm_conflict;
 +
 +  // Outputs in the first cycle of a core reset
@@ -93,7 +94,7 @@
    int               cover_discarded_take;
    int               cover_wait_low;
  
-@@ -556,6 +569,66 @@
+@@ -556,6 +570,67 @@
      return int'(span) + LANES <= 120;
    endfunction
  
@@ -148,6 +149,7 @@
 +        lanes[0]       = alu(int'(lanes[0].dst), src[0], src[1]);
 +        lanes[1]       = alu(int'(lanes[1].dst), src[2], -1);
 +        storm_conflict = 1'b0;
++        storm_serial   = model.ops.size();
 +      end
 +    end
 +    for (int k = 0; k < LANES; k++) begin
@@ -160,7 +162,7 @@
    // Picks what the front end presents in a cycle with no group waiting
    function automatic void next_group();
      lane_op_t [3:0] lanes;
-@@ -589,6 +662,12 @@
+@@ -589,6 +664,12 @@
        return;
      end
  
@@ -173,7 +175,7 @@
      if (workload_mode) begin
        for (int k = 0; k < LANES; k++) begin
          lanes[k] = alu(4 * (workload_group % 8) + k, 4 * ((workload_group + 7) % 8) + k,
-@@ -1182,7 +1261,7 @@
+@@ -1182,7 +1263,7 @@
    // Inputs while the core domain is in reset carry random values, which the
    // partition must ignore
    function automatic void reset_pins();
@@ -182,7 +184,7 @@
      for (int k = 0; k < LANES; k++) begin
        dec_uid[k*UID_W +: UID_W]      = UID_W'(random_word());
        dec_opcode[k*OPC_W +: OPC_W]   = OPC_W'(random_word());
-@@ -1348,6 +1427,18 @@
+@@ -1348,6 +1429,18 @@
      was_running   = running;
      running       = pin && core_pin_history[0] && core_pin_history[1];
  
@@ -201,7 +203,7 @@
      // Registered outputs reset at the previous edge
      if (in_reset_last && cycle > 4) begin
        if (dec_ready !== 1'b0 || rob_valid !== '0 ||
-@@ -1566,6 +1657,9 @@
+@@ -1566,6 +1659,9 @@
        if (cfg_ack === 1'b1 && !core_pin_at_reg[2]) begin
          fail("cfg_ack high while the core domain is in reset");
        end
@@ -211,7 +213,7 @@
        if (cfg_ack === 1'b1 && !reg_pin_at_reg[2]) begin
          fail("cfg_ack high while the register domain is in reset");
        end
-@@ -1761,6 +1855,267 @@
+@@ -1761,6 +1857,273 @@
      mix_gap_percent        = 8;
    endtask
  
@@ -258,6 +260,11 @@
 +      $display("FIGURE renames_after_conflict_%s%s_per_cycle %0.3f", name, suffix, renames);
 +      $display("FIGURE issues_after_conflict_%s%s_per_cycle %0.3f", name, suffix, issues);
 +      cfg_read(8'h07, replays_after);
++      $display("workload: %s stream%s conflict: uid %0d reads %02x %02x, uid %0d reads %02x, issued in cycles %0d and %0d",
++               name, suffix, model.ops[storm_serial].uid, model.ops[storm_serial].src1_tag,
++               model.ops[storm_serial].src2_tag, model.ops[storm_serial+1].uid,
++               model.ops[storm_serial+1].src1_tag, model.ops[storm_serial].issue_cycle,
++               model.ops[storm_serial+1].issue_cycle);
 +      $display("workload: %s stream%s after one bank conflict: %0.3f renames and %0.3f issues a cycle, REPLAYS rose by %0d",
 +               name, suffix, renames, issues, replays_after - replays_before);
 +      if (window_renamed != 4 * window_cycles || window_issued != 4 * window_cycles) begin
@@ -436,8 +443,9 @@
 +      commit_mode = COMMIT_FULL;
 +    end
 +
-+    // Registers written again, then drained
++    // Registers written again by the fills after the reset, then drained
 +    front_stop = 1'b0;
++    while (init_left != 0 || presenting) @(posedge core_clk);
 +    check_drained(ARCH_REGS);
 +  endtask
 +
@@ -479,7 +487,7 @@
    // Sustained workload: four ALU ops a group, no bank conflicts
    task automatic run_workload();
      logic [31:0] data;
-@@ -1791,6 +2146,7 @@
+@@ -1791,6 +2154,7 @@
        fail($sformatf("sustained rate below 4.0: first bubble in cycle %0d (%s)",
                       window_first_bubble, window_bubble));
      end
@@ -487,35 +495,35 @@
      workload_mode = 1'b0;
      check_drained(ARCH_REGS);
      cfg_read(8'h07, data);
-@@ -2059,6 +2415,37 @@
+@@ -2059,6 +2423,37 @@
      end
    endfunction
  
 +  // The groups of put_bank_groups under the bank choice by bound port. A
-+  // group of ALU ops only binds lane b to port b, which takes bank b, so the
-+  // lanes of the banks that the rotating start gives k destinations, s to
-+  // s+k-1 with s+k-1 the target, carry them: the target's lane writes the
-+  // next of x0..x30 and the others x31. Lanes before a destination lane that
-+  // have none are ALU ops without a destination. When one of those banks is
-+  // empty the group takes the rotating start, still with k destinations.
++  // group of k >= 2 destinations has multiplies in lanes 0 and 1, which
++  // share port 3, so it takes the rotating start as put_bank_groups' groups
++  // do: k destinations from start s end in bank s+k-1, the last lane writes
++  // the next of x0..x30 and the others x31. A group of one destination (s is
++  // the target) is bound: a multiply for bank 3, else an ALU op in the lane
++  // of the target's rank, after ALU ops without a destination.
 +  function automatic void put_bound_groups(int count, int start, int target = 0);
 +    int             k;
-+    int             s;
-+    int             top;
 +    int             arch;
 +    lane_op_t [3:0] lanes;
 +    arch = 0;
 +    for (int g = 0; g < count; g++) begin
-+      s     = (start + g) % BANKS;
-+      k     = (target - s + BANKS) % BANKS + 1;
++      k     = (target - (start + g) % BANKS + BANKS) % BANKS + 1;
 +      lanes = '0;
-+      top   = 0;
-+      for (int b = 0; b < BANKS; b++) begin
-+        if ((b - s + BANKS) % BANKS < k) top = b;
-+      end
-+      for (int b = 0; b <= top; b++) begin
-+        if ((b - s + BANKS) % BANKS >= k) lanes[b] = alu(-1, 31, -1);
-+        else lanes[b] = (b == target) ? fill(arch) : alu(31, 31, -1);
++      if (k >= 2) begin
++        for (int lane = 0; lane < k; lane++) begin
++          if (lane < 2) lanes[lane] = mul((lane == k - 1) ? arch : 31, 31, -1);
++          else          lanes[lane] = (lane == k - 1) ? fill(arch) : alu(31, 31, -1);
++        end
++      end else if (target == 3) begin
++        lanes[0] = mul(arch, -1, -1);
++      end else begin
++        for (int lane = 0; lane < target; lane++) lanes[lane] = alu(-1, 31, -1);
++        lanes[target] = fill(arch);
 +      end
 +      arch = (arch + 1) % 31;
 +      put_group(lanes[0], lanes[1], lanes[2], lanes[3]);
@@ -525,7 +533,7 @@
    // Rename cases: chains, frees at recovery events, bank pressure
    task automatic run_rename_cases();
      // Cross-group chains at full rate
-@@ -2101,12 +2488,12 @@
+@@ -2101,12 +2496,12 @@
      // write x0..x30 and the others x31, which leaves the committed map in bank 0; then
      // commits are held until bank 0 runs empty.
      for (int round = 0; round < 2; round++) begin
@@ -540,7 +548,7 @@
        put_knob(KNOB_COMMIT, COMMIT_FULL);
        put_drain();
        wait_script();
-@@ -2169,13 +2556,13 @@
+@@ -2169,13 +2564,13 @@
      front_stop        = 1'b0;
      for (int bank = 0; bank < BANKS; bank++) begin
        for (int round = 0; round < 2; round++) begin
@@ -556,7 +564,7 @@
            put_knob(KNOB_COMMIT, COMMIT_FULL);
            put_drain();
            wait_script();
-@@ -2261,13 +2648,52 @@
+@@ -2261,13 +2656,41 @@
                                      int floor_free, bit branch_inside);
      for (int groups = 1; groups <= 240; groups++) begin
        if (shape_try(free_now, start, target, floor_free, groups) &&
@@ -570,47 +578,36 @@
    endfunction
  
 +  // One group of a shape plan under the bank choice by bound port: size
-+  // destinations in banks first to first+size-1. Without the branch, ALU ops
-+  // put them there by their ports, with ALU ops without a destination in the
-+  // lanes of the banks between. With the branch in the lane after them, two
-+  // multiplies share port 3, so the group takes the rotating start, which
-+  // gives the same banks; a single destination takes port 1 or 2 by its
-+  // rank among the ALU ops, or port 3 as a multiply (the plan has no single
-+  // destination for bank 0 beside the branch).
++  // destinations in banks first to first+size-1. With two or more, lanes 0
++  // and 1 are multiplies, which share port 3, so the group takes the
++  // rotating start, which gives those banks in lane order; the branch, where
++  // there is one, follows them. A single destination is bound: a multiply
++  // for bank 3, else an ALU op of the bank's rank among the ALU ops (after
++  // ALU ops without a destination), or of rank first-1 beside the branch,
++  // which takes port 0 (the plan has no single destination for bank 0
++  // beside the branch).
 +  function automatic void shape_lanes(int first, int size, bit with_branch,
 +                                      output lane_op_t [3:0] lanes);
-+    int top;
++    int rank;
 +    lanes = '0;
-+    if (with_branch && size >= 2) begin
++    if (size >= 2) begin
 +      for (int lane = 0; lane < size; lane++) begin
 +        lanes[lane] = (lane < 2) ? mul(pick(ARCH_REGS), pick(ARCH_REGS), -1)
 +                                 : alu(pick(ARCH_REGS), pick(ARCH_REGS), -1);
 +      end
-+    end else if (with_branch) begin
-+      case (first)
-+        1:       lanes[0] = alu(pick(ARCH_REGS), pick(ARCH_REGS), -1);
-+        2: begin
-+          lanes[0] = alu(-1, pick(ARCH_REGS), -1);
-+          lanes[1] = alu(pick(ARCH_REGS), pick(ARCH_REGS), -1);
-+        end
-+        default: lanes[0] = mul(pick(ARCH_REGS), pick(ARCH_REGS), -1);
-+      endcase
++    end else if (first == 3) begin
++      lanes[0] = mul(pick(ARCH_REGS), pick(ARCH_REGS), -1);
 +    end else begin
-+      top = 0;
-+      for (int b = 0; b < BANKS; b++) begin
-+        if ((b - first + BANKS) % BANKS < size) top = b;
-+      end
-+      for (int b = 0; b <= top; b++) begin
-+        lanes[b] = ((b - first + BANKS) % BANKS < size) ? alu(pick(ARCH_REGS), pick(ARCH_REGS), -1)
-+                                                        : alu(-1, pick(ARCH_REGS), -1);
-+      end
++      rank = with_branch ? first - 1 : first;
++      for (int lane = 0; lane < rank; lane++) lanes[lane] = alu(-1, pick(ARCH_REGS), -1);
++      lanes[rank] = alu(pick(ARCH_REGS), pick(ARCH_REGS), -1);
 +    end
 +  endfunction
 +
    // Free-list cases. For each bank in turn the committed map is moved to the
    // bank's 31 highest registers, so that its last free registers lie in the
    // middle of the bank. With commits held, groups bring this bank to 3 free
-@@ -2287,6 +2713,7 @@
+@@ -2287,6 +2710,7 @@
      int             base;
      int             stale_base;
      int             waited;
@@ -618,7 +615,7 @@
      bit             short_case;
      bit             found;
      bit             branch_inside;
-@@ -2306,12 +2733,12 @@
+@@ -2306,12 +2730,12 @@
        short_case = (round % 2 == 1);
  
        // Committed map into the next bank, then to the top of the home bank
@@ -633,7 +630,7 @@
        wait_script();
        commit_mode = COMMIT_FULL;
        put_drain();
-@@ -2336,6 +2763,7 @@
+@@ -2336,6 +2760,7 @@
              target[others[low]]           = short_case ? 2 : 3;
              target[others[3 - one - low]] = -1;
              found = shape_plan(free_now, int'(model.bank_start), target, 8, short_case);
@@ -641,7 +638,7 @@
            end
          end
        end
-@@ -2353,10 +2781,7 @@
+@@ -2353,10 +2778,7 @@
        branch_inside = shape_sizes[last] < LANES;
        wrong         = put_wrong(fill(0), fill(1), fill(2), fill(3));
        for (int g = 0; g <= last; g++) begin
@@ -653,7 +650,7 @@
          if (g == last && branch_inside) begin
            lanes[shape_sizes[g]] = branch(-1, 1'b1);
            put_group_wrong(lanes[0], lanes[1], lanes[2], lanes[3], wrong, 1);
-@@ -2610,6 +3035,14 @@
+@@ -2610,6 +3032,14 @@
      lanes = '0;
      for (int k = 0; k < length; k++) lanes[k] = mul(9, 9, -1);
      lanes[length] = alu(21, 9, -1);
@@ -668,7 +665,7 @@
      put_knob(KNOB_MARK, 0);
      put_group(lanes[0], lanes[1], lanes[2], lanes[3]);
      put_gap(shift);
-@@ -2872,6 +3305,14 @@
+@@ -2872,6 +3302,14 @@
      next_uid               = UID_W'(seed * 37);
      script_pos             = 0;
      workload_mode          = 1'b0;
@@ -683,7 +680,7 @@
      random_on              = 1'b0;
      front_stop             = 1'b1;
      recent_pos             = 0;
-@@ -2934,8 +3375,15 @@
+@@ -2934,8 +3372,15 @@
        "workload":       run_workload();
        "random":         run_random();
        "regport":        run_regport();
