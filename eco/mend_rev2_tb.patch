@@ -4,7 +4,7 @@
 
 --- a/tb/rri_tb.sv
 +++ b/tb/rri_tb.sv
-@@ -2241,6 +2241,7 @@
+@@ -2254,6 +2254,7 @@
        fail($sformatf("sustained rate with bank_fixed below 4.0: first bubble in cycle %0d (%s)",
                       window_first_bubble, window_bubble));
      end

@@ -213,7 +213,7 @@
        if (cfg_ack === 1'b1 && !reg_pin_at_reg[2]) begin
          fail("cfg_ack high while the register domain is in reset");
        end
-@@ -1761,6 +1857,273 @@
+@@ -1761,6 +1857,286 @@
      mix_gap_percent        = 8;
    endtask
  
@@ -239,6 +239,13 @@
 +    end
 +    for (int stream = 1; stream <= 2; stream++) begin
 +      name          = (stream == 1) ? "alu" : "branch";
++
++      // The queue drains first: a replay leaves its port one op behind the
++      // others while the stream runs, which would keep the next conflict's
++      // lanes out of one arbitration cycle
++      storm_mode    = 0;
++      front_stop    = 1'b1;
++      wait_cycles(40);
 +      commit_mode   = COMMIT_FULL;
 +      storm_mode    = stream;
 +      storm_group   = 0;
@@ -283,7 +290,13 @@
 +      end
 +      replays_before = replays_after;
 +    end
++    // The workload writes its registers again before the counters are
++    // cleared, so that a workload after this reads each of them in its own
++    // bank again
 +    storm_mode    = 0;
++    workload_mode = 1'b1;
++    front_stop    = 1'b0;
++    wait_cycles(100);
 +    workload_mode = workload_before;
 +    front_stop    = stop_before;
 +    cfg_write(8'h01, ctrl | 32'h2);
@@ -487,7 +500,7 @@
    // Sustained workload: four ALU ops a group, no bank conflicts
    task automatic run_workload();
      logic [31:0] data;
-@@ -1791,6 +2154,7 @@
+@@ -1791,6 +2167,7 @@
        fail($sformatf("sustained rate below 4.0: first bubble in cycle %0d (%s)",
                       window_first_bubble, window_bubble));
      end
@@ -495,7 +508,7 @@
      workload_mode = 1'b0;
      check_drained(ARCH_REGS);
      cfg_read(8'h07, data);
-@@ -2059,6 +2423,37 @@
+@@ -2059,6 +2436,37 @@
      end
    endfunction
  
@@ -533,7 +546,7 @@
    // Rename cases: chains, frees at recovery events, bank pressure
    task automatic run_rename_cases();
      // Cross-group chains at full rate
-@@ -2101,12 +2496,12 @@
+@@ -2101,12 +2509,12 @@
      // write x0..x30 and the others x31, which leaves the committed map in bank 0; then
      // commits are held until bank 0 runs empty.
      for (int round = 0; round < 2; round++) begin
@@ -548,7 +561,7 @@
        put_knob(KNOB_COMMIT, COMMIT_FULL);
        put_drain();
        wait_script();
-@@ -2169,13 +2564,13 @@
+@@ -2169,13 +2577,13 @@
      front_stop        = 1'b0;
      for (int bank = 0; bank < BANKS; bank++) begin
        for (int round = 0; round < 2; round++) begin
@@ -564,13 +577,13 @@
            put_knob(KNOB_COMMIT, COMMIT_FULL);
            put_drain();
            wait_script();
-@@ -2261,13 +2656,41 @@
+@@ -2261,13 +2669,48 @@
                                      int floor_free, bit branch_inside);
      for (int groups = 1; groups <= 240; groups++) begin
        if (shape_try(free_now, start, target, floor_free, groups) &&
 -          (!branch_inside || shape_sizes[groups-1] < LANES)) begin
 +          (!branch_inside || shape_sizes[groups-1] < LANES) &&
-+          !(branch_inside && shape_sizes[groups-1] == 1 && (start + groups - 1) % BANKS == 0)) begin
++          !(shape_sizes[groups-1] == 1 && (start + groups - 1) % BANKS == 0)) begin
          return 1'b1;
        end
      end
@@ -589,6 +602,7 @@
 +  function automatic void shape_lanes(int first, int size, bit with_branch,
 +                                      output lane_op_t [3:0] lanes);
 +    int rank;
++    int branch_lane;
 +    lanes = '0;
 +    if (size >= 2) begin
 +      for (int lane = 0; lane < size; lane++) begin
@@ -602,12 +616,18 @@
 +      for (int lane = 0; lane < rank; lane++) lanes[lane] = alu(-1, pick(ARCH_REGS), -1);
 +      lanes[rank] = alu(pick(ARCH_REGS), pick(ARCH_REGS), -1);
 +    end
++    if (with_branch) begin
++      for (int lane = LANES - 1; lane >= 0; lane--) begin
++        if (!lanes[lane].valid) branch_lane = lane;
++      end
++      lanes[branch_lane] = branch(-1, 1'b1);
++    end
 +  endfunction
 +
    // Free-list cases. For each bank in turn the committed map is moved to the
    // bank's 31 highest registers, so that its last free registers lie in the
    // middle of the bank. With commits held, groups bring this bank to 3 free
-@@ -2287,6 +2710,7 @@
+@@ -2287,6 +2730,7 @@
      int             base;
      int             stale_base;
      int             waited;
@@ -615,7 +635,7 @@
      bit             short_case;
      bit             found;
      bit             branch_inside;
-@@ -2306,12 +2730,12 @@
+@@ -2306,12 +2750,12 @@
        short_case = (round % 2 == 1);
  
        // Committed map into the next bank, then to the top of the home bank
@@ -630,7 +650,7 @@
        wait_script();
        commit_mode = COMMIT_FULL;
        put_drain();
-@@ -2336,6 +2760,7 @@
+@@ -2336,6 +2780,7 @@
              target[others[low]]           = short_case ? 2 : 3;
              target[others[3 - one - low]] = -1;
              found = shape_plan(free_now, int'(model.bank_start), target, 8, short_case);
@@ -638,7 +658,7 @@
            end
          end
        end
-@@ -2353,10 +2778,7 @@
+@@ -2353,12 +2798,8 @@
        branch_inside = shape_sizes[last] < LANES;
        wrong         = put_wrong(fill(0), fill(1), fill(2), fill(3));
        for (int g = 0; g <= last; g++) begin
@@ -648,9 +668,23 @@
 -        end
 +        shape_lanes((shape_start + g) % BANKS, shape_sizes[g], g == last && branch_inside, lanes);
          if (g == last && branch_inside) begin
-           lanes[shape_sizes[g]] = branch(-1, 1'b1);
+-          lanes[shape_sizes[g]] = branch(-1, 1'b1);
            put_group_wrong(lanes[0], lanes[1], lanes[2], lanes[3], wrong, 1);
-@@ -2610,6 +3032,14 @@
+         end else begin
+           put_group(lanes[0], lanes[1], lanes[2], lanes[3]);
+@@ -2473,6 +2914,11 @@
+   function automatic void put_burst_case(bit mul_lane, int pads, int groups);
+     put_group(mul(9, 9, 10), mul(9, 9, 10), mul(9, 9, 10), mul(9, 9, 10));
+     put_group(mul(9, 9, 10), mul(9, 9, 10), mul(9, 9, 10), mul(9, 9, 10));
++    // A last multiply alone is bound to port 3, so x9 ends in bank 3. The
++    // producers of x12 and x13 (banks 0 and 1 by their ports) pass with the
++    // first two reads of x9, and the consumers of x12 and x13 that they wake
++    // never meet the retried reads of x9 by the producers of x14 and x15.
++    put_group(mul(9, 9, 10), no_op(), no_op(), no_op());
+     for (int g = 0; g < pads; g++) begin
+       put_group(alu(-1, 2, -1), no_op(), no_op(), no_op());
+     end
+@@ -2610,6 +3056,14 @@
      lanes = '0;
      for (int k = 0; k < length; k++) lanes[k] = mul(9, 9, -1);
      lanes[length] = alu(21, 9, -1);
@@ -665,7 +699,7 @@
      put_knob(KNOB_MARK, 0);
      put_group(lanes[0], lanes[1], lanes[2], lanes[3]);
      put_gap(shift);
-@@ -2872,6 +3302,14 @@
+@@ -2872,6 +3326,14 @@
      next_uid               = UID_W'(seed * 37);
      script_pos             = 0;
      workload_mode          = 1'b0;
@@ -680,7 +714,7 @@
      random_on              = 1'b0;
      front_stop             = 1'b1;
      recent_pos             = 0;
-@@ -2934,8 +3372,15 @@
+@@ -2934,8 +3396,15 @@
        "workload":       run_workload();
        "random":         run_random();
        "regport":        run_regport();
