@@ -101,13 +101,13 @@
 +  // Conflict streams: four ops a group, every ALU op with a destination and
 +  // no source. Stream 1 has four ALU ops in every group; stream 2 has a
 +  // branch in lane 0 of one group of three and in lane 1 of the next. Lane 0
-+  // of a group of four ALU ops writes x28..x31 in turn, the other
-+  // destinations cycle through x0..x27. The conflict group is the next group
-+  // of four ALU ops after storm_conflict is set: its lane 0 reads two
-+  // registers of one bank and its lane 1 a third, taken from the
-+  // destinations of the groups two to seven back that neither the group
-+  // before nor the conflict group writes, by the reference's map, bank 0
-+  // first.
++  // of a group of four ALU ops, bound to port 0, writes x24..x31 in turn,
++  // the other destinations cycle through x0..x23. The conflict group is the
++  // next group of four ALU ops after storm_conflict is set: its lane 0 reads
++  // two registers of one bank and its lane 1 a third, taken from the
++  // destinations of the groups two to ten back that neither the group before
++  // nor the conflict group writes, by the reference's map, bank 0 first (in
++  // both streams three such registers lie in bank 0).
 +  function automatic void storm_next(output lane_op_t [3:0] lanes);
 +    int kind;
 +    int n;
@@ -120,15 +120,15 @@
 +      if ((kind == 0 && k == 0) || (kind == 1 && k == 1)) begin
 +        lanes[k] = branch(-1, 1'b0);
 +      end else if (kind == 2 && k == 0) begin
-+        lanes[k] = fill(28 + storm_port0 % 4);
++        lanes[k] = fill(24 + storm_port0 % 8);
 +        storm_port0++;
 +      end else begin
 +        lanes[k]  = fill(storm_dst);
-+        storm_dst = (storm_dst + 1) % 28;
++        storm_dst = (storm_dst + 1) % 24;
 +      end
 +    end
 +    n = storm_hist.size() / LANES;
-+    if (storm_conflict && kind == 2 && n >= 7) begin
++    if (storm_conflict && kind == 2 && n >= 10) begin
 +      for (int a = 0; a < ARCH_REGS; a++) taken[a] = 1'b0;
 +      for (int i = (n - 1) * LANES; i < n * LANES; i++) begin
 +        if (storm_hist[i] >= 0) taken[storm_hist[i]] = 1'b1;
@@ -138,7 +138,7 @@
 +      end
 +      for (int b = 0; b < BANKS && src.size() < 3; b++) begin
 +        src.delete();
-+        for (int i = (n - 1) * LANES - 1; i >= (n - 7) * LANES && src.size() < 3; i--) begin
++        for (int i = (n - 1) * LANES - 1; i >= (n - 10) * LANES && src.size() < 3; i--) begin
 +          r    = storm_hist[i];
 +          seen = 1'b0;
 +          foreach (src[j]) if (src[j] == r) seen = 1'b1;
@@ -155,7 +155,7 @@
 +    for (int k = 0; k < LANES; k++) begin
 +      storm_hist.push_back(lanes[k].dst_en ? int'(lanes[k].dst) : -1);
 +    end
-+    while (storm_hist.size() > 8 * LANES) void'(storm_hist.pop_front());
++    while (storm_hist.size() > 12 * LANES) void'(storm_hist.pop_front());
 +    storm_group++;
 +  endfunction
 +
