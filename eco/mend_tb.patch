@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# mend_tb.patch  Mend of the testbench and reference model: bank choice by bound port, conflict streams, reset edges
+# mend_tb.patch  Testbench and reference model of the mended RTL
 # ------------------------------------------------------------------------------
 
 --- a/tb/rri_ref_pkg.sv
