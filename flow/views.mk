@@ -48,10 +48,8 @@ views_rules_grade   := $(GRADE_KIT_DIR)/rcx_patterns.rules
 views_kit_grade     := $(GRADE_KIT_DIR)/summary.txt
 views_spef_grade    := $(LAYOUT_DIR)/final.spef
 
-# Results of the stage that a database hands off, final unless
-# views_stage_DATABASE names another, and the DEF of its abstract
-views_result   = $(views_source_$(1))/$(or $(views_stage_$(1)),final)
-views_abstract = $(or $(views_abstract_$(1)),$(call views_result,$(1)).def)
+# Results of the final stage that a database hands off
+views_result   = $(views_source_$(1))/final
 
 # Liberty of one corner, $(call views_liberty_DATABASE,CORNER). The updated
 # kit keeps the installed file names, uncompressed.
@@ -108,9 +106,8 @@ $(VIEWS_DIR)/$(1)/rri.gds: $(call views_result,$(1)).gds
 	@echo "views: $(1) gds"
 	@cp $$< $$@
 
-$(VIEWS_DIR)/$(1)/rri.lef: $(call views_abstract,$(1)) $(VIEWS_FLOW)/views_lef.py
+$(VIEWS_DIR)/$(1)/rri.lef: $(call views_result,$(1)).def $(VIEWS_FLOW)/views_lef.py
 	@mkdir -p $$(@D)/logs
-	$(if $(views_abstract_$(1)),@echo "views: $(1) abstract from $$<")
 	@python3 $(VIEWS_FLOW)/views_lef.py --def $$< --tech-lef $(VIEWS_TECH_LEF) --macro rri \
 	  --top-layer $(VIEWS_TOP_LAYER) --out $$@ > $$(@D)/logs/lef.log 2>&1 || \
 	  { cat $$(@D)/logs/lef.log; rm -f $$@; exit 1; }
@@ -188,13 +185,8 @@ $(foreach database,$(VIEWS_DATABASES), \
 views: $(foreach database,$(VIEWS_DATABASES),$(call views_files,$(database)))
 	@ls -l $^ | awk '{ printf "views: %11d  %s\n", $$5, $$9 }'
 
-# Results of a database that the tests read: its folder, and where they are
-# not the final stage's own, its stage, the DEF of its abstract and the
-# abstract that it must equal
-views_test_results = VIEWS_SOURCE_$(1)=$(views_source_$(1))$(if $(views_stage_$(1)),\
-                       VIEWS_STAGE_$(1)=$(views_stage_$(1)))$(if $(views_abstract_$(1)),\
-                       VIEWS_ABSTRACT_$(1)=$(views_abstract_$(1)) VIEWS_TOP_LAYER=$(VIEWS_TOP_LAYER))$(if $(views_base_lef_$(1)),\
-                       VIEWS_BASE_LEF_$(1)=$(views_base_lef_$(1)))
+# The folder of a database's results that the tests read
+views_test_results = VIEWS_SOURCE_$(1)=$(views_source_$(1))
 
 # The views held to each other and to the layout, each check also on a
 # broken copy made in VIEWS_WORK from the first database's views

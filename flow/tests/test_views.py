@@ -23,13 +23,10 @@ DEFAULT_SOURCES = {"pre": "build/layout", "post": "build/eco"}
 SOURCES = {database: os.environ.get(f"VIEWS_SOURCE_{database}", DEFAULT_SOURCES.get(database, ""))
            for database in DATABASES}
 LIBERTY = {database: os.environ.get(f"VIEWS_LIBERTY_{database}", "").split() for database in DATABASES}
-STAGES = {database: os.environ.get(f"VIEWS_STAGE_{database}", "final") for database in DATABASES}
 MACRO = "rri"
 
 # A database whose abstract is written from another DEF names that DEF and
 # the abstract that it must equal, if that is built
-ABSTRACTS = {database: os.environ.get(f"VIEWS_ABSTRACT_{database}", "") for database in DATABASES}
-BASE_LEFS = {database: os.environ.get(f"VIEWS_BASE_LEF_{database}", "") for database in DATABASES}
 TOP_LAYER = os.environ.get("VIEWS_TOP_LAYER", "M9")
 
 # Broken copies are made from the first database's views
@@ -194,17 +191,7 @@ def view(database, name):
 
 def result(database, extension):
     """A result of the stage that the database hands off, from the root."""
-    return os.path.join(SOURCES[database], f"{STAGES[database]}.{extension}")
-
-
-def write_abstract(def_path, name):
-    path = os.path.join(WORK, name)
-    run = subprocess.run(["python3", os.path.join(ROOT, "flow", "views_lef.py"), "--def", def_path,
-                          "--tech-lef", TECH_LEF, "--macro", MACRO, "--top-layer", TOP_LAYER, "--out", path],
-                         cwd=ROOT, capture_output=True, text=True, timeout=600)
-    if run.returncode != 0:
-        raise AssertionError(f"no abstract from {def_path}: {(run.stdout + run.stderr)[-500:]}")
-    return path
+    return os.path.join(SOURCES[database], f"final.{extension}")
 
 
 # -----------------------------------------------------------------------------
@@ -315,19 +302,6 @@ def metal_faults(pins, obstructions, metal_path, l_parts, routing_layers):
                     if inside and index[layer].uncovered(inside):
                         faults.append(f"{layer} metal {inside} lies outside every obstruction and pin")
     return faults, sorted(whole), shapes
-
-
-def abstract_faults(expected, actual):
-    """Differences of two abstracts by pin, then in obstructions or other text."""
-    if filecmp.cmp(expected, actual, shallow=False):
-        return []
-    pins, obstructions = read_lef(expected)
-    other_pins, other_obstructions = read_lef(actual)
-    faults = [f"pin {name} differs" for name in sorted(set(pins) | set(other_pins))
-              if pins.get(name) != other_pins.get(name)]
-    if sorted(obstructions) != sorted(other_obstructions):
-        faults.append(f"obstructions differ, {len(obstructions)} and {len(other_obstructions)} rectangles")
-    return faults or ["the files differ outside pins and obstructions"]
 
 
 def model_faults(ports, arcs, netlist, supplies):
@@ -447,30 +421,6 @@ def mode_faults(path, mode):
 # -----------------------------------------------------------------------------
 # Text edits for broken copies
 # -----------------------------------------------------------------------------
-
-def def_pins(path):
-    """The DEF's header lines, outline and pins, the rest left out."""
-    kept = []
-    in_pins = False
-    with open(path) as file:
-        for line in file:
-            if line.startswith("PINS"):
-                in_pins = True
-            if in_pins or line.split()[:1] in (["VERSION"], ["DIVIDERCHAR"], ["BUSBITCHARS"], ["DESIGN"],
-                                               ["UNITS"], ["DIEAREA"]):
-                kept.append(line)
-            if line.startswith("END PINS"):
-                break
-    return "".join(kept) + "END DESIGN\n"
-
-
-def pin_moved(text, name, step):
-    """DEF text with the pin placed step units higher."""
-    edited, count = re.subn(rf"(^ *- {re.escape(name)} .*?\+ (?:FIXED|PLACED) \( -?\d+ )(-?\d+)",
-                            lambda match: match.group(1) + str(int(match.group(2)) + step), text, 1, re.M | re.S)
-    assert count == 1, f"no placed pin {name} in the DEF"
-    return edited
-
 
 def without_pin(text, name):
     edited, count = re.subn(rf"(?ms)^  PIN {re.escape(name)}\n.*?^  END {re.escape(name)}\n", "", text)
@@ -643,51 +593,6 @@ class ViewTests(unittest.TestCase):
         faults = obstruction_faults(pins, broken, notch)
         print(f"pin_covered.lef: {faults}")
         self.assertEqual(faults, [f"an obstruction covers pin iss0_valid on {layer}"])
-
-    def test_abstract_from_own_def(self):
-        # The abstract written from another DEF must equal the one that the
-        # database's own DEF gives, so its pins and outline are unchanged
-        databases = [database for database in DATABASES if ABSTRACTS[database]]
-        if not databases:
-            self.skipTest("no database takes its abstract from another DEF")
-        for database in databases:
-            with self.subTest(database=database):
-                own = write_abstract(result(database, "def"), f"own_{database}.lef")
-                faults = abstract_faults(view(database, "rri.lef"), own)
-                print(f"\n{database}: abstract from {ABSTRACTS[database]} against the one from "
-                      f"{result(database, 'def')}: {faults or 'equal'}")
-                self.assertEqual(faults, [])
-
-        # The broken copy is the DEF's header and pins with one pin moved;
-        # the same lines unchanged give the same abstract
-        database = databases[0]
-        text = def_pins(result(database, "def"))
-        self.assertEqual(abstract_faults(view(database, "rri.lef"),
-                                         write_abstract(write("pins_only.def", text), "pins_only.lef")), [])
-        moved = write("pin_moved.def", pin_moved(text, "iss0_valid", 480))
-        faults = abstract_faults(view(database, "rri.lef"), write_abstract(moved, "pin_moved.lef"))
-        print(f"pin_moved.def: {faults}")
-        self.assertEqual(faults[:1], ["pin iss0_valid differs"])
-
-    def test_abstract_equals_base_abstract(self):
-        databases = [database for database in DATABASES if BASE_LEFS[database]]
-        if not databases:
-            self.skipTest("no database names the abstract of a base")
-        for database in databases:
-            with self.subTest(database=database):
-                base = os.path.join(ROOT, BASE_LEFS[database])
-                if not os.path.exists(base):
-                    self.skipTest(f"{BASE_LEFS[database]} is not built, so {database} is not compared with it")
-                faults = abstract_faults(base, view(database, "rri.lef"))
-                print(f"\n{database}: against {BASE_LEFS[database]}: {faults or 'equal'}")
-                self.assertEqual(faults, [])
-
-        database = databases[0]
-        with open(view(database, "rri.lef")) as file:
-            broken = write("base_pin_removed.lef", without_pin(file.read(), "iss0_valid"))
-        faults = abstract_faults(view(database, "rri.lef"), broken)
-        print(f"base_pin_removed.lef: {faults}")
-        self.assertEqual(faults, ["pin iss0_valid differs"])
 
     def test_obstructions_cover_block_metal(self):
         routing_layers = read_routing_layers(TECH_LEF)
