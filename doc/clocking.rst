@@ -167,6 +167,15 @@ when the latch opens at the falling edge of the launching clock and is
 captured at the next rising edge of the other clock, so it has half a period
 of setup and of hold, less the difference of the two trees' insertion delays.
 
+The register port's paths from reg_clk to core_clk, from the request, its
+fields and the write data into the synchronizer and the core registers, are
+timed in shift too, since the sign-off times a scan flop's data input in both
+modes. They are hold-false in func. In shift the reg_clk tree reaches its
+registers about 175 ps before the core_clk tree at SS, so these paths need
+hold delay. The layout's last repair stage (``flow/eco.tcl``) therefore
+repairs hold under the shift constraints after the functional repair, with
+``scan_en`` left free as in the flow's functional timing.
+
 No chain ends on the first stage of a synchronizer. That stage can go
 metastable when it captures an asynchronous input, and it would then drive
 ``scan_out`` directly. A chain keeps the second stage after the first, and an
