@@ -328,8 +328,8 @@ ci_function = signoff run $(1) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/sign
 # -----------------------------------------------------------------------------
 
 # The function checks of each configuration need only the sources, so they
-# run beside the build, which takes the layout's pinned threads; the groups
-# share no file. Each group's jobs run one after another.
+# run beside the build chain, which holds the layout's pinned threads. The
+# groups share no file, and each group's jobs run one after another.
 CI_GROUPS := ci-function ci-revision-2 ci-build
 
 .PHONY: ci $(CI_GROUPS)

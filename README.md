@@ -230,6 +230,29 @@ signed off by the command.
 
 Items open, weaknesses and what was not done, stated plainly:
 
+- The recorded figures above were signed off under shift constraints that
+  carried the functional crossing exceptions, so no path between the two
+  clocks had a hold check in shift. Under the corrected constraints the
+  recorded layouts of `rri` and `rri_1g` fail shift hold on the register
+  port's paths from reg_clk to core_clk (-87.4 ps and -117.5 ps at SS,
+  runs shift-so-a and shift-so-1g-a), while every lockup-latch hop keeps
+  about 5 ns of hold. The layout now repairs hold in shift as well, and the
+  repaired 900 MHz layout passes the slack check at a cost of 26.7 ps of
+  functional setup (+13.9 ps at SS, run shift-so-b). Every configuration
+  must be laid out and signed off again (`runs/shift-hold.rst`).
+- The 1 GHz grade's synthesis cannot read `constraints/rri_common.sdc`,
+  which its constraints source from the folder above, so it runs without the
+  shared margins and derates. Since the crossing exceptions moved into the
+  grade's own func constraints it sees those, and its netlist changed from
+  71,747 to 71,978 cells.
+- The complete `make ci` is over its aim of 20 minutes. Two runs in a clean
+  clone with an empty home, on a machine shared with other builds, passed
+  all 17 checks in 2,480 s (commit b0c911c) and 1,845 s (commit d428075).
+  In the second the function checks of `rri` took 541 s and those of
+  revision 2 628 s beside the build chain, which took the whole 1,845 s, 474
+  s of it in the layout and 544 s in the early run. The early run needs only
+  the placed layout and could run beside the routed checks, which was not
+  tried.
 - `rri_1g_meco:equiv:registers` stands in `signoff/pending` with a reason
   that starts with 'tool:'. The equivalence check leaves 11 of 11,436
   registers undecided, the free list's population counts
