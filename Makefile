@@ -327,10 +327,12 @@ ci_function = signoff run $(1) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/sign
 # CI groups
 # -----------------------------------------------------------------------------
 
-# The function checks of each configuration need only the sources, so they
-# run beside the build chain, which holds the layout's pinned threads. The
-# groups share no file, and each group's jobs run one after another.
-CI_GROUPS := ci-function ci-revision-2 ci-build
+# The function checks of each configuration and the checks of the sources
+# alone run beside the build chain, which holds the layout's pinned threads.
+# The early run needs only the placed layout, so it starts when placement is
+# done and runs beside the rest of the layout. Each group's jobs run one
+# after another, and no two groups write one file.
+CI_GROUPS := ci-function ci-revision-2 ci-sources ci-placed ci-early ci-build
 
 .PHONY: ci $(CI_GROUPS)
 ci:
@@ -339,10 +341,15 @@ ci:
 	@status=0; \
 	$(MAKE) --no-print-directory ci-function > $(CI_DIR)/ci-function.out 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory ci-revision-2 > $(CI_DIR)/ci-revision-2.out 2>&1 & revision=$$!; \
+	$(MAKE) --no-print-directory ci-sources > $(CI_DIR)/ci-sources.out 2>&1 & sources=$$!; \
+	$(MAKE) --no-print-directory ci-placed || status=1; \
+	$(MAKE) --no-print-directory ci-early > $(CI_DIR)/ci-early.out 2>&1 & early=$$!; \
 	$(MAKE) --no-print-directory ci-build || status=1; \
 	wait $$function || status=1; \
 	wait $$revision || status=1; \
-	cat $(CI_DIR)/ci-function.out $(CI_DIR)/ci-revision-2.out; \
+	wait $$sources || status=1; \
+	wait $$early || status=1; \
+	cat $(CI_DIR)/ci-function.out $(CI_DIR)/ci-revision-2.out $(CI_DIR)/ci-sources.out $(CI_DIR)/ci-early.out; \
 	test $$status -eq 0
 	@sort -k2 $(CI_DIR)/results.txt
 	@! grep -q '^FAIL' $(CI_DIR)/results.txt
@@ -355,14 +362,23 @@ ci-function:
 ci-revision-2:
 	$(call ci_check,revision-2,{ $(SUBMAKE) GRADE=1g_meco kit && $(call ci_function,signoff/rri_1g_meco.toml,revision-2); })
 
-ci-build:
+ci-sources:
 	$(call ci_check,grade-design,{ $(SUBMAKE) GRADE=1g kit && signoff run signoff/rri_1g.toml --only design --out $(CI_DIR)/signoff/grade-design; })
 	$(call ci_check,xcheck,$(SUBMAKE) xcheck)
 	$(call ci_check,gate,$(SUBMAKE) gate-check)
+
+ci-placed:
 	$(call ci_check,synthesis,$(SUBMAKE) synth)
+	$(call ci_check,placement,$(SUBMAKE) layout-detail_place)
+
+# The early run reads the placed DEF that ci-placed left, without make, so
+# that it never rebuilds a stage beside the layout
+ci-early:
+	$(call ci_check,early,test -f $(PLACED_DEF) && signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF))
+
+ci-build:
 	$(call ci_check,layout,$(SUBMAKE) layout)
 	$(call ci_check,equivalence,$(SUBMAKE) equivalence-final)
-	$(call ci_check,early,$(SUBMAKE) early)
 	$(call ci_check,floorplan,$(SUBMAKE) floorplan-check)
 	$(call ci_check,routed,$(SUBMAKE) routed-check)
 	$(call ci_check,bump-map,$(SUBMAKE) bump-check)
