@@ -508,7 +508,7 @@
      workload_mode = 1'b0;
      check_drained(ARCH_REGS);
      cfg_read(8'h07, data);
-@@ -2059,6 +2436,37 @@
+@@ -2059,6 +2436,184 @@
      end
    endfunction
  
@@ -543,10 +543,157 @@
 +    end
 +  endfunction
 +
++  // Margin case of the register condition. Every bank is brought to 3 free
++  // with commits held, then a group of two multiplies, which share port 3,
++  // takes its banks from the rotating start and leaves those two banks at 2.
++  // Every bank still keeps two registers, so dec_ready must be high in the
++  // next cycle, while one bank counted short of that holds it low.
++  task automatic run_margin_case();
++    int counts [BANKS];
++    int first_bank;
++    int second_bank;
++    int groups;
++    int waited;
++    bit renamed;
++    commit_mode      = COMMIT_FULL;
++    commit_hold_left = 0;
++    front_stop       = 1'b0;
++    wide_window      = 1'b1;
++
++    // Committed map spread evenly, eight registers in each bank
++    for (int g = 0; g < 8; g++) begin
++      put_group(fill(4 * g), fill(4 * g + 1), fill(4 * g + 2), fill(4 * g + 3));
++    end
++    put_drain();
++    wait_script();
++    check_drained(4);
++    for (int b = 0; b < BANKS; b++) begin
++      if (model.bank_free(b) != model.bank_free(0)) begin
++        fail($sformatf("bench: margin case starts from free counts %0d %0d %0d %0d", model.bank_free(0),
++                       model.bank_free(1), model.bank_free(2), model.bank_free(3)));
++        end_run();
++      end
++    end
++
++    // Bound groups of four down to 3 free in each bank, then the multiplies
++    groups      = model.bank_free(0) - 3;
++    mark_serial = -1;
++    put_knob(KNOB_COMMIT, COMMIT_HOLD);
++    for (int g = 0; g < groups; g++) begin
++      put_group(fill(4 * (g % 8)), fill(4 * (g % 8) + 1), fill(4 * (g % 8) + 2), fill(4 * (g % 8) + 3));
++    end
++    put_gap(16);
++    put_knob(KNOB_MARK, 0);
++    put_group(mul(0, -1, -1), mul(1, -1, -1), no_op(), no_op());
++
++    // dec_ready of the cycle after the multiplies' R1 cycle
++    waited  = 0;
++    renamed = 1'b0;
++    while (!renamed) begin
++      @(posedge core_clk);
++      waited++;
++      if (waited > 5000) begin
++        fail("bench: the margin group was not renamed");
++        end_run();
++      end
++      for (int k = 0; k < LANES; k++) begin
++        if (mark_serial >= 0 && model.r2_lane[k] == mark_serial) renamed = 1'b1;
++      end
++    end
++    #(core_half / 2.0);
++    for (int b = 0; b < BANKS; b++) counts[b] = model.bank_free(b);
++    first_bank  = int'(model.ops[mark_serial].dst_tag[TAG_W-1 -: 2]);
++    second_bank = int'(model.ops[mark_serial + 1].dst_tag[TAG_W-1 -: 2]);
++    $display("margin case: two multiplies took banks %0d and %0d, free %0d %0d %0d %0d after them, dec_ready %b",
++             first_bank, second_bank, counts[0], counts[1], counts[2], counts[3], dec_ready);
++    for (int b = 0; b < BANKS; b++) begin
++      if (counts[b] != ((b == first_bank || b == second_bank) ? 2 : 3) ||
++          second_bank != (first_bank + 1) % BANKS || !model.ready_ok) begin
++        fail("bench: the margin case missed its free counts");
++        end_run();
++      end
++    end
++    if (dec_ready !== 1'b1) begin
++      fail($sformatf("dec_ready low after two multiplies left banks %0d and %0d at 2 free and the others at 3",
++                     first_bank, second_bank));
++    end
++
++    put_knob(KNOB_COMMIT, COMMIT_FULL);
++    put_drain();
++    wait_script();
++    check_drained(4);
++    wide_window = 1'b0;
++  endtask
++
++  // cfg_rdata held in a core reset. A read of CTRL is raised after a read of
++  // ID, and the pin falls 50 ps after the first core edge that samples the
++  // request, so the access is done in the last core cycle before the reset
++  // and its flag is cleared before reg_clk can sample it. cfg_rdata must keep
++  // the ID value while the pin is low. The request is held across the reset
++  // and is performed once after it.
++  task automatic run_rdata_across_reset();
++    logic [31:0] held_data;
++    int          waited;
++    front_stop = 1'b1;
++    wait_drained();
++    for (int round = 0; round < 3; round++) begin
++      cfg_read(8'h00, held_data);
++      @(negedge reg_clk);
++      cfg_we     = 1'b0;
++      cfg_addr   = 8'h01;
++      cfg_wdata  = '0;
++      cfg_req    = 1'b1;
++      last_start = cycle;
++      @(posedge reg_clk);
++      @(posedge core_clk);
++      #(0.05);
++      core_rst_n      = 1'b0;
++      core_reset_hold = core_reset_min + 8 * round;
++
++      // Held while the pin is low
++      waited = 0;
++      do begin
++        @(negedge reg_clk);
++        waited++;
++        if (cfg_ack !== 1'b0) begin
++          fail("bench: cfg_ack rose for a read whose flag the core reset cleared");
++          end_run();
++        end
++        if (cfg_rdata !== held_data) begin
++          fail($sformatf("cfg_rdata changed from %08x to %08x in a core reset", held_data, cfg_rdata));
++        end
++      end while (core_rst_n !== 1'b1 && waited < 40);
++
++      // Performed after the reset
++      waited = 0;
++      do begin
++        @(negedge reg_clk);
++        waited++;
++      end while (cfg_ack !== 1'b1 && waited < 40);
++      if (cfg_ack !== 1'b1) begin
++        fail("register 01: the request held across a core reset is not performed after it");
++        end_run();
++      end
++      if (cfg_rdata !== 32'h1) begin
++        fail($sformatf("CTRL reads %08x after a core reset, 00000001 expected", cfg_rdata));
++      end
++      $display("reset_core: CTRL read cut off by a core reset: cfg_rdata %08x through the reset, %08x after it",
++               held_data, cfg_rdata);
++      cfg_req = 1'b0;
++      waited  = 0;
++      do begin
++        @(negedge reg_clk);
++        waited++;
++      end while (cfg_ack !== 1'b0 && waited < 20);
++      if (cfg_ack !== 1'b0) fail("register 01: cfg_ack stays high after the request fell");
++      wait_running();
++    end
++  endtask
++
    // Rename cases: chains, frees at recovery events, bank pressure
    task automatic run_rename_cases();
      // Cross-group chains at full rate
-@@ -2101,12 +2509,12 @@
+@@ -2101,12 +2656,12 @@
      // write x0..x30 and the others x31, which leaves the committed map in bank 0; then
      // commits are held until bank 0 runs empty.
      for (int round = 0; round < 2; round++) begin
@@ -561,7 +708,7 @@
        put_knob(KNOB_COMMIT, COMMIT_FULL);
        put_drain();
        wait_script();
-@@ -2169,13 +2577,13 @@
+@@ -2169,13 +2724,13 @@
      front_stop        = 1'b0;
      for (int bank = 0; bank < BANKS; bank++) begin
        for (int round = 0; round < 2; round++) begin
@@ -577,7 +724,7 @@
            put_knob(KNOB_COMMIT, COMMIT_FULL);
            put_drain();
            wait_script();
-@@ -2261,13 +2669,48 @@
+@@ -2261,13 +2816,48 @@
                                      int floor_free, bit branch_inside);
      for (int groups = 1; groups <= 240; groups++) begin
        if (shape_try(free_now, start, target, floor_free, groups) &&
@@ -627,7 +774,7 @@
    // Free-list cases. For each bank in turn the committed map is moved to the
    // bank's 31 highest registers, so that its last free registers lie in the
    // middle of the bank. With commits held, groups bring this bank to 3 free
-@@ -2287,6 +2730,7 @@
+@@ -2287,6 +2877,7 @@
      int             base;
      int             stale_base;
      int             waited;
@@ -635,7 +782,7 @@
      bit             short_case;
      bit             found;
      bit             branch_inside;
-@@ -2306,12 +2750,12 @@
+@@ -2306,12 +2897,12 @@
        short_case = (round % 2 == 1);
  
        // Committed map into the next bank, then to the top of the home bank
@@ -650,7 +797,7 @@
        wait_script();
        commit_mode = COMMIT_FULL;
        put_drain();
-@@ -2336,6 +2780,7 @@
+@@ -2336,6 +2927,7 @@
              target[others[low]]           = short_case ? 2 : 3;
              target[others[3 - one - low]] = -1;
              found = shape_plan(free_now, int'(model.bank_start), target, 8, short_case);
@@ -658,7 +805,7 @@
            end
          end
        end
-@@ -2353,12 +2798,8 @@
+@@ -2353,12 +2945,8 @@
        branch_inside = shape_sizes[last] < LANES;
        wrong         = put_wrong(fill(0), fill(1), fill(2), fill(3));
        for (int g = 0; g <= last; g++) begin
@@ -672,7 +819,7 @@
            put_group_wrong(lanes[0], lanes[1], lanes[2], lanes[3], wrong, 1);
          end else begin
            put_group(lanes[0], lanes[1], lanes[2], lanes[3]);
-@@ -2473,6 +2914,11 @@
+@@ -2473,6 +3061,11 @@
    function automatic void put_burst_case(bit mul_lane, int pads, int groups);
      put_group(mul(9, 9, 10), mul(9, 9, 10), mul(9, 9, 10), mul(9, 9, 10));
      put_group(mul(9, 9, 10), mul(9, 9, 10), mul(9, 9, 10), mul(9, 9, 10));
@@ -684,7 +831,7 @@
      for (int g = 0; g < pads; g++) begin
        put_group(alu(-1, 2, -1), no_op(), no_op(), no_op());
      end
-@@ -2610,6 +3056,14 @@
+@@ -2610,6 +3203,14 @@
      lanes = '0;
      for (int k = 0; k < length; k++) lanes[k] = mul(9, 9, -1);
      lanes[length] = alu(21, 9, -1);
@@ -699,7 +846,7 @@
      put_knob(KNOB_MARK, 0);
      put_group(lanes[0], lanes[1], lanes[2], lanes[3]);
      put_gap(shift);
-@@ -2872,6 +3326,14 @@
+@@ -2872,6 +3473,14 @@
      next_uid               = UID_W'(seed * 37);
      script_pos             = 0;
      workload_mode          = 1'b0;
@@ -714,7 +861,7 @@
      random_on              = 1'b0;
      front_stop             = 1'b1;
      recent_pos             = 0;
-@@ -2934,8 +3396,15 @@
+@@ -2934,12 +3543,21 @@
        "workload":       run_workload();
        "random":         run_random();
        "regport":        run_regport();
@@ -724,6 +871,7 @@
 +                          run_reset_core();
 +                          run_reset_edges();
 +                          run_read_across_reset();
++                          run_rdata_across_reset();
 +                        end
 +      "reset_reg":      begin
 +                          run_reset_reg();
@@ -732,3 +880,8 @@
        "reset_min":      run_reset_min();
        "rename_cases":   begin
                            run_freelist_cases();
+                           run_rename_cases();
++                          run_margin_case();
+                         end
+       "issue_cases":    run_issue_cases();
+       "branch_cases":   run_branch_cases();
