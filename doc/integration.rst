@@ -371,16 +371,14 @@ The reorder buffer must do the following:
   cycle. It never frees a tag of a flushed op, and never a tag that is already
   free.
 
-12 Revision 2 on the 1 GHz base
-===============================
+12 Revision 2 in the 1 GHz grade
+================================
 
-The database of ``rri_1g`` that goes forward is its base with spare-cell
-islands (specification section 15.1, ``runs/spare-base.rst``). Its
-database, DEF and GDS have the SHA-256 sums of ``eco/meco_base.sha256``.
-Revision 2 of the register port and rename is taken on that base by a change
-of wires and vias alone, as ``rri_1g_meco`` (``runs/meco-1.rst``). Its
-register-map change is listed below. The interface specification (section
-8.4) gives the rules.
+Revision 2 of the register port and rename is laid out in the 1 GHz grade
+from its own synthesis, as ``rri_1g_meco``, with the grade's kit,
+constraints, layout settings and spare islands, and with the outline and pins
+of ``rri``. Its register-map change is listed below. The interface
+specification (section 8.4) gives the rules.
 
 .. list-table::
    :header-rows: 1
@@ -394,14 +392,13 @@ register-map change is listed below. The interface specification (section
      - 0x5252_4902
    * - CTRL (0x01) bit 2
      - Reads 0, writes ignored
-     - ``bank_fixed``, RW, reset 0: while it is 1, every group takes its
-       banks from bank 0
+     - ``bank_fixed``, RW, reset 0: while it is 1, a group that takes its
+       banks in the rotating order starts at bank 0
 
-Software tells the revisions apart by the ID. ``cfg_wdata[2]`` is now read,
-and 29 reserved ``cfg_wdata`` bits remain without an arc. Every cell, pin and
-the outline are the base's, so the LEF abstract, the pin placement and the
-power grid of revision 2 are those of the base, and ``make GRADE=1g_meco``
-writes the base's LEF beside the ECO's own GDS, netlists, SPEF, timing models
-and constraints in ``build/1g_meco/views/meco/``. The chip takes the
-revision 2 views where it takes revision 2, and no floorplan change follows.
-The islands keep 946 unused spares for a later change on metal.
+Software tells the revisions apart by the ID. ``cfg_wdata[2]`` is read, and
+29 reserved ``cfg_wdata`` bits remain without an arc. The pins and outline
+are those of ``rri``, so no floorplan change follows, and ``make
+GRADE=1g_meco`` writes the views of revision 2 in
+``build/1g_meco/views/grade/``. The chip takes the revision 2 views where it
+takes revision 2. The islands keep 966 unused spares for a later change on
+metal.

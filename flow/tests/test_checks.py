@@ -25,7 +25,7 @@ LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms
 PNR = shlex.split(os.environ.get("PNR", "openroad -threads 4 -no_splash -no_init -exit"))
 
 # A register of the decode port, whose clock the skew test delays
-PORT_REGISTER = os.environ.get("CHECK_PORT_REGISTER", "u_rename.dec_ready$_SDFF_PP0_")
+PORT_REGISTER = os.environ.get("CHECK_PORT_REGISTER", "u_rename.ready_q$_SDFF_PP0_")
 
 
 # -----------------------------------------------------------------------------
