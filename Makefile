@@ -137,8 +137,8 @@ SCAN_LIBS    := $(filter-out $(MACRO_LIBS),$(SS_LIBS))
 define content_stamp
 $(STAMPS)/$(1).hash: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@{ echo '$(3)'; sha256sum $(2); } > $$@.new.$$$$$$$$; \
+	  if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 endef
 
 .PHONY: FORCE
@@ -330,26 +330,28 @@ ci_function = signoff run $(1) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/sign
 # The function checks of each configuration and the checks of the sources
 # alone run beside the build chain, which holds the layout's pinned threads.
 # The early run needs only the placed layout, so it starts when placement is
-# done and runs beside the rest of the layout. Each group's jobs run one
+# done and runs beside the rest of the layout. Once the layout is routed,
+# its checks run in three groups side by side. Each group's jobs run one
 # after another, and no two groups write one file.
-CI_GROUPS := ci-function ci-revision-2 ci-sources ci-placed ci-early ci-build
+CI_GROUPS := ci-function ci-revision-2 ci-sources ci-placed ci-early ci-layout ci-routed ci-scan ci-tests
+CI_BACKGROUND = $(MAKE) --no-print-directory $(1) > $(CI_DIR)/$(1).out 2>&1 & $(2)=$$!
 
 .PHONY: ci $(CI_GROUPS)
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@status=0; \
-	$(MAKE) --no-print-directory ci-function > $(CI_DIR)/ci-function.out 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory ci-revision-2 > $(CI_DIR)/ci-revision-2.out 2>&1 & revision=$$!; \
-	$(MAKE) --no-print-directory ci-sources > $(CI_DIR)/ci-sources.out 2>&1 & sources=$$!; \
+	$(call CI_BACKGROUND,ci-function,function); \
+	$(call CI_BACKGROUND,ci-revision-2,revision); \
+	$(call CI_BACKGROUND,ci-sources,sources); \
 	$(MAKE) --no-print-directory ci-placed || status=1; \
-	$(MAKE) --no-print-directory ci-early > $(CI_DIR)/ci-early.out 2>&1 & early=$$!; \
-	$(MAKE) --no-print-directory ci-build || status=1; \
-	wait $$function || status=1; \
-	wait $$revision || status=1; \
-	wait $$sources || status=1; \
-	wait $$early || status=1; \
-	cat $(CI_DIR)/ci-function.out $(CI_DIR)/ci-revision-2.out $(CI_DIR)/ci-sources.out $(CI_DIR)/ci-early.out; \
+	$(call CI_BACKGROUND,ci-early,early); \
+	$(MAKE) --no-print-directory ci-layout || status=1; \
+	$(call CI_BACKGROUND,ci-routed,routed); \
+	$(call CI_BACKGROUND,ci-scan,scan); \
+	$(MAKE) --no-print-directory ci-tests || status=1; \
+	for job in $$function $$revision $$sources $$early $$routed $$scan; do wait $$job || status=1; done; \
+	cat $(foreach group,ci-function ci-revision-2 ci-sources ci-early ci-routed ci-scan,$(CI_DIR)/$(group).out); \
 	test $$status -eq 0
 	@sort -k2 $(CI_DIR)/results.txt
 	@! grep -q '^FAIL' $(CI_DIR)/results.txt
@@ -376,14 +378,20 @@ ci-placed:
 ci-early:
 	$(call ci_check,early,test -f $(PLACED_DEF) && signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF))
 
-ci-build:
+ci-layout:
 	$(call ci_check,layout,$(SUBMAKE) layout)
+
+ci-routed:
 	$(call ci_check,equivalence,$(SUBMAKE) equivalence-final)
 	$(call ci_check,floorplan,$(SUBMAKE) floorplan-check)
 	$(call ci_check,routed,$(SUBMAKE) routed-check)
 	$(call ci_check,bump-map,$(SUBMAKE) bump-check)
 	$(call ci_check,port-skew,$(SUBMAKE) port-skew)
+
+ci-scan:
 	$(call ci_check,scan,$(SUBMAKE) scan)
+
+ci-tests:
 	$(call ci_check,check-tests,$(SUBMAKE) check-tests timing-compare-tests spare-tests)
 	$(call ci_check,eco-tests,$(SUBMAKE) kit-tests eco-results-tests eco-netlist-tests)
 

@@ -33,8 +33,8 @@ define eco_stage
 $(ECO_DIR)/$(1).inputs: $(ECO_FLOW)/$(1).tcl $(ECO_COMMON) $(eco_inputs_$(1)) $(LAYOUT_SDC_DEPS) kit layout-force
 	@mkdir -p $(ECO_DIR)/logs
 	@{ sha256sum $$(filter-out kit layout-force,$$^) $$(ECO_KIT_FILES); \
-	   echo "router: $$(PNR)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	   echo "router: $$(PNR)"; } > $$@.new.$$$$$$$$; \
+	  if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 
 $(ECO_DIR)/$(1).odb $(ECO_DIR)/$(1).def $(eco_extra_$(1)) &: $(ECO_DIR)/$(1).inputs
 	@echo "eco: $(1) ($(ECO_DIR)/logs/$(1).log)"

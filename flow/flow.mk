@@ -76,8 +76,8 @@ $(LAYOUT_DIR)/$(1).inputs: $(LAYOUT_FLOW)/$(1).tcl $(LAYOUT_COMMON) $(layout_inp
 	@{ sha256sum $$(filter-out layout-force,$$^) $$(LAYOUT_EXTRA_INPUTS); \
 	   echo "router: $$(PNR)"; \
 	   echo "die size: $$(LAYOUT_DIE_SIZE)"; \
-	   echo "final from: $$(LAYOUT_FINAL_FROM)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	   echo "final from: $$(LAYOUT_FINAL_FROM)"; } > $$@.new.$$$$$$$$; \
+	  if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 
 $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def $(layout_extra_$(1)) &: $(LAYOUT_DIR)/$(1).inputs
 	@echo "layout: $(1) ($(LAYOUT_DIR)/logs/$(1).log)"
