@@ -481,3 +481,63 @@ listed with its fix and the run or test that answers it.
        rule covers hold at FF and the scan rules.
      - meco-1 (own scan shift and chain lengths), meco-so-1 and meco-so-2
        (hold +9.0 ps at FF in both modes)
+
+7 Faults found after release 1.3
+================================
+
+Three faults of the design and two weakened checks were found after release
+1.3, each with a failing case. They are mended in one change that every
+configuration carries as a new layout (``runs/mend-1.rst``). The bank choice
+of finding 31 changes the architecture of rename (specification section
+4.3), and the table gives each finding with its fix and the test or run that
+answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 31
+     - One replay in a conflict-free stream of ALU ops leaves every later
+       cycle passing two ops and replaying two, because a destination's bank
+       follows its lane and the rotating start while its port follows the
+       group's classes.
+     - High
+     - A destination takes the bank of its bound issue port, with the
+       rotating start as the fallback for a short bank or a shared port.
+     - ``workload``: one conflict and a window of 2,000 cycles for an ALU and
+       a branch stream, at 4.0 (revision 2 also with ``bank_fixed`` set)
+   * - 32
+     - A register read acknowledged just before a core reset loads the reset
+       state into ``cfg_rdata``, because the access is not gated with the
+       reset.
+     - High
+     - The access and the CTRL write are gated with the synchronized core
+       reset.
+     - ``reset_core``: MAP, STATUS and CYCLES read across a reset that falls
+       just after the acknowledge is sampled
+   * - 33
+     - ``dec_ready``, ``rob_valid``, ``issP_valid`` and ``cfg_ack`` are 1 in
+       the first cycle of their domain's reset, and a group is taken then.
+     - High
+     - Each output is its register gated with the synchronized reset.
+     - Every run checks the first reset cycle, ``reset_core`` under full-rate
+       traffic
+   * - 34
+     - Shift mode took the crossing exceptions of func, so no hop between the
+       two clocks had a hold check in shift.
+     - Medium
+     - The exceptions apply in func only, and shift times both clocks as one
+       source. The layout repairs hold in shift too.
+     - ``runs/shift-hold.rst``, so-m-rri and the other recorded runs (slack in
+       shift)
+   * - 35
+     - CI ran no coverage and nothing of revision 2 but its design check.
+     - Medium
+     - CI runs lock, design, bench, mutants and coverage on ``rri`` and on
+       revision 2.
+     - ``make ci`` (jobs ``function`` and ``revision-2``)
