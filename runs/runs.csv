@@ -61,3 +61,8 @@ rel-rri-1.3,2026-12-25,signoff --release (make signoff in one call),32,85201,40.
 rel-rri-eco-1.3,2026-12-25,signoff --release (updated kit; frozen logic listed),32,85502,16.7,0.0,7.0,-,0,12300.2,46.1
 rel-rri-1g-1.3,2026-12-25,signoff --release (updated kit; base with spare cells),32,87806,33.6,0.0,10.5,-,0,12573.6,47.1
 rel-rri-1g-meco-1.3,2026-12-25,signoff --release (revision 2 on metal; equiv registers listed),32,87806,33.6,0.0,9.0,-,0,12573.6,47.1
+route-m,2026-12-25,final (mended RTL; shift hold repaired),32,88888,3.0,0.0,7.9,-,0,12604.2,47.2
+eco-m,2026-12-25,eco final (updated kit; mended RTL),32,89243,-1.4,-0.0014,8.6,-,0,12641.9,47.3
+route-1gm,2026-12-25,final (updated kit; mended RTL; spares),32,89264,20.7,0.0,11.2,-,0,12638.1,47.3
+route-r2,2026-12-25,final (updated kit; revision 2 mended; spares),32,89413,4.7,0.0,11.2,-,0,12636.8,47.3
+so-m-rri,2026-12-25,signoff (mended RTL),32,88888,31.9,0.0,7.7,-,0,12604.2,47.2
