@@ -859,7 +859,8 @@ core cycles after it rises.
 No port accepts a transfer while the logic behind it is in reset. The data
 fields of each output are defined only with their valid bit, and only
 ``dec_ready``, ``rob_valid``, ``issP_valid`` and ``cfg_ack`` are defined in
-reset.
+reset. ``cfg_rdata`` is the exception: it holds its value through a core
+reset, as the table gives.
 
 10 Requests that meet
 =====================
