@@ -1144,8 +1144,13 @@ listed below.
        steady window of 2,000 cycles, where the specification's limit is 4.0
        for both, and fails at the first cycle of the window with fewer than
        four renames or issues. STATUS is read during the window, and
-       REPLAYS must read 0 afterwards. The sign-off command's power check
-       takes its switching activity from this run on the final netlist.
+       REPLAYS must read 0 afterwards. Then an ALU stream and a stream with a
+       branch in two of every three groups each take one bank conflict (lane
+       0 reads two registers of bank 0, lane 1 a third), and a second window
+       of 2,000 cycles after it must hold four renames and four issues in
+       every cycle, with REPLAYS up by exactly one. The sign-off command's
+       power check takes its switching activity from this run on the final
+       netlist.
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random traffic in six phases with branches, recoveries, replays, bank
        conflicts, commit holds and late results and resolutions of flushed
@@ -1161,7 +1166,13 @@ listed below.
    * - ``+test=reset_core``
      - Four core resets in mid-traffic, each followed by a drain. Two have a
        read outstanding across the reset, and two have a request in the first
-       reg_clk cycle after the pin rises.
+       reg_clk cycle after the pin rises. Reads of MAP, STATUS and CYCLES
+       across a reset whose pin falls just after the acknowledge flag is
+       sampled must return the value of the access, and six resets fall
+       during full-rate traffic with a group on the decode pins. In every run
+       ``dec_ready``, ``rob_valid`` and every ``iss*_valid`` must be 0 in the
+       first cycle of a core reset, and ``cfg_ack`` in the first cycle of a
+       reg reset.
    * - ``+test=reset_reg``
      - Four reg resets in mid-traffic, while the core runs on. Two have a read
        outstanding across the reset, and two have a request in the reg_clk

@@ -66,3 +66,7 @@ eco-m,2026-12-25,eco final (updated kit; mended RTL),32,89243,-1.4,-0.0014,8.6,-
 route-1gm,2026-12-25,final (updated kit; mended RTL; spares),32,89264,20.7,0.0,11.2,-,0,12638.1,47.3
 route-r2,2026-12-25,final (updated kit; revision 2 mended; spares),32,89413,4.7,0.0,11.2,-,0,12636.8,47.3
 so-m-rri,2026-12-25,signoff (mended RTL),32,88888,31.9,0.0,7.7,-,0,12604.2,47.2
+shift-so-a,2026-12-25,signoff --only slack (frozen RTL; new shift constraints; shift hold failed),32,85201,40.6,0.0,-87.4,-,-,12268.5,45.9
+shift-so-1g-a,2026-12-25,signoff --only slack (1 GHz; frozen RTL; new shift constraints; shift hold failed),32,-,-,-,-117.5,-,-,-,-
+shift-so-b,2026-12-25,signoff --only slack (frozen RTL; shift hold repaired),32,-,13.9,0.0,9.8,-,-,-,-
+so-m-eco,2026-12-25,signoff (updated kit; mended RTL; frozen logic listed),32,89243,14.1,0.0,8.5,-,0,12641.9,47.3
