@@ -16,11 +16,10 @@ ASAP7 with an L-shaped outline, 20 SRAM macros and two clocks. Its ports and
 link rules are given in the interface specification, and its function in the
 specification.
 
-The figures below come from the pre-ECO database of run route-192s
-(recorded sign-off signoff-192s), tagged ``rri-pre-eco-1.1`` at commit
-f74ba92, from its kit-update ECO (run eco-2, recorded sign-off eco-so-2
-at commit f781751), and from the 1 GHz grade ``rri_1g`` (run route-1g,
-recorded sign-off signoff-1g at commit 11905fa). The grade has the same
+The figures below come from the layouts of the mended RTL
+(``runs/mend-1.rst``): the pre-ECO database of run route-m (recorded
+sign-off so-m-rri), its kit-update ECO (run eco-m, so-m-eco), and revision 2
+in the 1 GHz grade (run route-r2, so-m-r2). The 1 GHz grade has the same
 outline, pins and pin order, so either grade drops into the same core
 floorplan.
 
@@ -28,9 +27,8 @@ floorplan.
 ================
 
 ``make`` (the ``views`` target) writes the views listed below for the pre-ECO
-database (route-192s, commit f74ba92) into ``build/views/pre/`` and for the
-post-ECO database (eco-2, ECO scripts of commit c01bef1) into
-``build/views/post/``. The post-ECO views are timed with the updated kit.
+database (route-m) into ``build/views/pre/`` and for the post-ECO database
+(eco-m) into ``build/views/post/``. The post-ECO views are timed with the updated kit.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +60,7 @@ post-ECO database (eco-2, ECO scripts of commit c01bef1) into
        reference resolved to a register pin, so no helper script is needed
 
 ``make GRADE=1g`` writes the same views of the 1 GHz grade's database (run
-route-1g) into ``build/1g/views/grade/``, timed with the updated kit. Its
+route-1gm) into ``build/1g/views/grade/``, timed with the updated kit. Its
 SPEF is the extraction that its final stage wrote the way the sign-off
 extracts, so that its views and its timing agree.
 
@@ -164,11 +162,12 @@ grade.
 
 Inputs are driven by a BUFx4 of the RVT library and outputs see 10 fF. Every
 port register lies within 30 ps of its clock's mean arrival at every corner.
-The worst is 19.8 ps at sign-off before the ECO (signoff-192s) and 16.3 ps
-after it (eco-so-2), and 16.7 ps at SS and 11.4 ps at FF by the own check on
-the post-ECO layout with the updated extraction. In the 1 GHz grade it is
-11.4 ps at sign-off (signoff-1g), and 11.5 ps at SS and 8.2 ps at FF by the
-own check.
+The worst is 11.3 ps at sign-off before the ECO (so-m-rri) and 13.7 ps
+after it (so-m-eco), and the own check finds every port register within
+13.5 ps at SS and 12.3 ps at FF of the mean on the post-ECO layout with the
+updated extraction. For revision 2 in the 1 GHz grade the own check finds
+them within 14.5 ps at SS and 12.2 ps at FF; its sign-off run so-m-r2 had
+not reached the clocks check when this was written.
 
 5 Power
 =======
@@ -185,11 +184,11 @@ VDD and 34 VSS bumps with three points each, listed in the sign-off
 configuration and derived by ``flow/bump_map.py``. For IR analysis the macros
 draw 36 mW (3 mW for each fakeregfile_64x64 and 1 mW for each
 fakeram_32x46). At the activity of the sustained workload the sign-off reads
-73.0 mW in all before the ECO, most of it in the macros because it adds the
-macros' Liberty power, and a static drop of 1.16% (8.1 mV) (signoff-192s).
-After the ECO it reads 73.4 mW and 1.16% (8.1 mV) (eco-so-2). The 1 GHz
-grade counts the macros at 3.33 mW and 1.11 mW, and reads 81.4 mW, 59.4 mW of
-it in the macros, and a static drop of 1.27% (8.9 mV) on VDD (signoff-1g).
+80.8 mW in all before the ECO, most of it in the macros because it adds the
+macros' Liberty power, and a static drop of 1.20% (8.4 mV) (so-m-rri).
+After the ECO it reads 81.2 mW and 1.21% (8.5 mV) (so-m-eco). The 1 GHz
+grade counts the macros at 3.33 mW and 1.11 mW, and revision 2 in that grade
+reads a static drop of 1.36% (9.5 mV) on VDD (so-m-r2).
 
 The partition's IR budget is 2% of the supply on each rail, 14 mV at 0.70 V,
 counted from its M9 feed points. The drop in the chip's grid and package
@@ -203,14 +202,14 @@ keep the partition's 2% apart from its own share.
 asynchronous in func mode. The partition is timed with 33 ps of setup and 8 ps
 of hold uncertainty and a 5% on-chip variation derate. The jitter of the
 chip's clocks at the clock pins must fit within that uncertainty. The mean
-insertion delay to the core_clk registers is 245.8 ps at SS, 181.7 ps at TT
-and 146.8 ps at FF, and to the reg_clk registers 94.1 ps, 68.1 ps and 53.8 ps,
-before the ECO (signoff-192s). After it, with the LVT clock gates, they are
-255.3 ps, 188.1 ps and 151.3 ps, and 97.9 ps, 70.4 ps and
-55.2 ps (eco-so-2). The 1 GHz grade runs ``core_clk`` at 1000 ps, and its
-mean insertion delays are 283.2 ps, 209.6 ps and 168.7 ps to the core_clk
-registers and 107.9 ps, 78.5 ps and 62.2 ps to the reg_clk registers
-(signoff-1g). The timing models carry these delays, so the chip balances
+insertion delay to the core_clk registers is 250.5 ps at SS, 183.1 ps at TT
+and 147.2 ps at FF, and to the reg_clk registers 89.7 ps, 65.3 ps and 52.1 ps,
+before the ECO (so-m-rri). After it, with the LVT clock gates, they are
+261.2 ps, 190.5 ps and 152.6 ps, and 93.8 ps, 67.9 ps and 53.6 ps
+(so-m-eco). The 1 GHz grade runs ``core_clk`` at 1000 ps, and the own port-skew check
+reads the mean insertion delay of revision 2 as 248.5 ps at SS and 146.6 ps
+at FF to the core_clk registers and 95.9 ps and 54.2 ps to the reg_clk
+registers. The timing models carry these delays, so the chip balances
 its tree to the port of each clock, not to the registers.
 
 Both resets are active low and asynchronous at the pin, and each is
@@ -245,10 +244,9 @@ each output, including the insertion delay. Use the model of the corner that
 the chip's analysis runs, one corner a session. A session with several
 corners loaded can give the fast corner the slow clock-to-output, which hides
 hold misses. Each model here is written in a session with its corner alone.
-At FF the partition's own worst hold slack is +8.5 ps at 900 MHz (run
-signoff-192s), +7.0 ps after the kit update (eco-so-2), +11.5 ps at
-1 GHz (signoff-1g), +10.5 ps on the 1 GHz base with spare cells
-(signoff-1gs) and +9.0 ps with revision 2 on metal (meco-so-2). A flat analysis of a parent with this netlist and its
+At FF the partition's own worst hold slack is +7.7 ps at 900 MHz (run
+so-m-rri), +8.5 ps after the kit update (so-m-eco) and +10.8 ps for
+revision 2 in the 1 GHz grade (so-m-r2), in func and shift. A flat analysis of a parent with this netlist and its
 SPEF, which was not run here, can read hold inside a block a few picoseconds
 worse than the block alone; that is the margin left for it.
 
@@ -295,15 +293,16 @@ The 30 reserved ``cfg_wdata`` bits have no arc because they drive nothing.
 =========================================
 
 The pre-ECO database of release 1.1 is tagged ``rri-pre-eco-1.1`` at commit
-f74ba92. ``make layout`` at that commit, at the pinned thread count, rebuilds
-it with the SHA-256 sums of ``runs/rri-pre-eco.rst``. The database of
-release 1.0 (tag ``rri-pre-eco``, commit c50a0a4) is listed there too.
+f74ba92, and ``make layout`` at that commit, at the pinned thread count,
+rebuilds it with the SHA-256 sums of ``runs/rri-pre-eco.rst``. The database
+of the mended RTL is that of run route-m (``runs/mend-1.rst``), which
+``make layout`` rebuilds today.
 
 The kit update bans every xp33 cell and every SLVT flip-flop and clock gate,
 and raises wire capacitance by 12% on M1 to M3 and 8% on M4 to M7.
 ``make kit`` derives it from the installed kit into ``build/kit/``, and
-``make eco`` runs the ECO on the pre-ECO database (``runs/eco-2.rst``). The
-table gives its change counts from ``runs/eco-changes.csv``.
+``make eco`` runs the ECO on the pre-ECO database. The table gives its change
+counts on route-m from ``runs/eco-changes.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -312,16 +311,16 @@ table gives its change counts from ``runs/eco-changes.csv``.
    * - Change
      - Instances
    * - SLVT scan flops swapped in place to their LVT twins
-     - 129
+     - 162
    * - SLVT clock gates swapped in place to their LVT twins
-     - 76
-   * - Buffers added by the setup repair
-     - 301
+     - 63
+   * - Cells added by the setup repair
+     - 355
    * - Cells resized, moved or removed
      - 0
 
 No banned cell is left in the GDS, the 20 macros and 1,598 pins are where
-they were, and all 90,099 standard cells of the pre-ECO layout are unmoved.
+they were, and all 93,786 standard cells of the pre-ECO layout are unmoved.
 The chip takes the post-ECO views, written with the updated kit, for its
 own analysis under the updated kit.
 

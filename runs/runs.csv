@@ -70,3 +70,5 @@ shift-so-a,2026-12-25,signoff --only slack (frozen RTL; new shift constraints; s
 shift-so-1g-a,2026-12-25,signoff --only slack (1 GHz; frozen RTL; new shift constraints; shift hold failed),32,-,-,-,-117.5,-,-,-,-
 shift-so-b,2026-12-25,signoff --only slack (frozen RTL; shift hold repaired),32,-,13.9,0.0,9.8,-,-,-,-
 so-m-eco,2026-12-25,signoff (updated kit; mended RTL; frozen logic listed),32,89243,14.1,0.0,8.5,-,0,12641.9,47.3
+so-m-r2,2026-12-25,signoff (revision 2 in the 1 GHz grade; 24 checks passed; no verdict at landing),32,89413,5.0,0.0,10.8,-,0,12636.8,47.3
+so-m-1g-timing,2026-12-25,signoff --only slack (1 GHz grade; mended RTL),32,89264,20.9,0.0,11.2,-,-,12638.1,47.3

@@ -1,20 +1,24 @@
 name,figure,value
 rri,bench_cycles,2000
+rri,bench_issues_after_conflict_alu_per_cycle,4
+rri,bench_issues_after_conflict_branch_per_cycle,4
 rri,bench_issues_per_cycle,4
+rri,bench_renames_after_conflict_alu_per_cycle,4
+rri,bench_renames_after_conflict_branch_per_cycle,4
 rri,bench_renames_per_cycle,4
-rri,cell_area_um2,12268.5
+rri,cell_area_um2,12604.2
 rri,core_area_um2,35313.9
 rri,die_area_um2,36956.2
-rri,excepted_endpoints,1008
+rri,excepted_endpoints,510
 rri,exceptions,8
-rri,hold_slack_ns,0.008496
+rri,hold_slack_ns,0.007745
 rri,max_delays_ns,1
 rri,period_ns,1.111
-rri,power_mw,73.0152
-rri,setup_slack_ns,0.040595
-rri,synth_cells,71929
+rri,power_mw,80.8288
+rri,setup_slack_ns,0.031851
+rri,synth_cells,72691
 rri,timed_endpoints,50316
-rri,wire_length_um,897021
+rri,wire_length_um,920479
 rri_1g,bench_cycles,2000
 rri_1g,bench_issues_per_cycle,4
 rri_1g,bench_renames_per_cycle,4
@@ -50,18 +54,22 @@ rri_1g_meco,synth_cells,71760
 rri_1g_meco,timed_endpoints,50320
 rri_1g_meco,wire_length_um,895927
 rri_eco,bench_cycles,2000
+rri_eco,bench_issues_after_conflict_alu_per_cycle,4
+rri_eco,bench_issues_after_conflict_branch_per_cycle,4
 rri_eco,bench_issues_per_cycle,4
+rri_eco,bench_renames_after_conflict_alu_per_cycle,4
+rri_eco,bench_renames_after_conflict_branch_per_cycle,4
 rri_eco,bench_renames_per_cycle,4
-rri_eco,cell_area_um2,12300.2
+rri_eco,cell_area_um2,12641.9
 rri_eco,core_area_um2,35313.9
 rri_eco,die_area_um2,36956.2
-rri_eco,excepted_endpoints,1008
+rri_eco,excepted_endpoints,510
 rri_eco,exceptions,8
-rri_eco,hold_slack_ns,0.006986
+rri_eco,hold_slack_ns,0.008482
 rri_eco,max_delays_ns,1
 rri_eco,period_ns,1.111
-rri_eco,power_mw,73.354
-rri_eco,setup_slack_ns,0.016747
-rri_eco,synth_cells,71929
+rri_eco,power_mw,81.2273
+rri_eco,setup_slack_ns,0.014119
+rri_eco,synth_cells,72691
 rri_eco,timed_endpoints,50316
-rri_eco,wire_length_um,898601
+rri_eco,wire_length_um,922055
