@@ -38,17 +38,19 @@ layout scripts of commit 467578d. `rri` is the layout on the installed kit
 (run route-m), `rri_eco` that layout after the kit-update ECO (run eco-m)
 judged with the updated kit, `rri_1g` the 1 GHz grade on the updated kit
 (run route-1gm), and `rri_1g_meco` revision 2 in the same grade (run
-route-r2). `rri` (run so-m-rri, commit fb49f38), `rri_eco` (so-m-eco) and
-`rri_1g_meco` (so-m-r2), the last two at commit 6791592, were signed off by
-`signoff run signoff/CONFIG.toml --record` in a clone of main with the
-locked limits beside it, one after another. `rri_1g` has had no whole run
-yet: its column gives the checks that ran with `--only`
-(runs so-m-1g-part and so-m-1g-timing) and says 'not run' where none did.
+route-r2). `rri` (run so-m-rri, commit fb49f38) and `rri_eco` (so-m-eco,
+commit 6791592) were signed off by `signoff run signoff/CONFIG.toml
+--record` in a clone of main with the locked limits beside it, one after
+another. The same run of `rri_1g_meco` (so-m-r2, commit 6791592) had not
+ended when this work landed, and its column gives the checks that it had
+passed. `rri_1g` has had no whole run yet: its column gives the checks that
+ran with `--only` (runs so-m-1g-part and so-m-1g-timing). 'not run' stands
+where no check gave the figure.
 The own checks ran in the working checkout at commits 6250db9 to fa4c091 on
 the same databases. Where the 1 GHz limit differs it is given in the grade's
 column. Runs are described in `runs/`, the mend in `runs/mend-1.rst`.
 
-| Target | Limit | rri (so-m-rri) | rri_eco (so-m-eco) | rri_1g (so-m-1g) | rri_1g_meco (so-m-r2) |
+| Target | Limit | rri (so-m-rri) | rri_eco (so-m-eco) | rri_1g (so-m-1g-part, so-m-1g-timing) | rri_1g_meco (so-m-r2) |
 |---|---|---|---|---|---|
 | core_clk setup at SS, 0.63 V, 100 C | 1111 ps (1000 ps for the 1 GHz grade), 33 ps uncertainty, 5% OCV | +31.9 ps | +14.1 ps | +20.9 ps at 1000 ps | +5.0 ps at 1000 ps |
 | Hold at SS and FF, func and shift | 8 ps uncertainty | +7.7 ps | +8.5 ps | +11.2 ps | +10.8 ps |
