@@ -780,7 +780,8 @@ as for ``count_en``. A CTRL read returns ``count_en`` in bit 0 and
 While ``bank_fixed`` is 1, ``bank_start`` (specification section 4.3) is
 loaded with 0 at every core edge, whatever the group in that cycle. The group
 of the cycle in which ``bank_fixed`` becomes 1 still takes its banks from the
-current start, and every later group takes them in the order 0, 1, 2, 3. When
+current start, and every later group that takes the rotating order
+(specification section 4.3) starts at bank 0. When
 ``bank_fixed`` returns to 0, ``bank_start`` is 0 and advances from there as in
 revision 1. The bank choice is otherwise unchanged, so the register tags that
 a group receives follow the rules of section 4.3 with a start of 0. The
@@ -798,8 +799,8 @@ The cases below follow from these rules.
    * - A CTRL write of bit 2 while groups are renamed in every cycle
      - The groups up to and including the one in the cycle after the access
        see the old start. From the second cycle after the access on, every
-       group starts at bank 0 when the bit was written 1, or at a start that
-       advances from 0 when it was written 0.
+       group that takes the rotating order starts at bank 0 when the bit was
+       written 1, or at a start that advances from 0 when it was written 0.
    * - A recovery while ``bank_fixed`` is 1
      - ``bank_fixed`` is unchanged and ``bank_start`` stays 0. The restored
        map and free vector are those of revision 1.
