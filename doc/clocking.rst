@@ -180,8 +180,8 @@ No chain ends on the first stage of a synchronizer. That stage can go
 metastable when it captures an asynchronous input, and it would then drive
 ``scan_out`` directly. A chain keeps the second stage after the first, and an
 unknown value is resolved inside the chain. The shift budgets are 4 ns in and
-out. A scan shift simulation that passes a pattern through every chain is
-still to be added.
+out. ``make scan`` shifts a pattern through every chain of the final netlist
+in simulation.
 
 6 The 1 GHz grade
 =================

@@ -348,7 +348,9 @@ which happens only when some bank is empty. It gives the second register of
 each bank with at least two free, in the same order. Within a bank the lowest
 free index is taken first, then the second lowest. ``bank_start`` advances by 1
 after every group that has at least one destination and is not flushed,
-whichever choice the group took.
+whichever choice the group took. It advances at the edge that ends the group's
+R1 cycle unless a recovery is in that cycle, and a recovery does not restore
+it.
 
 For example, a group of a branch and three ALU ops binds the branch to port 0
 and the ALU ops to ports 1, 2 and 3, so its three destinations take banks 1, 2
@@ -385,7 +387,8 @@ group in R1, the group taken at edge n and the group that ``dec_ready`` admits.
      - Condition for cycle n+1
    * - Registers
      - Let g\ :sub:`b` be the free count of bank b after the allocation of the
-       group in R1. Either every g\ :sub:`b` is at least 2, or the sum over the
+       group in R1. The frees applied in cycle n are not counted. Either
+       every g\ :sub:`b` is at least 2, or the sum over the
        banks of min(max(g\ :sub:`b` - 2, 0), 2) is at least 4. Two more
        groups can allocate before the next check, and each takes at most two
        registers from a bank.
@@ -1247,10 +1250,10 @@ listed below.
        rise at the limit, or when fewer than 6,000 consumers are held past
        their producer's release by their other source.
 
-A scan shift simulation that passes a pattern through each chain, and a short
-four-state simulation that checks that no control output is unknown after
-reset, are still to be added. What each run and model found is recorded in
-runs/.
+``make scan`` shifts a pattern through each scan chain of the final netlist
+in simulation, and ``make xcheck`` runs a short four-state simulation in which
+no control output may be unknown after reset. What each run and model found is
+recorded in runs/.
 
 13 Kit update
 =============
