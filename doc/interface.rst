@@ -882,9 +882,8 @@ address or resource, or says that their order is free.
        booked for the same result cycle (for example a multiply on port 3
        and an ALU op on port 3 selected two cycles later)
      - The earlier booking stands, so the op is replayed even when it is
-       older. In the cycle after a replay no younger multiply is selected,
-       which bounds the oldest op to two replays (specification, section
-       6.5).
+       older. In the cycle after a replay no younger op is selected, which
+       bounds the oldest op to two replays (specification, section 6.5).
    * - A third read of a bank in one cycle
      - Reads are given in age order, src1 before src2, copy 0 then copy 1.
        The op whose read finds no copy is replayed and takes no copy or

@@ -710,12 +710,19 @@ Only a multiply books a result cycle that a later op can need: a multiply
 that passes arbitration in cycle A-2 holds the result cycle of an ALU or
 branch op arbitrated in A, for the same bank or result port. Multiplies that
 write one bank and are granted every second cycle could thus replay the
-oldest op indefinitely. To avoid this, select applies the rule below.
+oldest op indefinitely. A replayed op is also granted again two cycles later,
+and if younger ops were granted on the other ports meanwhile, ops of
+different groups would meet in one cycle's bank arbitration from then on, so
+a stream that reads a bank twice in each group could replay in every such
+cycle. To avoid both, select applies the rule below.
 
-In the cycle after edge A at which entry j is replayed or cancelled, no
-multiply younger than j is granted on any port. The rule holds for every
-replay and cancellation, whatever its cause, and a multiply older than j is
-not held.
+In the cycle after edge A at which entry j is replayed or cancelled, no op
+younger than j is granted on any port. The rule holds for every replay and
+cancellation, whatever its cause, and an op older than j is not held. Only
+j and older ops are granted in that cycle, so from the next cycle on the ports
+carry one group at a time again, and a stream of ALU and branch ops whose
+sources read no bank more than twice in a group meets no further bank
+conflict after a replay.
 
 The rule bounds the wait of the oldest op. Let op X be the oldest valid entry
 of the queue and not issued in cycle c. X is granted in c and arbitrated in
@@ -1147,11 +1154,17 @@ listed below.
        steady window of 2,000 cycles, where the specification's limit is 4.0
        for both, and fails at the first cycle of the window with fewer than
        four renames or issues. STATUS is read during the window, and
-       REPLAYS must read 0 afterwards. Then an ALU stream and a stream with a
-       branch in two of every three groups each take one bank conflict (lane
-       0 reads two registers of bank 0, lane 1 a third), and a second window
-       of 2,000 cycles after it must hold four renames and four issues in
-       every cycle, with REPLAYS up by exactly one. The sign-off command's
+       REPLAYS must read 0 afterwards. Then four streams each take one bank
+       conflict: an ALU stream and a stream with a branch in two of every
+       three groups (lane 0 reads two registers of bank 0, lane 1 a third),
+       and two streams of ALU ops that read only x0 to x7, one reading x0
+       and x4 in lane 0 or lane 1 of alternate groups and one reading two
+       registers of bank (k + g) mod 4 in lane k of group g (lane 1 of the
+       conflict group reads a third register of lane 0's bank). Each stream
+       must hold four renames and four issues in every cycle of 200 cycles
+       without a replay before the conflict, and of 2,000 cycles after it,
+       with REPLAYS up by exactly one. In the two read streams no op younger
+       than the replayed op may issue in its cycle. The sign-off command's
        power check takes its switching activity from this run on the final
        netlist.
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
