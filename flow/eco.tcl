@@ -44,9 +44,10 @@ puts [format "shift hold worst slack after repair %.1f" [worst_slack -min]]
 switch_constraints $::env(LAYOUT_SDC)
 
 repair_timing -setup -setup_margin $setup_margin_eco
-if {[info exists repair_port_buffers] && $repair_port_buffers} {
-  buffer_logic_ports $port_buffer $clock_ports
-}
+
+# A port whose buffer a repair took out gets a kept buffer of its own again
+buffer_logic_ports $port_buffer $clock_ports
+
 foreach inst $standing {
   $inst setPlacementStatus PLACED
 }
