@@ -1413,12 +1413,17 @@ The copies are listed below.
    * - Configurations
      - Patches, in order
    * - ``rri``, ``rri_eco``, ``rri_1g``
-     - ``mend_rtl.patch``, ``mend_tb.patch``
+     - ``mend_rtl.patch``, ``mend_replay_rtl.patch``, ``mend_tb.patch``,
+       ``mend_replay_tb.patch``
    * - ``rri_1g_meco``
-     - ``mend_rtl.patch``, ``rev2_rtl.patch``, ``mend_tb.patch``,
-       ``rev2_tb.patch``
+     - ``mend_rtl.patch``, ``mend_replay_rtl.patch``, ``rev2_rtl.patch``,
+       ``mend_tb.patch``, ``rev2_tb.patch``, ``mend_rev2_tb.patch``,
+       ``mend_replay_tb.patch``
 
 ``mend_rtl.patch`` holds the bank choice of section 4.3, the access gating of
 section 8 and the outputs gated with the reset of section 9.1, and
 ``mend_tb.patch`` the testbench and reference model that go with them.
-``rev2_rtl.patch`` and ``rev2_tb.patch`` hold revision 2.
+``mend_replay_rtl.patch`` holds the select rule of section 6.5, and
+``mend_replay_tb.patch`` the read streams of the workload run.
+``rev2_rtl.patch`` and ``rev2_tb.patch`` hold revision 2, and
+``mend_rev2_tb.patch`` the conflict streams of revision 2 with ``bank_fixed`` set.

@@ -263,10 +263,11 @@ for each mode. `doc/integration.rst` says how to use them.
 
 The frozen RTL (`rtl/`) and testbench (`tb/rri_tb.sv`, `tb/rri_ref_pkg.sv`)
 stay as they are. Every configuration builds from a copy in its build folder
-to which make applies the patches of `eco/`: `mend_rtl.patch` and
-`mend_tb.patch` for `rri`, `rri_eco` and `rri_1g`, and after them
-`rev2_rtl.patch`, `rev2_tb.patch` and `mend_rev2_tb.patch` for
-`rri_1g_meco` (`doc/spec.rst`, section 15.3).
+to which make applies the patches of `eco/`: `mend_rtl.patch`,
+`mend_replay_rtl.patch`, `mend_tb.patch` and `mend_replay_tb.patch` for
+`rri`, `rri_eco` and `rri_1g`, and with them `rev2_rtl.patch`,
+`rev2_tb.patch` and `mend_rev2_tb.patch` for `rri_1g_meco`, in the order of
+`doc/spec.rst`, section 15.3.
 
 `GRADE=1g` on any target below builds the 1 GHz grade in `build/1g/`, from
 its own copy of the updated kit, design file (`design_1g.json`),
