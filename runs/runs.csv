@@ -72,3 +72,11 @@ shift-so-b,2026-12-25,signoff --only slack (frozen RTL; shift hold repaired),32,
 so-m-eco,2026-12-25,signoff (updated kit; mended RTL; frozen logic listed),32,89243,14.1,0.0,8.5,-,0,12641.9,47.3
 so-m-r2,2026-12-25,signoff (revision 2 in the 1 GHz grade; 24 checks passed; no verdict at landing),32,89413,5.0,0.0,10.8,-,0,12636.8,47.3
 so-m-1g-timing,2026-12-25,signoff --only slack (1 GHz grade; mended RTL),32,89264,20.9,0.0,11.2,-,-,12638.1,47.3
+route-m2,2026-12-26,final (replay mend; shift hold repaired; port buffer kept),32,87534,-1.2,-0.0012,9.0,-,0,12422.3,46.5
+eco-m2,2026-12-26,eco final (updated kit; replay mend),32,87927,-2.8,-0.0064,7.0,-,0,12458.7,46.7
+route-1gm2,2026-12-26,final (updated kit; replay mend; spares),32,89586,5.8,0.0,10.5,-,0,12637.6,47.3
+route-r2b,2026-12-26,final (updated kit; revision 2 with replay mend; spares),32,89303,0.5,0.0,10.3,-,0,12704.7,47.6
+so-chk-rri,2026-12-26,signoff --only slack (900 MHz; replay mend),32,87533,15.1,0.0,8.8,-,-,12422.2,46.5
+so-chk-1g,2026-12-26,signoff --only slack (1 GHz grade; replay mend),32,89586,5.8,0.0,10.5,-,-,12637.6,47.3
+so-chk-r2,2026-12-26,signoff --only slack (revision 2; replay mend),32,89303,0.7,0.0,10.3,-,-,12704.7,47.6
+so-m2-rri-a,2026-12-26,signoff (route-m2 before the port buffer; electrical failed on dec_valid[2]; stopped),32,87533,-,-,-,-,0,12422.2,46.5
