@@ -77,7 +77,7 @@ endif
 # copy is made when make reads this file, because the design file names the
 # copy's testbench and the bench file list is taken from it as make starts.
 FROZEN_SOURCES := $(sort $(wildcard rtl/*.sv)) tb/rri_ref_pkg.sv tb/rri_tb.sv
-SOURCE_PATCHES ?= eco/mend_rtl.patch eco/mend_replay_rtl.patch eco/mend_tb.patch eco/mend_replay_tb.patch
+SOURCE_PATCHES ?= eco/mend_rtl.patch eco/mend_replay_rtl.patch eco/mend_tb.patch eco/mend_replay_tb.patch eco/mend_bench_tb.patch
 RTL_COPY       := $(BUILD)/src
 
 ifneq ($(shell python3 eco/patch_copy.py --out $(RTL_COPY) $(addprefix --patch ,$(SOURCE_PATCHES)) $(FROZEN_SOURCES) >&2 && echo ok),ok)

@@ -1247,8 +1247,10 @@ listed below.
        which the bank counters are stale, where the register condition holds
        by one register (1, 3, 3) or misses by one (1, 2, 3). Only the
        partition and the cluster are bound to 128 uids, so in this run the
-       ops that wait for their commit may span up to 248 uids. It fails when
-       a round's counts after the restore differ from its targets, when no
+       ops that wait for their commit may span up to 248 uids. A plan whose
+       ops up to its branch and the wrong-path group do not fit in that span
+       is not taken. It fails when a round's counts after the restore differ
+       from its targets, when no
        stale cycle has a bank at 1, 2 or 3 free, when no stale cycle is
        decided by a bank at 3 or by a bank at 2, or when no right-path group
        is taken in a stale cycle.
@@ -1414,16 +1416,18 @@ The copies are listed below.
      - Patches, in order
    * - ``rri``, ``rri_eco``, ``rri_1g``
      - ``mend_rtl.patch``, ``mend_replay_rtl.patch``, ``mend_tb.patch``,
-       ``mend_replay_tb.patch``
+       ``mend_replay_tb.patch``, ``mend_bench_tb.patch``
    * - ``rri_1g_meco``
      - ``mend_rtl.patch``, ``mend_replay_rtl.patch``, ``rev2_rtl.patch``,
        ``mend_tb.patch``, ``rev2_tb.patch``, ``mend_rev2_tb.patch``,
-       ``mend_replay_tb.patch``
+       ``mend_replay_tb.patch``, ``mend_bench_tb.patch``
 
 ``mend_rtl.patch`` holds the bank choice of section 4.3, the access gating of
 section 8 and the outputs gated with the reset of section 9.1, and
 ``mend_tb.patch`` the testbench and reference model that go with them.
 ``mend_replay_rtl.patch`` holds the select rule of section 6.5, and
-``mend_replay_tb.patch`` the read streams of the workload run.
+``mend_replay_tb.patch`` the read streams of the workload run, and
+``mend_bench_tb.patch`` starts the testbench's clocks low and keeps the
+free-list plans within the reorder window.
 ``rev2_rtl.patch`` and ``rev2_tb.patch`` hold revision 2, and
 ``mend_rev2_tb.patch`` the conflict streams of revision 2 with ``bank_fixed`` set.

@@ -11,7 +11,7 @@ include flow/grade_1g.mk
 
 DESIGN_FILE    := design_1g_meco.json
 SIGNOFF_CONFIG := signoff/rri_1g_meco.toml
-SOURCE_PATCHES := eco/mend_rtl.patch eco/mend_replay_rtl.patch eco/rev2_rtl.patch eco/mend_tb.patch eco/rev2_tb.patch eco/mend_rev2_tb.patch eco/mend_replay_tb.patch
+SOURCE_PATCHES := eco/mend_rtl.patch eco/mend_replay_rtl.patch eco/rev2_rtl.patch eco/mend_tb.patch eco/rev2_tb.patch eco/mend_rev2_tb.patch eco/mend_replay_tb.patch eco/mend_bench_tb.patch
 
 PICTURE_PNG        := doc/layout_1g_meco.png
 PICTURE_ROUTED_PNG := doc/layout_routed_1g_meco.png

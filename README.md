@@ -264,8 +264,9 @@ for each mode. `doc/integration.rst` says how to use them.
 The frozen RTL (`rtl/`) and testbench (`tb/rri_tb.sv`, `tb/rri_ref_pkg.sv`)
 stay as they are. Every configuration builds from a copy in its build folder
 to which make applies the patches of `eco/`: `mend_rtl.patch`,
-`mend_replay_rtl.patch`, `mend_tb.patch` and `mend_replay_tb.patch` for
-`rri`, `rri_eco` and `rri_1g`, and with them `rev2_rtl.patch`,
+`mend_replay_rtl.patch`, `mend_tb.patch`, `mend_replay_tb.patch` and
+`mend_bench_tb.patch` for `rri`, `rri_eco` and `rri_1g`, and with them
+`rev2_rtl.patch`,
 `rev2_tb.patch` and `mend_rev2_tb.patch` for `rri_1g_meco`, in the order of
 `doc/spec.rst`, section 15.3.
 
