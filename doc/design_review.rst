@@ -485,12 +485,13 @@ listed with its fix and the run or test that answers it.
 7 Faults found after release 1.3
 ================================
 
-Three faults of the design and two weakened checks were found after release
-1.3, each with a failing case. They are mended in one change that every
-configuration carries as a new layout (``runs/mend-1.rst``). The bank choice
-of finding 31 changes the architecture of rename (specification section
-4.3), and the table gives each finding with its fix and the test or run that
-answers it.
+Four faults of the design and two weakened checks were found after release
+1.3, each with a failing case. Findings 31 to 35 are mended in one change
+(``runs/mend-1.rst``) and finding 36 in a second (``runs/mend-2.rst``), and
+every configuration carries both as a new layout. The bank choice of finding
+31 changes the architecture of rename (specification section 4.3), and the
+select rule of finding 36 that of the issue queue (section 6.5). The table
+gives each finding with its fix and the test or run that answers it.
 
 .. list-table::
    :header-rows: 1
@@ -541,3 +542,12 @@ answers it.
      - CI runs lock, design, bench, mutants and coverage on ``rri`` and on
        revision 2.
      - ``make ci`` (jobs ``function`` and ``revision-2``)
+   * - 36
+     - After one replay the four ports carry ops of different groups in one
+       cycle for good, so a stream that reads a bank twice in each group
+       replays in every such cycle (3.2 or 2.0 renames and issues a cycle).
+     - High
+     - In the cycle after a replay or cancellation no op younger than the
+       returned op is granted on any port (specification section 6.5).
+     - ``workload``: pair and spread read streams, one conflict and a window
+       of 2,000 cycles each at 4.0 (revision 2 also with ``bank_fixed`` set)

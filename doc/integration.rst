@@ -17,9 +17,12 @@ link rules are given in the interface specification, and its function in the
 specification.
 
 The figures below come from the layouts of the mended RTL
-(``runs/mend-1.rst``): the pre-ECO database of run route-m (recorded
-sign-off so-m-rri), its kit-update ECO (run eco-m, so-m-eco), and revision 2
-in the 1 GHz grade (run route-r2, so-m-r2). The 1 GHz grade has the same
+(``runs/mend-2.rst``): the pre-ECO database of run route-m2 (recorded
+sign-off so-m2-rri), its kit-update ECO (run eco-m2), and revision 2 in the
+1 GHz grade (run route-r2b, sign-off runs so-m2-r2 and so-m2-r2-tb). The
+post-ECO database and the 1 GHz layouts have had no whole sign-off run, so
+their figures come from the own checks and from the sign-off checks that
+ran. The 1 GHz grade has the same
 outline, pins and pin order, so either grade drops into the same core
 floorplan.
 
@@ -27,8 +30,8 @@ floorplan.
 ================
 
 ``make`` (the ``views`` target) writes the views listed below for the pre-ECO
-database (route-m) into ``build/views/pre/`` and for the post-ECO database
-(eco-m) into ``build/views/post/``. The post-ECO views are timed with the updated kit.
+database (route-m2) into ``build/views/pre/`` and for the post-ECO database
+(eco-m2) into ``build/views/post/``. The post-ECO views are timed with the updated kit.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +63,7 @@ database (route-m) into ``build/views/pre/`` and for the post-ECO database
        reference resolved to a register pin, so no helper script is needed
 
 ``make GRADE=1g`` writes the same views of the 1 GHz grade's database (run
-route-1gm) into ``build/1g/views/grade/``, timed with the updated kit. Its
+route-1gm2) into ``build/1g/views/grade/``, timed with the updated kit. Its
 SPEF is the extraction that its final stage wrote the way the sign-off
 extracts, so that its views and its timing agree.
 
@@ -295,14 +298,14 @@ The 30 reserved ``cfg_wdata`` bits have no arc because they drive nothing.
 The pre-ECO database of release 1.1 is tagged ``rri-pre-eco-1.1`` at commit
 f74ba92, and ``make layout`` at that commit, at the pinned thread count,
 rebuilds it with the SHA-256 sums of ``runs/rri-pre-eco.rst``. The database
-of the mended RTL is that of run route-m (``runs/mend-1.rst``), which
+of the mended RTL is that of run route-m2 (``runs/mend-2.rst``), which
 ``make layout`` rebuilds today.
 
 The kit update bans every xp33 cell and every SLVT flip-flop and clock gate,
 and raises wire capacitance by 12% on M1 to M3 and 8% on M4 to M7.
 ``make kit`` derives it from the installed kit into ``build/kit/``, and
 ``make eco`` runs the ECO on the pre-ECO database. The table gives its change
-counts on route-m from ``runs/eco-changes.csv``.
+counts on route-m2 from ``runs/eco-changes.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -311,16 +314,16 @@ counts on route-m from ``runs/eco-changes.csv``.
    * - Change
      - Instances
    * - SLVT scan flops swapped in place to their LVT twins
-     - 162
+     - 87
    * - SLVT clock gates swapped in place to their LVT twins
-     - 63
+     - 62
    * - Cells added by the setup repair
-     - 355
+     - 393
    * - Cells resized, moved or removed
      - 0
 
 No banned cell is left in the GDS, the 20 macros and 1,598 pins are where
-they were, and all 93,786 standard cells of the pre-ECO layout are unmoved.
+they were, and all 92,432 standard cells of the pre-ECO layout are unmoved.
 The chip takes the post-ECO views, written with the updated kit, for its
 own analysis under the updated kit.
 

@@ -309,7 +309,11 @@ another and the groups side by side:
   placement on, beside the rest of the layout.
 
 Each job leaves one line in `build/ci/results.txt`, PASS or FAIL with its
-seconds, and any FAIL fails the run.
+seconds, and any FAIL fails the run. In a clean clone with an empty home,
+`.ci/run` passed all 18 jobs in 946 s at commit 827b5fc (run ci-r1) and in
+1,076 s at commit 9659037 (run ci-r2), within the aim of 20 minutes, with
+sign-off runs beside it. Its longest chain is synthesis, placement and the
+early run (741 s in ci-r2).
 
 Other targets:
 
