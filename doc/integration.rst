@@ -165,12 +165,12 @@ grade.
 
 Inputs are driven by a BUFx4 of the RVT library and outputs see 10 fF. Every
 port register lies within 30 ps of its clock's mean arrival at every corner.
-The worst is 11.3 ps at sign-off before the ECO (so-m-rri) and 13.7 ps
-after it (so-m-eco), and the own check finds every port register within
-13.5 ps at SS and 12.3 ps at FF of the mean on the post-ECO layout with the
-updated extraction. For revision 2 in the 1 GHz grade the own check finds
-them within 14.5 ps at SS and 12.2 ps at FF; its sign-off run so-m-r2 had
-not reached the clocks check when this was written.
+The worst is 22.7 ps at sign-off before the ECO (so-m2-rri), and the own
+check finds every port register within 23.6 ps at SS and 16.3 ps at FF of
+the mean there, and within 22.3 ps and 16.3 ps on the post-ECO layout with
+the updated extraction. For the 1 GHz grade the own check finds them within
+13.2 ps at SS and 15.1 ps at FF, and for revision 2 within 22.7 ps and
+17.3 ps. The sign-off's clocks check has not run on those three layouts.
 
 5 Power
 =======
@@ -187,11 +187,11 @@ VDD and 34 VSS bumps with three points each, listed in the sign-off
 configuration and derived by ``flow/bump_map.py``. For IR analysis the macros
 draw 36 mW (3 mW for each fakeregfile_64x64 and 1 mW for each
 fakeram_32x46). At the activity of the sustained workload the sign-off reads
-80.8 mW in all before the ECO, most of it in the macros because it adds the
-macros' Liberty power, and a static drop of 1.20% (8.4 mV) (so-m-rri).
-After the ECO it reads 81.2 mW and 1.21% (8.5 mV) (so-m-eco). The 1 GHz
-grade counts the macros at 3.33 mW and 1.11 mW, and revision 2 in that grade
-reads a static drop of 1.36% (9.5 mV) on VDD (so-m-r2).
+85.7 mW in all before the ECO, most of it in the macros because it adds the
+macros' Liberty power, and a static drop of 1.31% (9.2 mV) (so-m2-rri). The
+power and IR checks have not run on the post-ECO layout. The 1 GHz grade
+counts the macros at 3.33 mW and 1.11 mW, and revision 2 in that grade reads
+a static drop of 1.48% (10.3 mV) on VDD (so-m2-r2).
 
 The partition's IR budget is 2% of the supply on each rail, 14 mV at 0.70 V,
 counted from its M9 feed points. The drop in the chip's grid and package
@@ -205,14 +205,13 @@ keep the partition's 2% apart from its own share.
 asynchronous in func mode. The partition is timed with 33 ps of setup and 8 ps
 of hold uncertainty and a 5% on-chip variation derate. The jitter of the
 chip's clocks at the clock pins must fit within that uncertainty. The mean
-insertion delay to the core_clk registers is 250.5 ps at SS, 183.1 ps at TT
-and 147.2 ps at FF, and to the reg_clk registers 89.7 ps, 65.3 ps and 52.1 ps,
-before the ECO (so-m-rri). After it, with the LVT clock gates, they are
-261.2 ps, 190.5 ps and 152.6 ps, and 93.8 ps, 67.9 ps and 53.6 ps
-(so-m-eco). The 1 GHz grade runs ``core_clk`` at 1000 ps, and the own port-skew check
-reads the mean insertion delay of revision 2 as 248.5 ps at SS and 146.6 ps
-at FF to the core_clk registers and 95.9 ps and 54.2 ps to the reg_clk
-registers. The timing models carry these delays, so the chip balances
+insertion delay to the core_clk registers is 238.0 ps at SS, 174.7 ps at TT
+and 140.6 ps at FF, and to the reg_clk registers 101.6 ps, 74.4 ps and
+59.6 ps, before the ECO (so-m2-rri). The 1 GHz grade runs ``core_clk`` at
+1000 ps, and the own port-skew check reads the mean insertion delay of the
+grade as 263.5 ps at SS and 151.3 ps at FF to the core_clk port registers
+and 96.0 ps and 54.8 ps to the reg_clk ones, and of revision 2 as 246.0 ps
+and 143.3 ps, and 92.5 ps and 53.0 ps. The timing models carry these delays, so the chip balances
 its tree to the port of each clock, not to the registers.
 
 Both resets are active low and asynchronous at the pin, and each is
@@ -247,9 +246,10 @@ each output, including the insertion delay. Use the model of the corner that
 the chip's analysis runs, one corner a session. A session with several
 corners loaded can give the fast corner the slow clock-to-output, which hides
 hold misses. Each model here is written in a session with its corner alone.
-At FF the partition's own worst hold slack is +7.7 ps at 900 MHz (run
-so-m-rri), +8.5 ps after the kit update (so-m-eco) and +10.8 ps for
-revision 2 in the 1 GHz grade (so-m-r2), in func and shift. A flat analysis of a parent with this netlist and its
+At FF the partition's own worst hold slack is +8.8 ps at 900 MHz (run
+so-m2-rri), +9.5 ps after the kit update (so-m2-eco-timing), +10.5 ps for
+the 1 GHz grade (so-chk-1g) and +10.3 ps for revision 2 in that grade
+(so-chk-r2), in func and shift. A flat analysis of a parent with this netlist and its
 SPEF, which was not run here, can read hold inside a block a few picoseconds
 worse than the block alone; that is the margin left for it.
 

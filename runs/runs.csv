@@ -80,3 +80,10 @@ so-chk-rri,2026-12-26,signoff --only slack (900 MHz; replay mend),32,87533,15.1,
 so-chk-1g,2026-12-26,signoff --only slack (1 GHz grade; replay mend),32,89586,5.8,0.0,10.5,-,-,12637.6,47.3
 so-chk-r2,2026-12-26,signoff --only slack (revision 2; replay mend),32,89303,0.7,0.0,10.3,-,-,12704.7,47.6
 so-m2-rri-a,2026-12-26,signoff (route-m2 before the port buffer; electrical failed on dec_valid[2]; stopped),32,87533,-,-,-,-,0,12422.2,46.5
+so-m2-eco-timing,2026-12-26,signoff --only slack electrical parasitics corners (updated kit; replay mend),32,87927,12.1,0.0,9.5,-,-,12458.7,46.7
+so-m2-r2,2026-12-26,signoff (revision 2; 23 checks passed; gatesim failed on a testbench fault; killed for memory in its last audit; no verdict),32,89303,0.7,0.0,10.3,-,0,12704.7,47.6
+so-m2-r2-tb,2026-12-26,signoff --only bench gatesim mutants coverage (revision 2; mended testbench),32,-,-,-,-,-,-,-,-
+so-m2-eco-frozen,2026-12-26,signoff --only frozen (updated kit; logic open on its tool item),32,87927,-,-,-,-,-,12458.7,46.7
+so-m2-1g-part,2026-12-26,signoff --only bench gatesim mutants coverage frozen (1 GHz grade),32,-,-,-,-,-,-,-,-
+so-m2-1g-rest,2026-12-26,signoff --only lock design size structure placement crossings equiv rtl macros grid routing drc lvs (1 GHz grade),32,89586,-,-,-,-,0,12637.6,47.3
+so-m2-rri,2026-12-26,signoff (replay mend; SIGNOFF PASS),32,87534,15.1,0.0,8.8,-,0,12422.3,46.5

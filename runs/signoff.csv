@@ -2,23 +2,27 @@ name,figure,value
 rri,bench_cycles,2000
 rri,bench_issues_after_conflict_alu_per_cycle,4
 rri,bench_issues_after_conflict_branch_per_cycle,4
+rri,bench_issues_after_conflict_pair_per_cycle,4
+rri,bench_issues_after_conflict_spread_per_cycle,4
 rri,bench_issues_per_cycle,4
 rri,bench_renames_after_conflict_alu_per_cycle,4
 rri,bench_renames_after_conflict_branch_per_cycle,4
+rri,bench_renames_after_conflict_pair_per_cycle,4
+rri,bench_renames_after_conflict_spread_per_cycle,4
 rri,bench_renames_per_cycle,4
-rri,cell_area_um2,12604.2
+rri,cell_area_um2,12422.3
 rri,core_area_um2,35313.9
 rri,die_area_um2,36956.2
 rri,excepted_endpoints,510
 rri,exceptions,8
-rri,hold_slack_ns,0.007745
+rri,hold_slack_ns,0.008804
 rri,max_delays_ns,1
 rri,period_ns,1.111
-rri,power_mw,80.8288
-rri,setup_slack_ns,0.031851
-rri,synth_cells,72691
+rri,power_mw,85.6688
+rri,setup_slack_ns,0.015129
+rri,synth_cells,72845
 rri,timed_endpoints,50316
-rri,wire_length_um,920479
+rri,wire_length_um,913413
 rri_1g,bench_cycles,2000
 rri_1g,bench_issues_per_cycle,4
 rri_1g,bench_renames_per_cycle,4

@@ -14,70 +14,67 @@ Revision 2 of the register port and rename (ID 0x5252_4902, CTRL bit 2
 `bank_fixed`) is laid out in that grade as `rri_1g_meco`. Every configuration
 carries the mend of three design faults (bank choice by issue port, the
 register-port access gated with the core reset, and outputs low from the
-first cycle of a reset), applied as patches to a copy of the frozen RTL and
-testbench.
+first cycle of a reset) and the replay mend of select (no op younger than a
+replayed one granted in the next cycle), applied as patches to a copy of the
+frozen RTL and testbench.
 
-![Routed layout of rri after the kit-update ECO, run eco-m](doc/layout_routed.png)
+![Routed layout of rri after the kit-update ECO, run eco-m2](doc/layout_routed.png)
 
-The picture is the routed layout of run eco-m, the post-ECO database that
+The picture is the routed layout of run eco-m2, the post-ECO database that
 `rri_eco` signs off: the wire density on M2 to M7, the twelve checkpoint
 macros at the south-west, the four register-file bank pairs south and west of
 the notch's inside corner, the pins on every edge and on the notch's south
 face (markers enlarged), and the free notch at the north-east.
 `doc/layout.png` shows the pre-ECO layout's placement density and clock trees
-(run route-m), and `doc/layout_1g.png` and `doc/layout_1g_meco.png` the same
-view of the 1 GHz grade (run route-1gm) and of revision 2 (run route-r2).
+(run route-m2), and `doc/layout_1g.png` and `doc/layout_1g_meco.png` the same
+view of the 1 GHz grade (run route-1gm2) and of revision 2 (run route-r2b).
 `doc/layout_routed_1g.png` and `doc/layout_routed_1g_meco.png` show their
 routed layouts with the 69 spare islands.
 
 ## Targets and measured results
 
 The table gives each target of the specification against the measurement of
-the four sign-off configurations, all laid out from the mended RTL with the
-layout scripts of commit 467578d. `rri` is the layout on the installed kit
-(run route-m), `rri_eco` that layout after the kit-update ECO (run eco-m)
+the four sign-off configurations, all laid out from the mended RTL of
+commit 84f4330 with the layout scripts of commit 878cd2f (`runs/mend-2.rst`). `rri` is the layout on the installed kit (run
+route-m2), `rri_eco` that layout after the kit-update ECO (run eco-m2)
 judged with the updated kit, `rri_1g` the 1 GHz grade on the updated kit
-(run route-1gm), and `rri_1g_meco` revision 2 in the same grade (run
-route-r2). `rri` (run so-m-rri, commit fb49f38) and `rri_eco` (so-m-eco,
-commit 6791592) were signed off by `signoff run signoff/CONFIG.toml
---record` in a clone of main with the locked limits beside it, one after
-another. The same run of `rri_1g_meco` (so-m-r2, commit 6791592) had not
-ended when this work landed, and its column gives the checks that it had
-passed. `rri_1g` has had no whole run yet: its column gives the checks that
-ran with `--only` (runs so-m-1g-part and so-m-1g-timing). 'not run' stands
+(run route-1gm2), and `rri_1g_meco` revision 2 in the same grade (run
+route-r2b). `rri` was judged by `signoff run signoff/rri.toml --record` in
+a clone of main at commit 9659037 with the locked limits beside it (run
+so-m2-rri) and ended in SIGNOFF PASS. The other three have had no whole run
+of these layouts that ended (Status), and their columns give the checks
+that ran, with the run named in each cell. The own checks ran in the working checkout on the same databases. Where the
+1 GHz limit differs it is given in the grade's column. 'not run' stands
 where no check gave the figure.
-The own checks ran in the working checkout at commits 6250db9 to fa4c091 on
-the same databases. Where the 1 GHz limit differs it is given in the grade's
-column. Runs are described in `runs/`, the mend in `runs/mend-1.rst`.
 
-| Target | Limit | rri (so-m-rri) | rri_eco (so-m-eco) | rri_1g (so-m-1g-part, so-m-1g-timing) | rri_1g_meco (so-m-r2) |
+| Target | Limit | rri (so-m2-rri) | rri_eco | rri_1g | rri_1g_meco |
 |---|---|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1111 ps (1000 ps for the 1 GHz grade), 33 ps uncertainty, 5% OCV | +31.9 ps | +14.1 ps | +20.9 ps at 1000 ps | +5.0 ps at 1000 ps |
-| Hold at SS and FF, func and shift | 8 ps uncertainty | +7.7 ps | +8.5 ps | +11.2 ps | +10.8 ps |
-| Clock skew | sign-off's bound | 63.6 ps | 64.2 ps | not run | not run |
-| Skew at port registers | 5% of the period or 30 ps | 11.3 ps; own check within 10.8 ps (SS) and 11.1 ps (FF) of the mean | 13.7 ps; own check within 13.5 ps (SS) and 12.3 ps (FF) of the mean | not run; own check within 24.1 ps (SS) and 12.8 ps (FF) of the mean | not run; own check within 14.5 ps (SS) and 12.2 ps (FF) of the mean |
-| Size | about 48,000 cells (first estimate), corrected to about 72,000 at IQ_DEPTH 32 | 72,691 cells | the same netlist, its SLVT flops taken to their LVT twins | 72,124 cells in its synthesis report at 1000 ps on the updated kit (size check not run) | 71,969 cells in the synthesis report of revision 2 (size check passed) |
+| core_clk setup at SS, 0.63 V, 100 C | 1111 ps (1000 ps for the 1 GHz grade), 33 ps uncertainty, 5% OCV | +15.1 ps | +12.1 ps (so-m2-eco-timing) | +5.8 ps at 1000 ps (so-chk-1g) | +0.7 ps at 1000 ps (so-chk-r2) |
+| Hold at SS and FF, func and shift | 8 ps uncertainty | +8.8 ps | +9.5 ps (so-m2-eco-timing) | +10.5 ps | +10.3 ps |
+| Clock skew | sign-off's bound | 45.5 ps | not run | not run | not run |
+| Skew at port registers | 5% of the period or 30 ps | 22.7 ps; own check within 23.6 ps (SS) and 16.3 ps (FF) of the mean | not run; own check within 22.3 ps (SS) and 16.3 ps (FF) of the mean | not run; own check within 13.2 ps (SS) and 15.1 ps (FF) of the mean | not run; own check within 22.7 ps (SS) and 17.3 ps (FF) of the mean |
+| Size | about 48,000 cells (first estimate), corrected to about 72,000 at IQ_DEPTH 32 | 72,845 cells | the same netlist, its SLVT flops taken to their LVT twins | 72,905 cells (size check passed in so-m2-1g-rest) | 72,120 cells in the synthesis report of revision 2 (size check passed in so-m2-r2) |
 | Queue depth | 32 to 48, nearest the planned size | 32 | 32 | 32 | 32 |
-| Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | the same RTL | 4.000 and 4.000 at 996 ps | 4.000 and 4.000 |
-| Sustained rate after one replay (ALU and branch streams) | 4.0 | ALU stream 4.000 and 4.000, branch stream 4.000 and 4.000, over 2,000 cycles after one bank conflict | the same RTL | ALU stream 4.000 and 4.000, branch stream 4.000 and 4.000, over 2,000 cycles after one bank conflict | ALU stream 4.000 and 4.000, branch stream 4.000 and 4.000; with `bank_fixed` set 4.000, 4.000, 4.000 and 4.000, over 2,000 cycles after one bank conflict |
-| Utilization of the L | 46% | 47.2% routed (band 44 to 48%) | 47.3% | 47.3% | 47.3% |
-| SLVT share | at most 25% of cells | 8.4% | 8.4% | 10.6% | 13.1% |
-| SLVT scan flops, flip-flops and clock gates | none after the ECO (updated kit) | 162, 0 and 63 | 0, 0 and 0 | 0, 0 and 0 | 0, 0 and 0 |
-| Scan | 12 balanced chains | 12 chains of 950 and 951 flops, 6 lockup latches; shift passes in two and four states | 12 chains of 950 and 951 flops, 6 lockup latches; shift passes in two and four states | 12 chains of 950 and 951 flops, 8 lockup latches; shift passes in two and four states | 12 chains of 950 and 951 flops, 4 lockup latches; shift passes in two and four states |
+| Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | the same RTL | 4.000 and 4.000 (so-m2-1g-part) | 4.000 and 4.000 (so-m2-r2-tb) |
+| Sustained rate after one replay (ALU, branch, pair and spread streams) | 4.0 | all four streams 4.000 and 4.000 over 2,000 cycles after one bank conflict | the same RTL | all four streams 4.000 and 4.000 over 2,000 cycles after one bank conflict (so-m2-1g-part) | all four streams 4.000 and 4.000, with `bank_fixed` at 0 and at 1, over 2,000 cycles after one bank conflict (so-m2-r2-tb) |
+| Utilization of the L | 46% | 46.5% routed (band 44 to 48%) | 46.7% | 47.3% | 47.6% |
+| SLVT share | at most 25% of cells | 5.6% | 5.6% | 11.0% | 9.2% |
+| SLVT scan flops, flip-flops and clock gates | none after the ECO (updated kit) | 87, 0 and 62 | 0, 0 and 0 | 0, 0 and 0 | 0, 0 and 0 |
+| Scan | 12 balanced chains | 12 chains of 950 and 951 flops, 6 lockup latches; shift passes in two and four states | 12 chains of 950 and 951 flops, 6 lockup latches; shift passes in two and four states | 12 chains of 950 and 951 flops, 4 lockup latches; shift passes in two and four states | 12 chains of 950 and 951 flops, 4 lockup latches; shift passes in two and four states |
 | Clock gating | the RTL's enables | 68.0% of 11,404 flops behind 150 gates, and every macro port | 68.0% of 11,404 flops behind 150 gates, and every macro port | 68.0% of 11,404 flops behind 150 gates, and every macro port | 68.0% of 11,406 flops behind 150 gates, and every macro port |
-| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) with the final testbench (ci-m1); 96.7% and 90% with the first (so-m-rri) | 100% and 95% | not run | 100% and 95% |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | not run | 100% and 100% |
-| Static IR drop | 2% per rail | 1.20% (8.4 mV) at 80.8 mW | 1.21% (8.5 mV) at 81.2 mW | not run | 1.36% (9.5 mV) |
-| DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | clean | not run | clean |
-| Router's own check | none | 0 markers | 0 markers | not run | not run |
-| Die area (goal of the frozen outline) | 36,956.0 to 36,956.5 um2 | 36,956.2 um2 | 36,956.2 um2 | not run | 36,956.2 um2 |
-| ECO changes | fewest edits | - | 225 swapped in place to LVT twins (162 scan flops, 63 clock gates), 355 cells added by the setup repair, 0 resized, moved or removed | - | - |
-| No banned instance in the GDS | none of the 117 banned cells | - | 0 of 1,937,912 cell references | no banned cell in the layout (routed check) | no banned cell in the layout (routed check) |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | the same RTL | 100% and 95% (so-m2-1g-part) | 100% and 95% (so-m2-r2-tb) |
+| Coverage | 90% of lines and branches | 100% and 100% | the same RTL | 100% and 100% (so-m2-1g-part) | 100% and 100% (so-m2-r2-tb) |
+| Static IR drop | 2% per rail | 1.31% (9.2 mV) at 85.7 mW | not run | not run | 1.48% (10.3 mV) on VDD (so-m2-r2) |
+| DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | not run | clean (so-m2-1g-rest) | clean (so-m2-r2) |
+| Router's own check | none | 0 markers | 0 markers | 0 markers | 0 markers |
+| Die area (goal of the frozen outline) | 36,956.0 to 36,956.5 um2 | 36,956.2 um2 | not run | 36,956.2 um2 (so-m2-1g-rest) | not run |
+| ECO changes | fewest edits | - | 149 swapped in place to LVT twins (87 scan flops, 62 clock gates), 393 cells added by the setup repair, 0 resized, moved or removed | - | - |
+| No banned instance in the GDS | none of the 117 banned cells | - | 0 of 1,944,847 cell references | no banned cell in the layout (routed check) | no banned cell in the layout (routed check) |
 | Macros and pins where they were | every macro and pin | - | 20 macros and 1,598 pins unchanged | - | - |
-| Standard cells unmoved | at least 90% | - | 100% (93,786 of 93,786) | - | - |
-| Frozen design (sign-off) | ports, logic, pins, pin order, outline | - | ports, pins, pin order and outline pass; logic open (tool item, below) | ports, pins, pin order and outline of `rri` pass; logic not kept | ports, pins, pin order and outline of `rri` pass; logic not kept |
-| Spare cells | islands of one mix, about 1% of instances, every register within about 20 um | - | - | 966 in 69 islands, 1.08% of instances, every register within 17.0 um | 966 in 69 islands, 1.08% of instances, every register within 16.8 um |
-| Sustained rate with `bank_fixed` set (revision 2) | 4.0 | - | - | - | 4.000 and 4.000 over 2,000 cycles |
+| Standard cells unmoved | at least 90% | - | 100% (92,432 of 92,432) | - | - |
+| Frozen design (sign-off) | ports, logic, pins, pin order, outline | - | ports, pins, pin order and outline pass; logic open (tool item, below; so-m2-eco-frozen) | ports, pins, pin order and outline of `rri` pass; logic not kept (so-m2-1g-part) | ports, pins, pin order and outline of `rri` pass; logic not kept (so-m2-r2) |
+| Spare cells | islands of one mix, about 1% of instances, every register within about 20 um | - | - | 966 in 69 islands, 1.08% of instances, every register within 17.1 um | 966 in 69 islands, 1.08% of instances, every register within 17.2 um |
+| Sustained rate with `bank_fixed` set (revision 2) | 4.0 | - | - | - | 4.000 and 4.000 over 2,000 cycles (so-m2-r2-tb) |
 
 The size row counts the synthesized standard cells of the mended RTL as the
 sign-off counts them. The first estimate of about 48,000 cells was made unit
@@ -118,93 +115,87 @@ on the limits files added after it (`runs/release-1.2.rst`, section 6, and
 RTL freeze is declared at commit fcb4679, and the outline is fixed with it: a
 bounding box of 192.24 x 192.24 um (36,956.2 um2) with a north-east notch of
 63.936 x 76.95 um, an L of 32,036.3 um2. The limits hold its area as a goal.
-The frozen RTL and testbench stay as they are, and the mend of
-`eco/mend_rtl.patch` with its testbench change is carried by every
-configuration as a new layout (`runs/mend-1.rst`).
+The frozen RTL and testbench stay as they are. The mend of
+`eco/mend_rtl.patch` (`runs/mend-1.rst`) and the replay mend of
+`eco/mend_replay_rtl.patch` (`runs/mend-2.rst`), with their testbench
+changes, are carried by every configuration as one new layout each.
 
-`rri` is signed off. Run so-m-rri, `signoff run signoff/rri.toml --record`
-at commit fb49f38 on the layout of run route-m, ended in SIGNOFF PASS in both
-modes and every corner (28 checks passed, the rest had nothing to judge),
-with the lock check against the locked limits. Its testbench was the mend's
-first version; the later version, which adds two cases for mutants that the
-first missed, was run on `rri` by the function checks in the clean-clone CI run ci-m1 at commit 0fb0c8f (lock, design, bench, mutants 100% and 95%, coverage 100% and 100%) and by the gatesim check in run so-m-rri-gatesim at commit fa4c091 (24 of 24 items passed). The own
-checks passed on the same layout. The shift mode now times the two clocks
-as one source, and the layout repairs hold in shift too
-(`runs/shift-hold.rst`).
+`rri` is signed off. Run so-m2-rri, `signoff run signoff/rri.toml --record`
+at commit 9659037 on the layout of run route-m2, ended in SIGNOFF PASS in
+both modes and every corner (28 checks passed, the rest had nothing to
+judge), with the lock check against the locked limits: setup +15.1 ps,
+hold +8.8 ps, every rate at 4.000 with the four conflict streams, mutants
+100% and 95%, coverage 100% and 100%, IR drop 1.31% at 85.7 mW. The own
+checks passed on the same layout. An earlier whole run of this layout
+before its port buffer was restored (so-m2-rri-a) was stopped when its
+electrical check failed (`runs/mend-2.rst`, section 3).
 
-`rri_eco` is that layout after the kit-update ECO (run eco-m). The layout
-held 225 instances of cells that the updated kit bans, 162 SLVT scan flops
-and 63 SLVT clock gates, and the ECO swapped each for its LVT twin in place.
-Under the raised wire capacitance the setup repair added 355 cells. Run so-m-eco, `signoff run
-signoff/rri_eco.toml --record` at commit 6791592 with the updated Liberty
-and extraction rules at SS, TT and FF, ended in SIGNOFF OPEN: 28 checks
-passed in both modes and every corner, and the only open item is the logic
-item of the frozen check (below), whose ports, pins, pin order and outline
-items passed. The own checks (`make eco-checks`) passed, with the three ECO
-results: no banned cell among 1,937,912 GDS cell references, the 20 macros
-and 1,598 pins unchanged, and all 93,786 standard cells unmoved. `rri_eco`
-is therefore not signed off by the command.
+`rri_eco` is that layout after the kit-update ECO (run eco-m2). The layout
+held 149 instances of cells that the updated kit bans, 87 SLVT scan flops
+and 62 SLVT clock gates, and the ECO swapped each for its LVT twin in place.
+Under the raised wire capacitance the setup repair added 393 cells. This
+layout has had no whole sign-off run. Run so-m2-eco-frozen (`--only
+frozen`) passed the ports, pins, pin order and outline items and left the
+logic item open on its listed tool item (11,496 changes, below). Run so-m2-eco-timing (`--only slack,electrical,parasitics,corners`) passed all four, with setup +12.1 ps and hold +9.5 ps at FF in func and shift under the updated kit.
+The own checks (`make eco-checks`) passed, with the three ECO results: no
+banned cell among 1,944,847 GDS cell references, the 20 macros and 1,598
+pins unchanged, and all 92,432 standard cells unmoved. `rri_eco` is
+therefore not signed off.
 
-`rri_1g` is the 1 GHz grade with its 69 spare islands (run route-1gm),
+`rri_1g` is the 1 GHz grade with its 69 spare islands (run route-1gm2),
 judged at 1000 ps on the updated kit with the frozen ports, pins, pin order
-and outline of `rri`. It has had no whole sign-off run yet. With `--only`, run
-so-m-1g-part passed bench (16 of 16 items, both rates and the four rates
-after a conflict at 4.000) and frozen (4 of 4), and run so-m-1g-timing
-passed slack (36 of 36, setup +20.9 ps at 1000 ps and hold +11.2 ps at FF in
-func and shift), electrical, parasitics and corners, at commit 7733d44 and
-later commits that change documents only; its clocks check was still running
-when this work landed. A whole run of this layout was stopped for memory
-and not repeated in time. The own checks passed (scan in two and four
-states, X check, gate rule, views, routed floorplan, bump map, port skew and
+and outline of `rri`. This layout has had no whole sign-off run. With
+`--only`, run so-chk-1g passed slack (setup +5.8 ps at 1000 ps, hold
++10.5 ps at FF, in func and shift), and run so-m2-1g-part at commit 709b915 passed bench (every rate at 4.000), gatesim (24 of 24), mutants (100% and 95%), coverage (100% and 100%) and frozen (ports, pins, pin order and outline), and run so-m2-1g-rest passed lock, design, size, structure, placement, crossings, equiv, rtl, macros, grid, routing, DRC and LVS. The own checks passed (scan in
+two and four states, X check, routed floorplan, bump map, port skew and
 spares). `rri_1g` is therefore not signed off.
 
-`rri_1g_meco` is revision 2 in the 1 GHz grade (run route-r2), laid out from
-its own synthesis with the grade's settings and spare islands, with the
-frozen ports, pins, pin order and outline of `rri`. Run so-m-r2, `signoff run
-signoff/rri_1g_meco.toml --record` at commit 6791592, had passed 24 checks
-when this work landed, among them lock, design, bench (both fixed-start
-rates and the six rates after a conflict at 4.000), coverage (100% and
-100%), mutants (only the R2 gate mutant survives), size, equiv, rtl,
-structure, crossings, frozen (ports, pins, pin order and outline of `rri`),
-gatesim, electrical, parasitics, slack (setup +5.0 ps at 1000 ps, hold
-+10.8 ps at FF, in func and shift), DRC, LVS, routing, power and IR (1.36%,
-9.5 mV on VDD). Its clocks, sdc, constrained, exceptions and goals checks
-were still running, so it has no verdict, and `rri_1g_meco` is not signed
-off until a whole run ends in SIGNOFF PASS. The own checks passed as for
-`rri_1g`. Its setup margin is thin: the shift hold repair took the flow's
-setup from +33.2 ps to +4.7 ps (below).
+`rri_1g_meco` is revision 2 in the 1 GHz grade (run route-r2b), laid out
+from its own synthesis with the grade's settings and spare islands, with the
+frozen ports, pins, pin order and outline of `rri`. Its whole run so-m2-r2
+at commit 7eabb41 passed 23 checks, among them lock, design, bench (every
+rate at 4.000), coverage, mutants, size, equiv, rtl, frozen, electrical,
+slack (setup +0.7 ps at 1000 ps, hold +10.3 ps at FF), DRC, LVS, routing,
+power and IR (1.48%, 10.3 mV on VDD). It failed gatesim on a testbench
+fault that `eco/mend_bench_tb.patch` now mends (`runs/mend-2.rst`,
+section 2), and the machine then killed it for memory in its last audit
+processes (clocks, sdc, constrained and exceptions), while other runs shared
+the machine, so it has no verdict and no record. With the mended testbench,
+run so-m2-r2-tb passed bench, gatesim (24 of 24), mutants (100% and 95%)
+and coverage (100% and 100%). The own checks passed as for `rri_1g`.
+`rri_1g_meco` is not signed off until a whole run ends in SIGNOFF PASS.
 
 Items open, weaknesses and what was not done, stated plainly:
 
-- `rri_1g` and `rri_1g_meco` are not signed off by a whole run of the
-  mended layouts. The whole run of revision 2 (so-m-r2) had passed 24 checks
-  and was still in its clocks, sdc, constrained, exceptions and goals checks
-  when this work landed, and `rri_1g` was judged only by `--only` runs
-  (Status). Both need a whole `signoff run --record`. Their rows in
-  `runs/signoff.csv` are still those of signoff-1gs and meco-so-2 (release
-  1.3); the rows of `rri` and `rri_eco` are those of so-m-rri and so-m-eco.
+- `rri_eco`, `rri_1g` and `rri_1g_meco` are not signed off by a whole run
+  of the layouts of `runs/mend-2.rst` (Status). Each needs a whole `signoff
+  run --record`, run alone on the machine: the one of `rri_1g_meco` was
+  killed for memory at its end while other runs shared the machine. Their
+  rows in `runs/signoff.csv` are still those of so-m-eco, signoff-1gs and
+  meco-so-2, on earlier layouts.
 - `rri_eco:frozen:logic` stands in `signoff/pending` with a reason that
   starts with 'tool:'. The sign-off's frozen check reads the pre-ECO netlist
   with the updated kit's Liberty, which no longer holds the cells that the
   ECO swapped, so it sees every register behind a swapped gate as changed.
-  Run so-m-eco counted 10,680 changes on the mended layouts (11,501 on those of release 1.3). The same check of the release 1.1 layouts with the installed
+  Run so-m2-eco-frozen counted 11,496 changes on the layouts of `runs/mend-2.rst` (10,680 in so-m-eco and 11,501 on those of release 1.3). The same check of the release 1.1 layouts with the installed
   Liberty passed all five items (run eco-frozen-diag), and listing the swaps
   under `frozen.except` left the registers that they feed or clock (run
   eco-frozen-except, `runs/eco-2.rst`, section 6). The run's equiv and rtl
   checks hold the post-ECO netlist to the synthesized netlist and the RTL,
   and `make eco-results` stands in for the rest.
-- After a replay the four ports can stay one group apart until the front end
-  pauses, which the bound choice makes harmless for the bookings of a
-  conflict-free stream. A stream whose groups read different banks can then
-  meet a third read of a bank in such a mixed cycle and replay again. The
-  bench holds the ALU and branch streams of `runs/mend-1.rst` at 4.0 after
-  one conflict, and no proof or bench run covers every stream of the class
-  that specification section 1 names.
-- The shift hold repair puts its buffers at the core_clk registers that the
-  register port's reg_clk flops reach, which costs functional setup on the
-  paths into them: in route-r2 the flow's setup fell from +33.2 ps to
-  +4.7 ps. A delay on the crossing wires alone might avoid that and was not
-  tried.
+- The sustained rate after a replay is shown by the bench for the four
+  conflict streams of the workload run (`runs/mend-2.rst`), on revision 1
+  and on revision 2 with `bank_fixed` at 0 and at 1. Specification section
+  6.5 argues it for every stream of ALU and branch ops whose sources read no
+  bank more than twice in a group, but no proof or random bench run covers
+  that whole class.
+- The 1 GHz layouts meet setup by thin margins: +5.8 ps (`rri_1g`) and
+  +0.7 ps (`rri_1g_meco`) in the sign-off's slack check. The shift hold
+  repair puts its buffers at the core_clk registers that the register
+  port's reg_clk flops reach, which costs functional setup on the paths into
+  them. In route-r2b the two hold repairs took the flow's setup from
+  +24.9 ps to -11.9 ps, and the setup repair brought it back to +0.5 ps. A
+  delay on the crossing wires alone might avoid that and was not tried.
 - The 1 GHz grade's synthesis cannot read `constraints/rri_common.sdc`,
   which its constraints source from the folder above, so it runs without the
   shared margins and derates. The layout and the sign-off read them.
@@ -224,32 +215,35 @@ Items open, weaknesses and what was not done, stated plainly:
   crossing; the interface allows two to three, so a correct design one stage
   slower would fail the write-during-traffic cases. A CTRL write held open
   across a reset is refused by the bench rather than modelled.
-- The complete `make ci` is over its aim of 20 minutes
-  (`signoff/pending`, row `ci-time`). In a clean clone with an empty home it
-  passed all 18 checks in 1,331 s (run ci-m1, commit 0fb0c8f) while a whole
-  sign-off ran beside it. Its longest chain was synthesis and placement
-  (236 s) and then the early run (991 s), which ran beside the rest of the
-  layout and its checks. Earlier clean-clone runs at commits b0c911c and
-  d428075, before the groups ran side by side, took 2,480 s and 1,845 s.
 - Findings 21 to 25 of the review (a power-recovery plan that was not filed)
   are not taken up (`doc/design_review.rst`, section 6).
 - Useful skew is not built. The 1 GHz grade met 1000 ps without it.
 - The repair after detailed routing pads endpoints that meet hold narrowly
-  (1,034 to 1,265 hold buffers in the functional repair of the three
+  (658 to 1,253 hold buffers in the functional repair of the three
   layouts), because the stage scripts read the port budgets before the
   extracted wires and with both corners loaded (`runs/timing-agree.rst`).
 - The cell count is 1.5 times the first estimate (size row above).
 - Power and IR drop count each macro at its Liberty power plus the limits'
   macro power (the sign-off's rule), above the plan's 3 mW and 1 mW a macro,
-  so both figures are on the high side. The sign-off's power rose from
-  73.0 mW (signoff-192s) to 80.8 mW (so-m-rri). The workload run that gives
-  the activity now also holds the conflict streams at full rate, which is the
-  likely cause; it was not traced further. The sign-off's clock skew rose
-  from 40.9 ps to 63.6 ps, within its bound, and that cause was not traced
-  either.
+  so both figures are on the high side. The sign-off's power of `rri` is 85.7 mW (so-m2-rri), against 80.8 mW in
+  so-m-rri and 73.0 mW in signoff-192s. The workload run that gives the
+  activity now also holds the four conflict streams at full rate, which is
+  the likely cause; it was not traced further. The sign-off's clock skew is
+  45.5 ps (63.6 ps in so-m-rri), within its bound.
 - The ECO stops, rather than build a replacement network, on a banned cell
   that has no allowed cell of its function (18 of the 30 xp33 cells of a
   flavour). The layout holds no xp cell, so this did not occur.
+- The testbench checks the hold of specification section 6.5 only through
+  its effects: the starvation cases' cycle limit and, in the two read
+  streams, no op younger than the replayed op issuing in its cycle. It sees
+  the pins and not the grants, so no assertion covers every replay. The read
+  streams draw random numbers, which shifts the random sequence of the rest
+  of the workload run.
+- The free-list cases take the fewest groups for each order of target
+  banks and skip an order whose plan does not fit in the reorder window,
+  rather than search for a longer plan of that order, so a seed could end in
+  a reported "no group plan" failure. None did in the runs of
+  `runs/mend-2.rst`.
 
 ## Building and testing
 
