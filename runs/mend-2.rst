@@ -256,6 +256,11 @@ one at a time. The runs are listed below.
      - 31d0382
      - ``--only lock,design,size,structure,placement,crossings,equiv,rtl,
        macros,grid,routing,drc,lvs``: all 13 passed
+   * - so-m2-1g-sta
+     - ``rri_1g``
+     - 31d0382
+     - ``--only electrical,parasitics,corners,power,ir``: all passed, IR
+       drop 1.45% (10.1 mV) at 95.5 mW
    * - so-m2-rri
      - ``rri``
      - 9659037

@@ -87,3 +87,4 @@ so-m2-eco-frozen,2026-12-26,signoff --only frozen (updated kit; logic open on it
 so-m2-1g-part,2026-12-26,signoff --only bench gatesim mutants coverage frozen (1 GHz grade),32,-,-,-,-,-,-,-,-
 so-m2-1g-rest,2026-12-26,signoff --only lock design size structure placement crossings equiv rtl macros grid routing drc lvs (1 GHz grade),32,89586,-,-,-,-,0,12637.6,47.3
 so-m2-rri,2026-12-26,signoff (replay mend; SIGNOFF PASS),32,87534,15.1,0.0,8.8,-,0,12422.3,46.5
+so-m2-1g-sta,2026-12-26,signoff --only electrical parasitics corners power ir (1 GHz grade),32,89586,-,-,-,-,-,12637.6,47.3

@@ -64,7 +64,7 @@ where no check gave the figure.
 | Clock gating | the RTL's enables | 68.0% of 11,404 flops behind 150 gates, and every macro port | 68.0% of 11,404 flops behind 150 gates, and every macro port | 68.0% of 11,404 flops behind 150 gates, and every macro port | 68.0% of 11,406 flops behind 150 gates, and every macro port |
 | Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | the same RTL | 100% and 95% (so-m2-1g-part) | 100% and 95% (so-m2-r2-tb) |
 | Coverage | 90% of lines and branches | 100% and 100% | the same RTL | 100% and 100% (so-m2-1g-part) | 100% and 100% (so-m2-r2-tb) |
-| Static IR drop | 2% per rail | 1.31% (9.2 mV) at 85.7 mW | not run | not run | 1.48% (10.3 mV) on VDD (so-m2-r2) |
+| Static IR drop | 2% per rail | 1.31% (9.2 mV) at 85.7 mW | not run | 1.45% (10.1 mV) at 95.5 mW (so-m2-1g-sta) | 1.48% (10.3 mV) on VDD (so-m2-r2) |
 | DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | not run | clean (so-m2-1g-rest) | clean (so-m2-r2) |
 | Router's own check | none | 0 markers | 0 markers | 0 markers | 0 markers |
 | Die area (goal of the frozen outline) | 36,956.0 to 36,956.5 um2 | 36,956.2 um2 | not run | 36,956.2 um2 (so-m2-1g-rest) | not run |
@@ -146,7 +146,7 @@ therefore not signed off.
 judged at 1000 ps on the updated kit with the frozen ports, pins, pin order
 and outline of `rri`. This layout has had no whole sign-off run. With
 `--only`, run so-chk-1g passed slack (setup +5.8 ps at 1000 ps, hold
-+10.5 ps at FF, in func and shift), and run so-m2-1g-part at commit 709b915 passed bench (every rate at 4.000), gatesim (24 of 24), mutants (100% and 95%), coverage (100% and 100%) and frozen (ports, pins, pin order and outline), and run so-m2-1g-rest passed lock, design, size, structure, placement, crossings, equiv, rtl, macros, grid, routing, DRC and LVS. The own checks passed (scan in
++10.5 ps at FF, in func and shift), and run so-m2-1g-part at commit 709b915 passed bench (every rate at 4.000), gatesim (24 of 24), mutants (100% and 95%), coverage (100% and 100%) and frozen (ports, pins, pin order and outline), and run so-m2-1g-rest passed lock, design, size, structure, placement, crossings, equiv, rtl, macros, grid, routing, DRC and LVS, and run so-m2-1g-sta passed electrical, parasitics, corners, power and IR (1.45%, 10.1 mV at 95.5 mW). The own checks passed (scan in
 two and four states, X check, routed floorplan, bump map, port skew and
 spares). `rri_1g` is therefore not signed off.
 
@@ -304,10 +304,10 @@ another and the groups side by side:
 
 Each job leaves one line in `build/ci/results.txt`, PASS or FAIL with its
 seconds, and any FAIL fails the run. In a clean clone with an empty home,
-`.ci/run` passed all 18 jobs in 946 s at commit 827b5fc (run ci-r1) and in
-1,076 s at commit 9659037 (run ci-r2), within the aim of 20 minutes, with
-sign-off runs beside it. Its longest chain is synthesis, placement and the
-early run (741 s in ci-r2).
+`.ci/run` passed all 18 jobs in 946 s at commit 827b5fc (run ci-r1), in
+1,076 s at commit 9659037 (run ci-r2) and in 853 s at commit adeabaa (run
+ci-r3), within the aim of 20 minutes, with sign-off runs beside it. Its
+longest chain is synthesis, placement and the early run (741 s in ci-r2).
 
 Other targets:
 
