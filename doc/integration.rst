@@ -18,11 +18,9 @@ specification.
 
 The figures below come from the layouts of the mended RTL
 (``runs/mend-2.rst``): the pre-ECO database of run route-m2 (recorded
-sign-off so-m2-rri), its kit-update ECO (run eco-m2), and revision 2 in the
-1 GHz grade (run route-r2b, sign-off runs so-m2-r2 and so-m2-r2-tb). The
-post-ECO database and the 1 GHz layouts have had no whole sign-off run, so
-their figures come from the own checks and from the sign-off checks that
-ran. The 1 GHz grade has the same
+sign-off so-m2-rri), its kit-update ECO (run eco-m2, recorded sign-off
+so-m3-eco), the 1 GHz grade (run route-1gm2, sign-off checks of runs so-chk-1g, so-m2-1g-part, so-m2-1g-rest and so-m2-1g-sta), and revision 2 in
+that grade (run route-r2b, recorded sign-off so-m3-r2). The 1 GHz grade has the same
 outline, pins and pin order, so either grade drops into the same core
 floorplan.
 
@@ -165,12 +163,12 @@ grade.
 
 Inputs are driven by a BUFx4 of the RVT library and outputs see 10 fF. Every
 port register lies within 30 ps of its clock's mean arrival at every corner.
-The worst is 22.7 ps at sign-off before the ECO (so-m2-rri), and the own
-check finds every port register within 23.6 ps at SS and 16.3 ps at FF of
-the mean there, and within 22.3 ps and 16.3 ps on the post-ECO layout with
-the updated extraction. For the 1 GHz grade the own check finds them within
-13.2 ps at SS and 15.1 ps at FF, and for revision 2 within 22.7 ps and
-17.3 ps. The sign-off's clocks check has not run on those three layouts.
+The sign-off's worst is 22.7 ps before the ECO (so-m2-rri), 21.2 ps after
+it (so-m3-eco) and 22.7 ps for revision 2 in the 1 GHz grade
+(so-m3-r2). The own check finds every port register within 23.6 ps at SS and
+16.3 ps at FF of the mean before the ECO, within 22.3 ps and 16.3 ps on the
+post-ECO layout with the updated extraction, within 13.2 ps and 15.1 ps in
+the 1 GHz grade and within 22.7 ps and 17.3 ps for revision 2.
 
 5 Power
 =======
@@ -188,10 +186,11 @@ configuration and derived by ``flow/bump_map.py``. For IR analysis the macros
 draw 36 mW (3 mW for each fakeregfile_64x64 and 1 mW for each
 fakeram_32x46). At the activity of the sustained workload the sign-off reads
 85.7 mW in all before the ECO, most of it in the macros because it adds the
-macros' Liberty power, and a static drop of 1.31% (9.2 mV) (so-m2-rri). The
-power and IR checks have not run on the post-ECO layout. The 1 GHz grade
-counts the macros at 3.33 mW and 1.11 mW, and revision 2 in that grade reads
-a static drop of 1.48% (10.3 mV) on VDD (so-m2-r2).
+macros' Liberty power, and a static drop of 1.31% (9.2 mV) (so-m2-rri), and
+after the ECO 86.1 mW and 1.31% (9.2 mV) (so-m3-eco). The 1 GHz grade counts
+the macros at 3.33 mW and 1.11 mW. It reads 95.5 mW and 1.45% (10.1 mV)
+(so-m2-1g-sta), and revision 2 in that grade 96.7 mW and 1.48% (10.3 mV)
+(so-m3-r2).
 
 The partition's IR budget is 2% of the supply on each rail, 14 mV at 0.70 V,
 counted from its M9 feed points. The drop in the chip's grid and package
@@ -207,11 +206,11 @@ of hold uncertainty and a 5% on-chip variation derate. The jitter of the
 chip's clocks at the clock pins must fit within that uncertainty. The mean
 insertion delay to the core_clk registers is 238.0 ps at SS, 174.7 ps at TT
 and 140.6 ps at FF, and to the reg_clk registers 101.6 ps, 74.4 ps and
-59.6 ps, before the ECO (so-m2-rri). The 1 GHz grade runs ``core_clk`` at
-1000 ps, and the own port-skew check reads the mean insertion delay of the
-grade as 263.5 ps at SS and 151.3 ps at FF to the core_clk port registers
-and 96.0 ps and 54.8 ps to the reg_clk ones, and of revision 2 as 246.0 ps
-and 143.3 ps, and 92.5 ps and 53.0 ps. The timing models carry these delays, so the chip balances
+59.6 ps, before the ECO (so-m2-rri), and 248.0 ps, 181.4 ps and 145.5 ps,
+and 107.5 ps, 77.9 ps and 61.8 ps after it (so-m3-eco). The 1 GHz grade runs
+``core_clk`` at 1000 ps. The own port-skew check reads the mean insertion delay of the grade as 263.5 ps at SS and 151.3 ps at FF to the core_clk port registers and 96.0 ps and 54.8 ps to the reg_clk ones. For revision 2 in that grade the
+sign-off reads 246.0 ps, 179.7 ps and 143.3 ps to the core_clk registers and
+92.6 ps, 67.0 ps and 52.9 ps to the reg_clk ones (so-m3-r2). The timing models carry these delays, so the chip balances
 its tree to the port of each clock, not to the registers.
 
 Both resets are active low and asynchronous at the pin, and each is
@@ -247,9 +246,9 @@ the chip's analysis runs, one corner a session. A session with several
 corners loaded can give the fast corner the slow clock-to-output, which hides
 hold misses. Each model here is written in a session with its corner alone.
 At FF the partition's own worst hold slack is +8.8 ps at 900 MHz (run
-so-m2-rri), +9.5 ps after the kit update (so-m2-eco-timing), +10.5 ps for
+so-m2-rri), +9.5 ps after the kit update (so-m3-eco), +10.5 ps for
 the 1 GHz grade (so-chk-1g) and +10.3 ps for revision 2 in that grade
-(so-chk-r2), in func and shift. A flat analysis of a parent with this netlist and its
+(so-m3-r2), in func and shift. A flat analysis of a parent with this netlist and its
 SPEF, which was not run here, can read hold inside a block a few picoseconds
 worse than the block alone; that is the margin left for it.
 

@@ -267,13 +267,35 @@ one at a time. The runs are listed below.
      - whole run with ``--record``: SIGNOFF PASS, 28 checks passed, setup
        +15.1 ps, hold +8.8 ps, clock skew 45.5 ps, port register skew
        22.7 ps, IR drop 1.31% (9.2 mV) at 85.7 mW
+   * - so-m3-r2
+     - ``rri_1g_meco``
+     - d925c26
+     - whole run with ``--record``: SIGNOFF PASS, 29 checks passed, setup
+       +0.7 ps at 1000 ps, hold +10.3 ps, clock skew 37.1 ps, port register
+       skew 22.7 ps, gatesim 24 of 24, IR drop 1.48% (10.3 mV) at 96.7 mW
+   * - so-m3-eco
+     - ``rri_eco``
+     - d925c26
+     - whole run with ``--record``: SIGNOFF OPEN, 28 checks passed, frozen
+       logic open on the listed tool item (11,496 changes), setup +12.1 ps,
+       hold +9.5 ps, clock skew 45.2 ps, port register skew 21.2 ps, IR drop
+       1.31% (9.2 mV) at 86.1 mW
 
-Only ``rri`` has a whole run that ended, and it is signed off. The whole
-runs of the other configurations did not fit in the time left after the
-two faults above, one at a time and at about 80 to 100 minutes each, and
-the one of revision 2 was killed for memory while ``--only`` runs and the
-CI run shared the machine. ``runs/signoff.csv`` holds the record of
-so-m2-rri for ``rri``.
+The first whole runs of ``rri_eco``, ``rri_1g`` and ``rri_1g_meco`` did
+not fit in the time left after the two faults above, and the one of
+revision 2 (so-m2-r2) was killed for memory while ``--only`` runs and the
+CI run shared the machine. Their whole runs so-m3-r2, so-m3-eco and
+so-m3-1g were started at commit d925c26, which changes no input of a check
+against 9659037: only the README, run records and ``runs/signoff.csv``
+differ, and the removed pending row named the CI time. Each ran in a clone
+of main with a copy of the build folder (hard links for so-m3-eco) and the
+locked limits beside it. so-m3-r2 ran alone at the full core count, and
+so-m3-eco and so-m3-1g ran side by side with ``-j 4`` each. When free
+memory fell to 2 GB, the run so-m3-eco was stopped for six minutes
+(09:56 to 10:02) and a 24 GB swap file was added; no check of either run
+failed or timed out. The run so-m3-1g had not ended at this commit. ``runs/signoff.csv`` holds the
+records of so-m2-rri, so-m3-eco and so-m3-r2, and for ``rri_1g`` still
+that of signoff-1gs, on an earlier layout.
 
 The lines below are from the report of so-m2-rri and from the logs of
 so-m2-r2 and so-m2-eco-frozen.

@@ -40,40 +40,60 @@ rri_1g,synth_cells,71747
 rri_1g,timed_endpoints,50312
 rri_1g,wire_length_um,895518
 rri_1g_meco,bench_cycles,2000
+rri_1g_meco,bench_issues_after_conflict_alu_fixed_per_cycle,4
+rri_1g_meco,bench_issues_after_conflict_alu_per_cycle,4
+rri_1g_meco,bench_issues_after_conflict_branch_fixed_per_cycle,4
+rri_1g_meco,bench_issues_after_conflict_branch_per_cycle,4
+rri_1g_meco,bench_issues_after_conflict_pair_fixed_per_cycle,4
+rri_1g_meco,bench_issues_after_conflict_pair_per_cycle,4
+rri_1g_meco,bench_issues_after_conflict_spread_fixed_per_cycle,4
+rri_1g_meco,bench_issues_after_conflict_spread_per_cycle,4
 rri_1g_meco,bench_issues_fixed_per_cycle,4
 rri_1g_meco,bench_issues_per_cycle,4
+rri_1g_meco,bench_renames_after_conflict_alu_fixed_per_cycle,4
+rri_1g_meco,bench_renames_after_conflict_alu_per_cycle,4
+rri_1g_meco,bench_renames_after_conflict_branch_fixed_per_cycle,4
+rri_1g_meco,bench_renames_after_conflict_branch_per_cycle,4
+rri_1g_meco,bench_renames_after_conflict_pair_fixed_per_cycle,4
+rri_1g_meco,bench_renames_after_conflict_pair_per_cycle,4
+rri_1g_meco,bench_renames_after_conflict_spread_fixed_per_cycle,4
+rri_1g_meco,bench_renames_after_conflict_spread_per_cycle,4
 rri_1g_meco,bench_renames_fixed_per_cycle,4
 rri_1g_meco,bench_renames_per_cycle,4
-rri_1g_meco,cell_area_um2,12573.6
+rri_1g_meco,cell_area_um2,12704.7
 rri_1g_meco,core_area_um2,35313.9
 rri_1g_meco,die_area_um2,36956.2
-rri_1g_meco,excepted_endpoints,1004
+rri_1g_meco,excepted_endpoints,508
 rri_1g_meco,exceptions,8
-rri_1g_meco,hold_slack_ns,0.009022
+rri_1g_meco,hold_slack_ns,0.010308
 rri_1g_meco,max_delays_ns,1
 rri_1g_meco,period_ns,1
-rri_1g_meco,power_mw,83.1896
-rri_1g_meco,setup_slack_ns,0.033594
-rri_1g_meco,synth_cells,71760
+rri_1g_meco,power_mw,96.6882
+rri_1g_meco,setup_slack_ns,0.00074
+rri_1g_meco,synth_cells,72100
 rri_1g_meco,timed_endpoints,50320
-rri_1g_meco,wire_length_um,895927
+rri_1g_meco,wire_length_um,924090
 rri_eco,bench_cycles,2000
 rri_eco,bench_issues_after_conflict_alu_per_cycle,4
 rri_eco,bench_issues_after_conflict_branch_per_cycle,4
+rri_eco,bench_issues_after_conflict_pair_per_cycle,4
+rri_eco,bench_issues_after_conflict_spread_per_cycle,4
 rri_eco,bench_issues_per_cycle,4
 rri_eco,bench_renames_after_conflict_alu_per_cycle,4
 rri_eco,bench_renames_after_conflict_branch_per_cycle,4
+rri_eco,bench_renames_after_conflict_pair_per_cycle,4
+rri_eco,bench_renames_after_conflict_spread_per_cycle,4
 rri_eco,bench_renames_per_cycle,4
-rri_eco,cell_area_um2,12641.9
+rri_eco,cell_area_um2,12458.7
 rri_eco,core_area_um2,35313.9
 rri_eco,die_area_um2,36956.2
 rri_eco,excepted_endpoints,510
 rri_eco,exceptions,8
-rri_eco,hold_slack_ns,0.008482
+rri_eco,hold_slack_ns,0.009498
 rri_eco,max_delays_ns,1
 rri_eco,period_ns,1.111
-rri_eco,power_mw,81.2273
-rri_eco,setup_slack_ns,0.014119
-rri_eco,synth_cells,72691
+rri_eco,power_mw,86.1121
+rri_eco,setup_slack_ns,0.01214
+rri_eco,synth_cells,72845
 rri_eco,timed_endpoints,50316
-rri_eco,wire_length_um,922055
+rri_eco,wire_length_um,914834

@@ -39,42 +39,44 @@ commit 84f4330 with the layout scripts of commit 878cd2f (`runs/mend-2.rst`). `r
 route-m2), `rri_eco` that layout after the kit-update ECO (run eco-m2)
 judged with the updated kit, `rri_1g` the 1 GHz grade on the updated kit
 (run route-1gm2), and `rri_1g_meco` revision 2 in the same grade (run
-route-r2b). `rri` was judged by `signoff run signoff/rri.toml --record` in
-a clone of main at commit 9659037 with the locked limits beside it (run
-so-m2-rri) and ended in SIGNOFF PASS. The other three have had no whole run
-of these layouts that ended (Status), and their columns give the checks
-that ran, with the run named in each cell. The own checks ran in the working checkout on the same databases. Where the
-1 GHz limit differs it is given in the grade's column. 'not run' stands
-where no check gave the figure.
+route-r2b). Each was judged by `signoff run signoff/NAME.toml --record` in
+a clone of main with the locked limits beside it: `rri` at commit 9659037
+(run so-m2-rri, SIGNOFF PASS), `rri_eco` and `rri_1g_meco` at commit
+d925c26 (runs so-m3-eco, SIGNOFF OPEN on its listed tool item, and
+so-m3-r2, SIGNOFF PASS). The whole run of `rri_1g` (so-m3-1g) had not ended
+at this commit, so its column gives the checks that ran with `--only`, with
+the run named in each cell. The own checks ran in the working checkout on
+the same databases. Where the 1 GHz limit differs it is given in the grade's
+column. 'not run' stands where no check gave the figure.
 
-| Target | Limit | rri (so-m2-rri) | rri_eco | rri_1g | rri_1g_meco |
+| Target | Limit | rri (so-m2-rri) | rri_eco (so-m3-eco) | rri_1g | rri_1g_meco (so-m3-r2) |
 |---|---|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1111 ps (1000 ps for the 1 GHz grade), 33 ps uncertainty, 5% OCV | +15.1 ps | +12.1 ps (so-m2-eco-timing) | +5.8 ps at 1000 ps (so-chk-1g) | +0.7 ps at 1000 ps (so-chk-r2) |
-| Hold at SS and FF, func and shift | 8 ps uncertainty | +8.8 ps | +9.5 ps (so-m2-eco-timing) | +10.5 ps | +10.3 ps |
-| Clock skew | sign-off's bound | 45.5 ps | not run | not run | not run |
-| Skew at port registers | 5% of the period or 30 ps | 22.7 ps; own check within 23.6 ps (SS) and 16.3 ps (FF) of the mean | not run; own check within 22.3 ps (SS) and 16.3 ps (FF) of the mean | not run; own check within 13.2 ps (SS) and 15.1 ps (FF) of the mean | not run; own check within 22.7 ps (SS) and 17.3 ps (FF) of the mean |
-| Size | about 48,000 cells (first estimate), corrected to about 72,000 at IQ_DEPTH 32 | 72,845 cells | the same netlist, its SLVT flops taken to their LVT twins | 72,905 cells (size check passed in so-m2-1g-rest) | 72,120 cells in the synthesis report of revision 2 (size check passed in so-m2-r2) |
+| core_clk setup at SS, 0.63 V, 100 C | 1111 ps (1000 ps for the 1 GHz grade), 33 ps uncertainty, 5% OCV | +15.1 ps | +12.1 ps | +5.8 ps at 1000 ps (so-chk-1g) | +0.7 ps at 1000 ps |
+| Hold at SS and FF, func and shift | 8 ps uncertainty | +8.8 ps | +9.5 ps | +10.5 ps (so-chk-1g) | +10.3 ps |
+| Clock skew | sign-off's bound | 45.5 ps | 45.2 ps | not run | 37.1 ps |
+| Skew at port registers | 5% of the period or 30 ps | 22.7 ps; own check within 23.6 ps (SS) and 16.3 ps (FF) of the mean | 21.2 ps; own check within 22.3 ps (SS) and 16.3 ps (FF) of the mean | not run; own check within 13.2 ps (SS) and 15.1 ps (FF) of the mean | 22.7 ps; own check within 22.7 ps (SS) and 17.3 ps (FF) of the mean |
+| Size | about 48,000 cells (first estimate), corrected to about 72,000 at IQ_DEPTH 32 | 72,845 cells | the same netlist, its SLVT flops taken to their LVT twins | 72,905 cells (size check passed in so-m2-1g-rest) | 72,100 cells |
 | Queue depth | 32 to 48, nearest the planned size | 32 | 32 | 32 | 32 |
-| Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | the same RTL | 4.000 and 4.000 (so-m2-1g-part) | 4.000 and 4.000 (so-m2-r2-tb) |
-| Sustained rate after one replay (ALU, branch, pair and spread streams) | 4.0 | all four streams 4.000 and 4.000 over 2,000 cycles after one bank conflict | the same RTL | all four streams 4.000 and 4.000 over 2,000 cycles after one bank conflict (so-m2-1g-part) | all four streams 4.000 and 4.000, with `bank_fixed` at 0 and at 1, over 2,000 cycles after one bank conflict (so-m2-r2-tb) |
+| Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | 4.000 and 4.000 | 4.000 and 4.000 (so-m2-1g-part) | 4.000 and 4.000 |
+| Sustained rate after one replay (ALU, branch, pair and spread streams) | 4.0 | all four streams 4.000 and 4.000 over 2,000 cycles after one bank conflict | all four streams 4.000 and 4.000 | all four streams 4.000 and 4.000 over 2,000 cycles after one bank conflict (so-m2-1g-part) | all four streams 4.000 and 4.000, with `bank_fixed` at 0 and at 1, over 2,000 cycles after one bank conflict |
 | Utilization of the L | 46% | 46.5% routed (band 44 to 48%) | 46.7% | 47.3% | 47.6% |
 | SLVT share | at most 25% of cells | 5.6% | 5.6% | 11.0% | 9.2% |
 | SLVT scan flops, flip-flops and clock gates | none after the ECO (updated kit) | 87, 0 and 62 | 0, 0 and 0 | 0, 0 and 0 | 0, 0 and 0 |
 | Scan | 12 balanced chains | 12 chains of 950 and 951 flops, 6 lockup latches; shift passes in two and four states | 12 chains of 950 and 951 flops, 6 lockup latches; shift passes in two and four states | 12 chains of 950 and 951 flops, 4 lockup latches; shift passes in two and four states | 12 chains of 950 and 951 flops, 4 lockup latches; shift passes in two and four states |
 | Clock gating | the RTL's enables | 68.0% of 11,404 flops behind 150 gates, and every macro port | 68.0% of 11,404 flops behind 150 gates, and every macro port | 68.0% of 11,404 flops behind 150 gates, and every macro port | 68.0% of 11,406 flops behind 150 gates, and every macro port |
-| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | the same RTL | 100% and 95% (so-m2-1g-part) | 100% and 95% (so-m2-r2-tb) |
-| Coverage | 90% of lines and branches | 100% and 100% | the same RTL | 100% and 100% (so-m2-1g-part) | 100% and 100% (so-m2-r2-tb) |
-| Static IR drop | 2% per rail | 1.31% (9.2 mV) at 85.7 mW | not run | 1.45% (10.1 mV) at 95.5 mW (so-m2-1g-sta) | 1.48% (10.3 mV) on VDD (so-m2-r2) |
-| DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | not run | clean (so-m2-1g-rest) | clean (so-m2-r2) |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | 100% and 95% | 100% and 95% (so-m2-1g-part) | 100% and 95% |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (so-m2-1g-part) | 100% and 100% |
+| Static IR drop | 2% per rail | 1.31% (9.2 mV) at 85.7 mW | 1.31% (9.2 mV) at 86.1 mW | 1.45% (10.1 mV) at 95.5 mW (so-m2-1g-sta) | 1.48% (10.3 mV) at 96.7 mW |
+| DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | clean | clean (so-m2-1g-rest) | clean |
 | Router's own check | none | 0 markers | 0 markers | 0 markers | 0 markers |
-| Die area (goal of the frozen outline) | 36,956.0 to 36,956.5 um2 | 36,956.2 um2 | not run | 36,956.2 um2 (so-m2-1g-rest) | not run |
+| Die area (goal of the frozen outline) | 36,956.0 to 36,956.5 um2 | 36,956.2 um2 | 36,956.2 um2 | 36,956.2 um2 (so-m2-1g-rest) | 36,956.2 um2 |
 | ECO changes | fewest edits | - | 149 swapped in place to LVT twins (87 scan flops, 62 clock gates), 393 cells added by the setup repair, 0 resized, moved or removed | - | - |
 | No banned instance in the GDS | none of the 117 banned cells | - | 0 of 1,944,847 cell references | no banned cell in the layout (routed check) | no banned cell in the layout (routed check) |
 | Macros and pins where they were | every macro and pin | - | 20 macros and 1,598 pins unchanged | - | - |
 | Standard cells unmoved | at least 90% | - | 100% (92,432 of 92,432) | - | - |
-| Frozen design (sign-off) | ports, logic, pins, pin order, outline | - | ports, pins, pin order and outline pass; logic open (tool item, below; so-m2-eco-frozen) | ports, pins, pin order and outline of `rri` pass; logic not kept (so-m2-1g-part) | ports, pins, pin order and outline of `rri` pass; logic not kept (so-m2-r2) |
+| Frozen design (sign-off) | ports, logic, pins, pin order, outline | - | ports, pins, pin order and outline pass; logic open (tool item, below) | ports, pins, pin order and outline of `rri` pass; logic not kept (so-m2-1g-part) | ports, pins, pin order and outline of `rri` pass; logic not kept |
 | Spare cells | islands of one mix, about 1% of instances, every register within about 20 um | - | - | 966 in 69 islands, 1.08% of instances, every register within 17.1 um | 966 in 69 islands, 1.08% of instances, every register within 17.2 um |
-| Sustained rate with `bank_fixed` set (revision 2) | 4.0 | - | - | - | 4.000 and 4.000 over 2,000 cycles (so-m2-r2-tb) |
+| Sustained rate with `bank_fixed` set (revision 2) | 4.0 | - | - | - | 4.000 and 4.000 over 2,000 cycles |
 
 The size row counts the synthesized standard cells of the mended RTL as the
 sign-off counts them. The first estimate of about 48,000 cells was made unit
@@ -133,18 +135,25 @@ electrical check failed (`runs/mend-2.rst`, section 3).
 `rri_eco` is that layout after the kit-update ECO (run eco-m2). The layout
 held 149 instances of cells that the updated kit bans, 87 SLVT scan flops
 and 62 SLVT clock gates, and the ECO swapped each for its LVT twin in place.
-Under the raised wire capacitance the setup repair added 393 cells. This
-layout has had no whole sign-off run. Run so-m2-eco-frozen (`--only
-frozen`) passed the ports, pins, pin order and outline items and left the
-logic item open on its listed tool item (11,496 changes, below). Run so-m2-eco-timing (`--only slack,electrical,parasitics,corners`) passed all four, with setup +12.1 ps and hold +9.5 ps at FF in func and shift under the updated kit.
-The own checks (`make eco-checks`) passed, with the three ECO results: no
-banned cell among 1,944,847 GDS cell references, the 20 macros and 1,598
-pins unchanged, and all 92,432 standard cells unmoved. `rri_eco` is
-therefore not signed off.
+Under the raised wire capacitance the setup repair added 393 cells. Run
+so-m3-eco, `signoff run signoff/rri_eco.toml --record` at commit d925c26,
+ended in SIGNOFF OPEN: 28 checks passed and the frozen check's logic item
+stayed open on its listed tool item (11,496 changes, below), with the ports,
+pins, pin order and outline items passed. Under the updated kit it read
+setup +12.1 ps, hold +9.5 ps at FF in func and shift, clock skew 45.2 ps,
+port register skew 21.2 ps, every rate at 4.000 with the four conflict
+streams, mutants 100% and 95%, coverage 100% and 100%, IR drop 1.31%
+(9.2 mV) at 86.1 mW, DRC and LVS clean. The own checks (`make eco-checks`)
+passed, with the three ECO results: no banned cell among 1,944,847 GDS cell
+references, the 20 macros and 1,598 pins unchanged, and all 92,432 standard
+cells unmoved. `rri_eco` is therefore not signed off: its one open item is
+the tool item.
 
 `rri_1g` is the 1 GHz grade with its 69 spare islands (run route-1gm2),
 judged at 1000 ps on the updated kit with the frozen ports, pins, pin order
-and outline of `rri`. This layout has had no whole sign-off run. With
+and outline of `rri`. Its whole run so-m3-1g, at commit d925c26, had not
+ended at this commit: 24 checks had passed, every one that had ended, and
+the clocks, sdc, constrained and exceptions checks were still running. With
 `--only`, run so-chk-1g passed slack (setup +5.8 ps at 1000 ps, hold
 +10.5 ps at FF, in func and shift), and run so-m2-1g-part at commit 709b915 passed bench (every rate at 4.000), gatesim (24 of 24), mutants (100% and 95%), coverage (100% and 100%) and frozen (ports, pins, pin order and outline), and run so-m2-1g-rest passed lock, design, size, structure, placement, crossings, equiv, rtl, macros, grid, routing, DRC and LVS, and run so-m2-1g-sta passed electrical, parasitics, corners, power and IR (1.45%, 10.1 mV at 95.5 mW). The own checks passed (scan in
 two and four states, X check, routed floorplan, bump map, port skew and
@@ -152,32 +161,30 @@ spares). `rri_1g` is therefore not signed off.
 
 `rri_1g_meco` is revision 2 in the 1 GHz grade (run route-r2b), laid out
 from its own synthesis with the grade's settings and spare islands, with the
-frozen ports, pins, pin order and outline of `rri`. Its whole run so-m2-r2
-at commit 7eabb41 passed 23 checks, among them lock, design, bench (every
-rate at 4.000), coverage, mutants, size, equiv, rtl, frozen, electrical,
-slack (setup +0.7 ps at 1000 ps, hold +10.3 ps at FF), DRC, LVS, routing,
-power and IR (1.48%, 10.3 mV on VDD). It failed gatesim on a testbench
-fault that `eco/mend_bench_tb.patch` now mends (`runs/mend-2.rst`,
-section 2), and the machine then killed it for memory in its last audit
-processes (clocks, sdc, constrained and exceptions), while other runs shared
-the machine, so it has no verdict and no record. With the mended testbench,
-run so-m2-r2-tb passed bench, gatesim (24 of 24), mutants (100% and 95%)
-and coverage (100% and 100%). The own checks passed as for `rri_1g`.
-`rri_1g_meco` is not signed off until a whole run ends in SIGNOFF PASS.
+frozen ports, pins, pin order and outline of `rri`. It is signed off. Run
+so-m3-r2, `signoff run signoff/rri_1g_meco.toml --record` at commit
+d925c26 on that layout, ended in SIGNOFF PASS in both modes and every
+corner (29 checks passed, the rest had nothing to judge): setup +0.7 ps at
+1000 ps, hold +10.3 ps at FF, clock skew 37.1 ps, port register skew
+22.7 ps, every rate at 4.000 with the four conflict streams and with
+`bank_fixed` at 0 and at 1, gatesim 24 of 24, mutants 100% and 95%,
+coverage 100% and 100%, IR drop 1.48% (10.3 mV) at 96.7 mW. The own
+checks passed as for `rri_1g`. An earlier whole run of this layout
+(so-m2-r2) failed gatesim on the testbench fault that
+`eco/mend_bench_tb.patch` now mends (`runs/mend-2.rst`, section 2) and was
+killed for memory before its end.
 
 Items open, weaknesses and what was not done, stated plainly:
 
-- `rri_eco`, `rri_1g` and `rri_1g_meco` are not signed off by a whole run
-  of the layouts of `runs/mend-2.rst` (Status). Each needs a whole `signoff
-  run --record`, run alone on the machine: the one of `rri_1g_meco` was
-  killed for memory at its end while other runs shared the machine. Their
-  rows in `runs/signoff.csv` are still those of so-m-eco, signoff-1gs and
-  meco-so-2, on earlier layouts.
+- `rri_1g` is not signed off by a whole run of the layout of
+  `runs/mend-2.rst`: its run so-m3-1g had not ended at this commit, and its
+  rows in `runs/signoff.csv` are still those of signoff-1gs, on an earlier
+  layout.
 - `rri_eco:frozen:logic` stands in `signoff/pending` with a reason that
   starts with 'tool:'. The sign-off's frozen check reads the pre-ECO netlist
   with the updated kit's Liberty, which no longer holds the cells that the
   ECO swapped, so it sees every register behind a swapped gate as changed.
-  Run so-m2-eco-frozen counted 11,496 changes on the layouts of `runs/mend-2.rst` (10,680 in so-m-eco and 11,501 on those of release 1.3). The same check of the release 1.1 layouts with the installed
+  Runs so-m2-eco-frozen and so-m3-eco counted 11,496 changes on the layouts of `runs/mend-2.rst` (10,680 in so-m-eco and 11,501 on those of release 1.3). The same check of the release 1.1 layouts with the installed
   Liberty passed all five items (run eco-frozen-diag), and listing the swaps
   under `frozen.except` left the registers that they feed or clock (run
   eco-frozen-except, `runs/eco-2.rst`, section 6). The run's equiv and rtl
@@ -225,11 +232,14 @@ Items open, weaknesses and what was not done, stated plainly:
 - The cell count is 1.5 times the first estimate (size row above).
 - Power and IR drop count each macro at its Liberty power plus the limits'
   macro power (the sign-off's rule), above the plan's 3 mW and 1 mW a macro,
-  so both figures are on the high side. The sign-off's power of `rri` is 85.7 mW (so-m2-rri), against 80.8 mW in
-  so-m-rri and 73.0 mW in signoff-192s. The workload run that gives the
+  so both figures are on the high side. The sign-off's power of `rri` is
+  85.7 mW (so-m2-rri), against 80.8 mW in so-m-rri and 73.0 mW in
+  signoff-192s; it is 86.1 mW after the ECO (so-m3-eco), 95.5 mW for the 1 GHz grade (so-m2-1g-sta), and
+  96.7 mW for revision 2 (so-m3-r2). The workload run that gives the
   activity now also holds the four conflict streams at full rate, which is
   the likely cause; it was not traced further. The sign-off's clock skew is
-  45.5 ps (63.6 ps in so-m-rri), within its bound.
+  45.5 ps for `rri` (63.6 ps in so-m-rri), 45.2 ps for `rri_eco`
+  and 37.1 ps for `rri_1g_meco`, each within its bound.
 - The ECO stops, rather than build a replacement network, on a banned cell
   that has no allowed cell of its function (18 of the 30 xp33 cells of a
   flavour). The layout holds no xp cell, so this did not occur.
