@@ -297,8 +297,9 @@ failed or timed out. The run so-m3-1g had not ended at this commit. ``runs/signo
 records of so-m2-rri, so-m3-eco and so-m3-r2, and for ``rri_1g`` still
 that of signoff-1gs, on an earlier layout.
 
-The lines below are from the report of so-m2-rri and from the logs of
-so-m2-r2 and so-m2-eco-frozen.
+The lines below are from the report of so-m2-rri, from the logs of
+so-m2-r2 and so-m2-eco-frozen, and from the verdicts of so-m3-r2 and
+so-m3-eco.
 
 .. code-block:: text
 
@@ -308,6 +309,8 @@ so-m2-r2 and so-m2-eco-frozen.
            fail synth/test=rename_cases: fails from seed2, seed3, ones: BENCH FAIL: 1 errors, first at cycle 17046: no commit for 3000 cycles; ...
    OPEN  frozen       4 of 5 items passed, 344 s
            fail logic: 11496 changes: cfg_rdata[16] (its cell or an input differs), dec_ready (its logic differs from u_core_rst_sync.q$_DFF_P_.QN on), ...
+   SIGNOFF PASS rri_1g_meco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN rri_eco (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
 
 The sign-off's power of ``rri`` rose from 80.8 mW (so-m-rri) to 85.7 mW and
 its clock skew fell from 63.6 ps to 45.5 ps. The workload run that gives the
