@@ -930,8 +930,8 @@ address or resource, or says that their order is free.
      - A recovery to the older live slot, with its own quiet window.
    * - A replay and a wakeup of one entry
      - The replay revokes the wakeup at edge A. A dependant selected in cycle
-       A on that wakeup is cancelled in A+1, and its own wakeup is revoked in
-       turn.
+       A on that wakeup is cancelled in A+1. No younger op is selected in A+1
+       (specification section 6.5), so the cancellation goes no further.
    * - A release and a dispatch match in one cycle
      - The release clears the entry's column in every row, the rows written
        at that edge included. The consumer does not wait on the entry.

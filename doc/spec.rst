@@ -32,8 +32,9 @@ port on its own clock gives configuration, event counters and debug reads of
 the map.
 
 The sustained rate is four renames and four issues a cycle for a stream of ALU
-and branch ops whose sources read no bank more than twice in a group, also
-after a replay. The main sizes are listed below.
+and branch ops that depend on no op of their own group and whose sources read
+no bank more than twice in a group, also after a replay. The main sizes are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -655,7 +656,7 @@ than the one after a flush.
 
 Entry i is ready when, for every j, ``dep[i][j]`` is clear or ``woken[j]`` is
 set. In cycle S each port grants the oldest entry that is valid, not issued,
-ready and bound to that port, and not held by the multiply rule below. A
+ready and bound to that port, and not held by the rule of section 6.5. A
 granted entry sets its issued bit at edge S. The granted op's payload and spec
 bit are registered at edge S beside the grant, for use in cycle A.
 
@@ -694,8 +695,9 @@ replay in the same cycle (section 7.2). The outcomes are listed below.
        queue with its age. ``woken[i]`` is cleared, which revokes its wakeup,
        so a dependant selected in A is cancelled in A+1.
 
-A cancellation therefore follows the wakeup chain one cycle at a time. When an
-entry leaves the queue, released or flushed, its column is cleared at that
+The rule of section 6.5 holds the dependants of a cancelled op in the cycle of
+the cancellation, so a cancellation never leads to another. When an entry
+leaves the queue, released or flushed, its column is cleared at that
 edge in every row, rows written at the same edge included. Dispatch never
 writes in a recovery cycle, so only a release can meet a written row. A
 consumer therefore never waits on the next occupant of an entry that has
@@ -720,9 +722,9 @@ In the cycle after edge A at which entry j is replayed or cancelled, no op
 younger than j is granted on any port. The rule holds for every replay and
 cancellation, whatever its cause, and an op older than j is not held. Only
 j and older ops are granted in that cycle, so from the next cycle on the ports
-carry one group at a time again, and a stream of ALU and branch ops whose
-sources read no bank more than twice in a group meets no further bank
-conflict after a replay.
+carry one group at a time again, and a stream of ALU and branch ops that
+depend on no op of their own group and whose sources read no bank more than
+twice in a group meets no further bank conflict after a replay.
 
 The rule bounds the wait of the oldest op. Let op X be the oldest valid entry
 of the queue and not issued in cycle c. X is granted in c and arbitrated in

@@ -193,9 +193,12 @@ Items open, weaknesses and what was not done, stated plainly:
 - The sustained rate after a replay is shown by the bench for the four
   conflict streams of the workload run (`runs/mend-2.rst`), on revision 1
   and on revision 2 with `bank_fixed` at 0 and at 1. Specification section
-  6.5 argues it for every stream of ALU and branch ops whose sources read no
-  bank more than twice in a group, but no proof or random bench run covers
-  that whole class.
+  6.5 argues it for every stream of ALU and branch ops that depend on no op
+  of their own group and whose sources read no bank more than twice in a
+  group, but no proof or random bench run covers that whole class. The
+  protocol model of the issue queue (`model/README.rst`) holds only younger
+  multiplies after a replay, so it does not check the rule of section 6.5
+  for ALU and branch ops.
 - The 1 GHz layouts meet setup by thin margins: +5.8 ps (`rri_1g`) and
   +0.7 ps (`rri_1g_meco`) in the sign-off's slack check. The shift hold
   repair puts its buffers at the core_clk registers that the register
