@@ -19,8 +19,9 @@ specification.
 The figures below come from the layouts of the mended RTL
 (``runs/mend-2.rst``): the pre-ECO database of run route-m2 (recorded
 sign-off so-m2-rri), its kit-update ECO (run eco-m2, recorded sign-off
-so-m3-eco), the 1 GHz grade (run route-1gm2, sign-off checks of runs so-chk-1g, so-m2-1g-part, so-m2-1g-rest and so-m2-1g-sta), and revision 2 in
-that grade (run route-r2b, recorded sign-off so-m3-r2). The 1 GHz grade has the same
+so-m3-eco), the 1 GHz grade (run route-1gm2, recorded sign-off so-m4-1g),
+and revision 2 in that grade (run route-r2b, recorded sign-off so-m3-r2).
+The 1 GHz grade has the same
 outline, pins and pin order, so either grade drops into the same core
 floorplan.
 
@@ -164,8 +165,8 @@ grade.
 Inputs are driven by a BUFx4 of the RVT library and outputs see 10 fF. Every
 port register lies within 30 ps of its clock's mean arrival at every corner.
 The sign-off's worst is 22.7 ps before the ECO (so-m2-rri), 21.2 ps after
-it (so-m3-eco) and 22.7 ps for revision 2 in the 1 GHz grade
-(so-m3-r2). The own check finds every port register within 23.6 ps at SS and
+it (so-m3-eco), 15.1 ps in the 1 GHz grade (so-m4-1g) and 22.7 ps for
+revision 2 in that grade (so-m3-r2). The own check finds every port register within 23.6 ps at SS and
 16.3 ps at FF of the mean before the ECO, within 22.3 ps and 16.3 ps on the
 post-ECO layout with the updated extraction, within 13.2 ps and 15.1 ps in
 the 1 GHz grade and within 22.7 ps and 17.3 ps for revision 2.
@@ -189,7 +190,7 @@ fakeram_32x46). At the activity of the sustained workload the sign-off reads
 macros' Liberty power, and a static drop of 1.31% (9.2 mV) (so-m2-rri), and
 after the ECO 86.1 mW and 1.31% (9.2 mV) (so-m3-eco). The 1 GHz grade counts
 the macros at 3.33 mW and 1.11 mW. It reads 95.5 mW and 1.45% (10.1 mV)
-(so-m2-1g-sta), and revision 2 in that grade 96.7 mW and 1.48% (10.3 mV)
+(so-m4-1g), and revision 2 in that grade 96.7 mW and 1.48% (10.3 mV)
 (so-m3-r2).
 
 The partition's IR budget is 2% of the supply on each rail, 14 mV at 0.70 V,
@@ -203,15 +204,18 @@ keep the partition's 2% apart from its own share.
 ``core_clk`` runs at 900 MHz (1111 ps) and ``reg_clk`` at 100 MHz. The two are
 asynchronous in func mode. The partition is timed with 33 ps of setup and 8 ps
 of hold uncertainty and a 5% on-chip variation derate. The jitter of the
-chip's clocks at the clock pins must fit within that uncertainty. The mean
-insertion delay to the core_clk registers is 238.0 ps at SS, 174.7 ps at TT
-and 140.6 ps at FF, and to the reg_clk registers 101.6 ps, 74.4 ps and
-59.6 ps, before the ECO (so-m2-rri), and 248.0 ps, 181.4 ps and 145.5 ps,
-and 107.5 ps, 77.9 ps and 61.8 ps after it (so-m3-eco). The 1 GHz grade runs
-``core_clk`` at 1000 ps. The own port-skew check reads the mean insertion delay of the grade as 263.5 ps at SS and 151.3 ps at FF to the core_clk port registers and 96.0 ps and 54.8 ps to the reg_clk ones. For revision 2 in that grade the
-sign-off reads 246.0 ps, 179.7 ps and 143.3 ps to the core_clk registers and
-92.6 ps, 67.0 ps and 52.9 ps to the reg_clk ones (so-m3-r2). The timing models carry these delays, so the chip balances
-its tree to the port of each clock, not to the registers.
+chip's clocks at the clock pins must fit within that uncertainty. The
+sign-off's mean insertion delay to the core_clk port registers is 238.0 ps
+at SS, 174.7 ps at TT and 140.6 ps at FF, and to the reg_clk port registers
+101.6 ps, 74.4 ps and 59.6 ps, before the ECO (so-m2-rri), and 248.0 ps,
+181.4 ps and 145.5 ps, and 107.5 ps, 77.9 ps and 61.8 ps after it
+(so-m3-eco). The 1 GHz grade runs ``core_clk`` at 1000 ps. There the
+sign-off reads 263.5 ps, 190.5 ps and 151.2 ps to the core_clk port
+registers and 96.0 ps, 69.4 ps and 54.7 ps to the reg_clk ones
+(so-m4-1g), and for revision 2 246.0 ps, 179.7 ps and 143.3 ps, and
+92.6 ps, 67.0 ps and 52.9 ps (so-m3-r2). The timing models carry these
+delays, so the chip balances its tree to the port of each clock, not to the
+registers.
 
 Both resets are active low and asynchronous at the pin, and each is
 synchronized inside. Each must be held low for at least 40 ns with both clocks
@@ -247,7 +251,7 @@ corners loaded can give the fast corner the slow clock-to-output, which hides
 hold misses. Each model here is written in a session with its corner alone.
 At FF the partition's own worst hold slack is +8.8 ps at 900 MHz (run
 so-m2-rri), +9.5 ps after the kit update (so-m3-eco), +10.5 ps for
-the 1 GHz grade (so-chk-1g) and +10.3 ps for revision 2 in that grade
+the 1 GHz grade (so-m4-1g) and +10.3 ps for revision 2 in that grade
 (so-m3-r2), in func and shift. A flat analysis of a parent with this netlist and its
 SPEF, which was not run here, can read hold inside a block a few picoseconds
 worse than the block alone; that is the margin left for it.

@@ -280,6 +280,25 @@ one at a time. The runs are listed below.
        logic open on the listed tool item (11,496 changes), setup +12.1 ps,
        hold +9.5 ps, clock skew 45.2 ps, port register skew 21.2 ps, IR drop
        1.31% (9.2 mV) at 86.1 mW
+   * - so-m3-1g
+     - ``rri_1g``
+     - d925c26
+     - whole run with ``--record`` and ``-j 4``: ended by a stop of the
+       machine before its verdict, with 24 checks passed and the clocks,
+       sdc, constrained and exceptions checks still running; no record
+   * - so-m4-eco-frozen
+     - ``rri_eco``
+     - a53f90a
+     - ``--only frozen`` on the rebuilt eco-m2: ports, pins, pin order and
+       outline passed, logic open on the listed tool item with 11,496
+       changes, as before
+   * - so-m4-1g
+     - ``rri_1g``
+     - a53f90a
+     - whole run with ``--record`` on the rebuilt route-1gm2: SIGNOFF PASS,
+       29 checks passed, setup +5.8 ps at 1000 ps, hold +10.5 ps, clock
+       skew 43.6 ps, port register skew 15.1 ps, gatesim 24 of 24, IR drop
+       1.45% (10.1 mV) at 95.5 mW
 
 The first whole runs of ``rri_eco``, ``rri_1g`` and ``rri_1g_meco`` did
 not fit in the time left after the two faults above, and the one of
@@ -293,13 +312,26 @@ locked limits beside it. so-m3-r2 ran alone at the full core count, and
 so-m3-eco and so-m3-1g ran side by side with ``-j 4`` each. When free
 memory fell to 2 GB, the run so-m3-eco was stopped for six minutes
 (09:56 to 10:02) and a 24 GB swap file was added; no check of either run
-failed or timed out. The run so-m3-1g had not ended at this commit. ``runs/signoff.csv`` holds the
-records of so-m2-rri, so-m3-eco and so-m3-r2, and for ``rri_1g`` still
-that of signoff-1gs, on an earlier layout.
+failed or timed out. so-m3-1g was ended by a stop of the machine before its
+verdict.
+
+The machine was then replaced, and the build folder with it. In a clone of
+main at commit a53f90a, which changes only documents, run records and the
+``rri_eco`` row of ``signoff/pending`` against d925c26, ``make layout`` and
+``make GRADE=1g layout`` rebuilt route-m2 and route-1gm2 from the committed
+files, side by side at the pinned four threads, and ``make eco`` rebuilt
+eco-m2. Each gave the flow figures of the table in section 3 again (cells,
+setup, hold and utilization), and the ECO again swapped 149 instances and
+added 393 cells. so-m4-1g then ran alone at the full core count (15 cores)
+and ended in SIGNOFF PASS after 5,949 s; its timing audits took most of
+that. The own checks of the grade (scan in two and four states, X check,
+routed floorplan, bump map, port skew, views, gate-level netlist and
+spares) passed on the rebuilt databases. ``runs/signoff.csv`` holds the
+records of so-m2-rri, so-m3-eco, so-m3-r2 and so-m4-1g.
 
 The lines below are from the report of so-m2-rri, from the logs of
-so-m2-r2 and so-m2-eco-frozen, and from the verdicts of so-m3-r2 and
-so-m3-eco.
+so-m2-r2 and so-m2-eco-frozen, and from the verdicts of so-m3-r2,
+so-m3-eco and so-m4-1g.
 
 .. code-block:: text
 
@@ -311,6 +343,7 @@ so-m3-eco.
            fail logic: 11496 changes: cfg_rdata[16] (its cell or an input differs), dec_ready (its logic differs from u_core_rst_sync.q$_DFF_P_.QN on), ...
    SIGNOFF PASS rri_1g_meco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN rri_eco (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rri_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The sign-off's power of ``rri`` rose from 80.8 mW (so-m-rri) to 85.7 mW and
 its clock skew fell from 63.6 ps to 45.5 ps. The workload run that gives the

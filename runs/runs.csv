@@ -90,3 +90,5 @@ so-m2-rri,2026-12-26,signoff (replay mend; SIGNOFF PASS),32,87534,15.1,0.0,8.8,-
 so-m2-1g-sta,2026-12-26,signoff --only electrical parasitics corners power ir (1 GHz grade),32,89586,-,-,-,-,-,12637.6,47.3
 so-m3-r2,2026-12-26,signoff (revision 2 at 1 GHz; SIGNOFF PASS),32,89303,0.7,0.0,10.3,-,0,12704.7,47.6
 so-m3-eco,2026-12-26,signoff (kit-update ECO; SIGNOFF OPEN on the frozen logic tool item),32,87927,12.1,0.0,9.5,-,0,12458.7,46.7
+so-m4-eco-frozen,2026-12-26,signoff --only frozen (rebuilt eco-m2; logic open on the tool item),32,87927,-,-,-,-,-,12458.7,46.7
+so-m4-1g,2026-12-26,signoff (1 GHz grade on the rebuilt route-1gm2; SIGNOFF PASS),32,89586,5.8,0.0,10.5,-,0,12637.6,47.3

@@ -24,21 +24,29 @@ rri,synth_cells,72845
 rri,timed_endpoints,50316
 rri,wire_length_um,913413
 rri_1g,bench_cycles,2000
+rri_1g,bench_issues_after_conflict_alu_per_cycle,4
+rri_1g,bench_issues_after_conflict_branch_per_cycle,4
+rri_1g,bench_issues_after_conflict_pair_per_cycle,4
+rri_1g,bench_issues_after_conflict_spread_per_cycle,4
 rri_1g,bench_issues_per_cycle,4
+rri_1g,bench_renames_after_conflict_alu_per_cycle,4
+rri_1g,bench_renames_after_conflict_branch_per_cycle,4
+rri_1g,bench_renames_after_conflict_pair_per_cycle,4
+rri_1g,bench_renames_after_conflict_spread_per_cycle,4
 rri_1g,bench_renames_per_cycle,4
-rri_1g,cell_area_um2,12573.6
+rri_1g,cell_area_um2,12637.6
 rri_1g,core_area_um2,35313.9
 rri_1g,die_area_um2,36956.2
-rri_1g,excepted_endpoints,1000
+rri_1g,excepted_endpoints,506
 rri_1g,exceptions,8
-rri_1g,hold_slack_ns,0.010475
+rri_1g,hold_slack_ns,0.010543
 rri_1g,max_delays_ns,1
 rri_1g,period_ns,1
-rri_1g,power_mw,80.5276
-rri_1g,setup_slack_ns,0.033585
-rri_1g,synth_cells,71747
+rri_1g,power_mw,95.4513
+rri_1g,setup_slack_ns,0.005829
+rri_1g,synth_cells,72905
 rri_1g,timed_endpoints,50312
-rri_1g,wire_length_um,895518
+rri_1g,wire_length_um,906689
 rri_1g_meco,bench_cycles,2000
 rri_1g_meco,bench_issues_after_conflict_alu_fixed_per_cycle,4
 rri_1g_meco,bench_issues_after_conflict_alu_per_cycle,4

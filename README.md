@@ -43,38 +43,37 @@ route-r2b). Each was judged by `signoff run signoff/NAME.toml --record` in
 a clone of main with the locked limits beside it: `rri` at commit 9659037
 (run so-m2-rri, SIGNOFF PASS), `rri_eco` and `rri_1g_meco` at commit
 d925c26 (runs so-m3-eco, SIGNOFF OPEN on its listed tool item, and
-so-m3-r2, SIGNOFF PASS). The whole run of `rri_1g` (so-m3-1g) had not ended
-at this commit, so its column gives the checks that ran with `--only`, with
-the run named in each cell. The own checks ran in the working checkout on
-the same databases. Where the 1 GHz limit differs it is given in the grade's
-column. 'not run' stands where no check gave the figure.
+so-m3-r2, SIGNOFF PASS), and `rri_1g` at commit a53f90a on its layout
+rebuilt from the same files (run so-m4-1g, SIGNOFF PASS). The own checks
+ran on the same databases. Where the 1 GHz limit differs it is given in the
+grade's column. 'not run' stands where no check gave the figure.
 
-| Target | Limit | rri (so-m2-rri) | rri_eco (so-m3-eco) | rri_1g | rri_1g_meco (so-m3-r2) |
+| Target | Limit | rri (so-m2-rri) | rri_eco (so-m3-eco) | rri_1g (so-m4-1g) | rri_1g_meco (so-m3-r2) |
 |---|---|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1111 ps (1000 ps for the 1 GHz grade), 33 ps uncertainty, 5% OCV | +15.1 ps | +12.1 ps | +5.8 ps at 1000 ps (so-chk-1g) | +0.7 ps at 1000 ps |
-| Hold at SS and FF, func and shift | 8 ps uncertainty | +8.8 ps | +9.5 ps | +10.5 ps (so-chk-1g) | +10.3 ps |
-| Clock skew | sign-off's bound | 45.5 ps | 45.2 ps | not run | 37.1 ps |
-| Skew at port registers | 5% of the period or 30 ps | 22.7 ps; own check within 23.6 ps (SS) and 16.3 ps (FF) of the mean | 21.2 ps; own check within 22.3 ps (SS) and 16.3 ps (FF) of the mean | not run; own check within 13.2 ps (SS) and 15.1 ps (FF) of the mean | 22.7 ps; own check within 22.7 ps (SS) and 17.3 ps (FF) of the mean |
-| Size | about 48,000 cells (first estimate), corrected to about 72,000 at IQ_DEPTH 32 | 72,845 cells | the same netlist, its SLVT flops taken to their LVT twins | 72,905 cells (size check passed in so-m2-1g-rest) | 72,100 cells |
+| core_clk setup at SS, 0.63 V, 100 C | 1111 ps (1000 ps for the 1 GHz grade), 33 ps uncertainty, 5% OCV | +15.1 ps | +12.1 ps | +5.8 ps at 1000 ps | +0.7 ps at 1000 ps |
+| Hold at SS and FF, func and shift | 8 ps uncertainty | +8.8 ps | +9.5 ps | +10.5 ps | +10.3 ps |
+| Clock skew | sign-off's bound | 45.5 ps | 45.2 ps | 43.6 ps | 37.1 ps |
+| Skew at port registers | 5% of the period or 30 ps | 22.7 ps; own check within 23.6 ps (SS) and 16.3 ps (FF) of the mean | 21.2 ps; own check within 22.3 ps (SS) and 16.3 ps (FF) of the mean | 15.1 ps; own check within 13.2 ps (SS) and 15.1 ps (FF) of the mean | 22.7 ps; own check within 22.7 ps (SS) and 17.3 ps (FF) of the mean |
+| Size | about 48,000 cells (first estimate), corrected to about 72,000 at IQ_DEPTH 32 | 72,845 cells | the same netlist, its SLVT flops taken to their LVT twins | 72,905 cells | 72,100 cells |
 | Queue depth | 32 to 48, nearest the planned size | 32 | 32 | 32 | 32 |
-| Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | 4.000 and 4.000 | 4.000 and 4.000 (so-m2-1g-part) | 4.000 and 4.000 |
-| Sustained rate after one replay (ALU, branch, pair and spread streams) | 4.0 | all four streams 4.000 and 4.000 over 2,000 cycles after one bank conflict | all four streams 4.000 and 4.000 | all four streams 4.000 and 4.000 over 2,000 cycles after one bank conflict (so-m2-1g-part) | all four streams 4.000 and 4.000, with `bank_fixed` at 0 and at 1, over 2,000 cycles after one bank conflict |
+| Sustained renames and issues a cycle | 4.0 | 4.000 and 4.000 over 2,000 cycles | 4.000 and 4.000 | 4.000 and 4.000 | 4.000 and 4.000 |
+| Sustained rate after one replay (ALU, branch, pair and spread streams) | 4.0 | all four streams 4.000 and 4.000 over 2,000 cycles after one bank conflict | all four streams 4.000 and 4.000 | all four streams 4.000 and 4.000 over 2,000 cycles after one bank conflict | all four streams 4.000 and 4.000, with `bank_fixed` at 0 and at 1, over 2,000 cycles after one bank conflict |
 | Utilization of the L | 46% | 46.5% routed (band 44 to 48%) | 46.7% | 47.3% | 47.6% |
 | SLVT share | at most 25% of cells | 5.6% | 5.6% | 11.0% | 9.2% |
 | SLVT scan flops, flip-flops and clock gates | none after the ECO (updated kit) | 87, 0 and 62 | 0, 0 and 0 | 0, 0 and 0 | 0, 0 and 0 |
 | Scan | 12 balanced chains | 12 chains of 950 and 951 flops, 6 lockup latches; shift passes in two and four states | 12 chains of 950 and 951 flops, 6 lockup latches; shift passes in two and four states | 12 chains of 950 and 951 flops, 4 lockup latches; shift passes in two and four states | 12 chains of 950 and 951 flops, 4 lockup latches; shift passes in two and four states |
 | Clock gating | the RTL's enables | 68.0% of 11,404 flops behind 150 gates, and every macro port | 68.0% of 11,404 flops behind 150 gates, and every macro port | 68.0% of 11,404 flops behind 150 gates, and every macro port | 68.0% of 11,406 flops behind 150 gates, and every macro port |
-| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | 100% and 95% | 100% and 95% (so-m2-1g-part) | 100% and 95% |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (so-m2-1g-part) | 100% and 100% |
-| Static IR drop | 2% per rail | 1.31% (9.2 mV) at 85.7 mW | 1.31% (9.2 mV) at 86.1 mW | 1.45% (10.1 mV) at 95.5 mW (so-m2-1g-sta) | 1.48% (10.3 mV) at 96.7 mW |
-| DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | clean | clean (so-m2-1g-rest) | clean |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 95% (19 of 20) | 100% and 95% | 100% and 95% | 100% and 95% |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
+| Static IR drop | 2% per rail | 1.31% (9.2 mV) at 85.7 mW | 1.31% (9.2 mV) at 86.1 mW | 1.45% (10.1 mV) at 95.5 mW | 1.48% (10.3 mV) at 96.7 mW |
+| DRC, LVS, antennas | no error beyond a stock block's | clean; the kit has no antenna rules | clean | clean | clean |
 | Router's own check | none | 0 markers | 0 markers | 0 markers | 0 markers |
-| Die area (goal of the frozen outline) | 36,956.0 to 36,956.5 um2 | 36,956.2 um2 | 36,956.2 um2 | 36,956.2 um2 (so-m2-1g-rest) | 36,956.2 um2 |
+| Die area (goal of the frozen outline) | 36,956.0 to 36,956.5 um2 | 36,956.2 um2 | 36,956.2 um2 | 36,956.2 um2 | 36,956.2 um2 |
 | ECO changes | fewest edits | - | 149 swapped in place to LVT twins (87 scan flops, 62 clock gates), 393 cells added by the setup repair, 0 resized, moved or removed | - | - |
 | No banned instance in the GDS | none of the 117 banned cells | - | 0 of 1,944,847 cell references | no banned cell in the layout (routed check) | no banned cell in the layout (routed check) |
 | Macros and pins where they were | every macro and pin | - | 20 macros and 1,598 pins unchanged | - | - |
 | Standard cells unmoved | at least 90% | - | 100% (92,432 of 92,432) | - | - |
-| Frozen design (sign-off) | ports, logic, pins, pin order, outline | - | ports, pins, pin order and outline pass; logic open (tool item, below) | ports, pins, pin order and outline of `rri` pass; logic not kept (so-m2-1g-part) | ports, pins, pin order and outline of `rri` pass; logic not kept |
+| Frozen design (sign-off) | ports, logic, pins, pin order, outline | - | ports, pins, pin order and outline pass; logic open (tool item, below) | ports, pins, pin order and outline of `rri` pass; logic not kept | ports, pins, pin order and outline of `rri` pass; logic not kept |
 | Spare cells | islands of one mix, about 1% of instances, every register within about 20 um | - | - | 966 in 69 islands, 1.08% of instances, every register within 17.1 um | 966 in 69 islands, 1.08% of instances, every register within 17.2 um |
 | Sustained rate with `bank_fixed` set (revision 2) | 4.0 | - | - | - | 4.000 and 4.000 over 2,000 cycles |
 
@@ -151,13 +150,16 @@ the tool item.
 
 `rri_1g` is the 1 GHz grade with its 69 spare islands (run route-1gm2),
 judged at 1000 ps on the updated kit with the frozen ports, pins, pin order
-and outline of `rri`. Its whole run so-m3-1g, at commit d925c26, had not
-ended at this commit: 24 checks had passed, every one that had ended, and
-the clocks, sdc, constrained and exceptions checks were still running. With
-`--only`, run so-chk-1g passed slack (setup +5.8 ps at 1000 ps, hold
-+10.5 ps at FF, in func and shift), and run so-m2-1g-part at commit 709b915 passed bench (every rate at 4.000), gatesim (24 of 24), mutants (100% and 95%), coverage (100% and 100%) and frozen (ports, pins, pin order and outline), and run so-m2-1g-rest passed lock, design, size, structure, placement, crossings, equiv, rtl, macros, grid, routing, DRC and LVS, and run so-m2-1g-sta passed electrical, parasitics, corners, power and IR (1.45%, 10.1 mV at 95.5 mW). The own checks passed (scan in
-two and four states, X check, routed floorplan, bump map, port skew and
-spares). `rri_1g` is therefore not signed off.
+and outline of `rri`. It is signed off. Run so-m4-1g, `signoff run
+signoff/rri_1g.toml --record` at commit a53f90a on that layout rebuilt from
+the same files, ended in SIGNOFF PASS in both modes and every corner (29
+checks passed, the rest had nothing to judge): setup +5.8 ps at 1000 ps,
+hold +10.5 ps at FF, clock skew 43.6 ps, port register skew 15.1 ps, every
+rate at 4.000 with the four conflict streams, gatesim 24 of 24, mutants
+100% and 95%, coverage 100% and 100%, IR drop 1.45% (10.1 mV) at 95.5 mW,
+DRC and LVS clean. The own checks passed on the same databases (scan in two
+and four states, X check, routed floorplan, bump map, port skew, views,
+gate-level netlist and spares).
 
 `rri_1g_meco` is revision 2 in the 1 GHz grade (run route-r2b), laid out
 from its own synthesis with the grade's settings and spare islands, with the
@@ -176,17 +178,17 @@ killed for memory before its end.
 
 Items open, weaknesses and what was not done, stated plainly:
 
-- `rri_1g` is not signed off by a whole run of the layout of
-  `runs/mend-2.rst`: its run so-m3-1g had not ended at this commit, and its
-  rows in `runs/signoff.csv` are still those of signoff-1gs, on an earlier
-  layout.
 - `rri_eco:frozen:logic` stands in `signoff/pending` with a reason that
   starts with 'tool:'. The sign-off's frozen check reads the pre-ECO netlist
   with the updated kit's Liberty, which no longer holds the cells that the
   ECO swapped, so it sees every register behind a swapped gate as changed.
-  Runs so-m2-eco-frozen and so-m3-eco counted 11,496 changes on the layouts of `runs/mend-2.rst` (10,680 in so-m-eco and 11,501 on those of release 1.3). The same check of the release 1.1 layouts with the installed
-  Liberty passed all five items (run eco-frozen-diag), and listing the swaps
-  under `frozen.except` left the registers that they feed or clock (run
+  Runs so-m2-eco-frozen, so-m3-eco and so-m4-eco-frozen (the last on the
+  rebuilt eco-m2, with the same sign-off version 1.6d) counted 11,496
+  changes on the layouts of `runs/mend-2.rst` (10,680 in so-m-eco and 11,501
+  on those of release 1.3). The same check of the release 1.1 layouts with
+  the installed Liberty passed all five items (run eco-frozen-diag), and
+  listing the swaps under `frozen.except` left the registers that they feed
+  or clock (run
   eco-frozen-except, `runs/eco-2.rst`, section 6). The run's equiv and rtl
   checks hold the post-ECO netlist to the synthesized netlist and the RTL,
   and `make eco-results` stands in for the rest.
@@ -237,12 +239,14 @@ Items open, weaknesses and what was not done, stated plainly:
   macro power (the sign-off's rule), above the plan's 3 mW and 1 mW a macro,
   so both figures are on the high side. The sign-off's power of `rri` is
   85.7 mW (so-m2-rri), against 80.8 mW in so-m-rri and 73.0 mW in
-  signoff-192s; it is 86.1 mW after the ECO (so-m3-eco), 95.5 mW for the 1 GHz grade (so-m2-1g-sta), and
+  signoff-192s; it is 86.1 mW after the ECO (so-m3-eco), 95.5 mW for the
+  1 GHz grade (so-m4-1g), and
   96.7 mW for revision 2 (so-m3-r2). The workload run that gives the
   activity now also holds the four conflict streams at full rate, which is
   the likely cause; it was not traced further. The sign-off's clock skew is
-  45.5 ps for `rri` (63.6 ps in so-m-rri), 45.2 ps for `rri_eco`
-  and 37.1 ps for `rri_1g_meco`, each within its bound.
+  45.5 ps for `rri` (63.6 ps in so-m-rri), 45.2 ps for `rri_eco`,
+  43.6 ps for `rri_1g` and 37.1 ps for `rri_1g_meco`, each within its
+  bound.
 - The ECO stops, rather than build a replacement network, on a banned cell
   that has no allowed cell of its function (18 of the 30 xp33 cells of a
   flavour). The layout holds no xp cell, so this did not occur.
@@ -337,7 +341,7 @@ Other targets:
 | `make equivalence` | synthesized netlist against the RTL |
 | `make early` | sign-off early run on the placed DEF |
 | `make model` | the two Murphi models (`model/`), outside CI |
-| `make signoff` | the own checks and the whole sign-off of `rri`, then the ECO, its checks and the whole sign-off of `rri_eco`, then those of `rri_1g` and `rri_1g_meco`, outside CI (about four to five hours); `GRADE=1g` or `GRADE=1g_meco` signs off one configuration alone; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the own checks and the whole sign-off of `rri`, then the ECO, its checks and the whole sign-off of `rri_eco`, then those of `rri_1g` and `rri_1g_meco`, outside CI (several hours: the whole sign-off of `rri_1g` alone took 1 h 39 min on 15 cores in so-m4-1g); `GRADE=1g` or `GRADE=1g_meco` signs off one configuration alone; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make GRADE=1g spare-check`, `make spare-tests` | the spare islands (count by cell, distance from every register, tied inputs and open outputs), and the tests that break them |
 | `make timing-agree` | the flow's timing of a routed database against a sign-off run, endpoint by endpoint (`runs/timing-agree.rst`) |
 | `make worst-paths` | the worst setup paths of a stage by kind and unit, with their clock arrivals |
