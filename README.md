@@ -323,8 +323,11 @@ Each job leaves one line in `build/ci/results.txt`, PASS or FAIL with its
 seconds, and any FAIL fails the run. In a clean clone with an empty home,
 `.ci/run` passed all 18 jobs in 946 s at commit 827b5fc (run ci-r1), in
 1,076 s at commit 9659037 (run ci-r2) and in 853 s at commit adeabaa (run
-ci-r3), within the aim of 20 minutes, with sign-off runs beside it. Its
-longest chain is synthesis, placement and the early run (741 s in ci-r2).
+ci-r3), within the aim of 20 minutes, with sign-off runs beside it, and on
+a 15-core machine in 634 s at commit a53f90a (run ci-r4, beside two layout
+runs and then a sign-off run) and in 623 s at commit d7966ad (run ci-r5,
+alone). Its longest chain is synthesis, placement and the early run (741 s
+in ci-r2).
 
 Other targets:
 
